@@ -231,6 +231,31 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {[llength $cells_in_halo] == 0}] cells_outside_halos \
     "[llength $cells_in_halo] cells inside a macro halo [lrange $cells_in_halo 0 3]"
+# Flops on a macro pin's net, also behind repair buffers on it.
+proc macro_pin_registers {net} {
+    set found {}
+    set nets [list $net]
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        if {[dict exists $seen [$current getName]]} continue
+        dict set seen [$current getName] 1
+        foreach iterm [$current getITerms] {
+            set cell [$iterm getInst]
+            set master [[$cell getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[string match {sg13g2_*df*} $master] && $pin in {D Q}} {
+                lappend found $cell
+            } elseif {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+                lappend nets [[$cell findITerm [expr {$pin eq "A" ? "X" : "A"}]] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set register_reach_across 40.0 ;# um, halo, one site and the flop
+set register_reach_along 20.0
 foreach pair $pairs {
     set west [find_macro [lindex $pair 0]]
     set east [find_macro [lindex $pair 1]]
@@ -271,6 +296,29 @@ foreach pair $pairs {
         }
     }
     verdict [expr {[llength $unrelated] == 0}] channel_unrelated_cells "$pair: [llength $unrelated] [lrange $unrelated 0 4]"
+
+    # Every register on a macro pin stands in the channel beside that pin.
+    foreach inst [list $west $east] {
+        set registers 0
+        set worst_across 0.0
+        set worst_along 0.0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+            set pin [$iterm getBBox]
+            foreach cell [macro_pin_registers $net] {
+                set box [$cell getBBox]
+                set across [microns [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$pin xMin] + [$pin xMax]) / 2.0)}]]
+                set along [microns [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - ([$pin yMin] + [$pin yMax]) / 2.0)}]]
+                set worst_across [expr {max($worst_across, $across)}]
+                set worst_along [expr {max($worst_along, $along)}]
+                incr registers
+            }
+        }
+        verdict [expr {$registers > 0 && $worst_across <= $register_reach_across && $worst_along <= $register_reach_along}] \
+            macro_registers_beside_pins [format "%s: %d registers, at most %.1f um across and %.1f um along the edge" \
+            [$inst getName] $registers $worst_across $worst_along]
+    }
 }
 
 # PINS
@@ -402,7 +450,8 @@ for {set chain 0} {$chain < 8} {incr chain} {
     while {$length <= $scan} {
         lassign [chain_step $net] found ports
         if {[llength $found] == 0} {
-            set reached [expr {$ports eq [list "scan_out\[$chain\]"]}]
+            # The last flop may also be a port register, so other output ports can share its net.
+            set reached [expr {"scan_out\[$chain\]" in $ports}]
             break
         }
         if {[llength $found] > 1} {
@@ -411,7 +460,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         incr length
         set net [[[lindex $found 0] findITerm Q] getNet]
     }
-    verdict $reached scan_chain_$chain "scan_in\[$chain\] reaches scan_out\[$chain\] through $length flops"
+    verdict $reached scan_chain_$chain "scan_in\[$chain\] reaches scan_out\[$chain\] through $length flops, ports at the end: $ports"
     incr chained $length
 }
 verdict [expr {$chained == $scan}] scan_chains_complete "$chained of $scan scan flops on the eight chains"

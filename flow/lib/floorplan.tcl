@@ -55,12 +55,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 
-# MACROS, BLOCKAGES AND PINS
-source flow/$design/floorplan.tcl
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_height
-
 # SCAN FLOPS
 # The grid comes after this step because scan_replace crashes on a database with a power grid.
+# The flops are replaced ahead of the macros, so that the macro registers are placed at their final width.
 # Every scan enable joins the scan_en port now, so that the enable tree is sized with the rest.
 # The scan data pins stay open until the chains are stitched.
 set_dft_config -max_chains 8 -clock_mixing no_mix
@@ -82,5 +79,8 @@ foreach inst [$block getInsts] {
 if {$plain} {
     error "$plain flops were not replaced by scan flops"
 }
+
+# MACROS, BLOCKAGES AND PINS
+source flow/$design/floorplan.tcl
 
 write_stage $build_dir/2_1_floorplan.odb
