@@ -269,6 +269,8 @@ module avm_bank_tb;
   logic [6:0] last_chan = '0;
   logic [23:0] last_alpha = '0;
   logic [23:0] last_beta = '0;
+  logic [23:0] beat_alpha [0:127];          // last beat of each channel
+  logic [23:0] beat_beta [0:127];
 
   initial begin
     for (int i = 0; i < 512; i++) begin
@@ -410,6 +412,8 @@ module avm_bank_tb;
         last_chan = inj_chan;
         last_alpha = inj_alpha;
         last_beta = inj_beta;
+        beat_alpha[inj_chan] = inj_alpha;
+        beat_beta[inj_chan] = inj_beta;
       end else if (beat_any && (inj_chan !== last_chan || inj_alpha !== last_alpha || inj_beta !== last_beta)) begin
         fail("injection data changed between beats");
         last_chan = inj_chan;
@@ -940,6 +944,52 @@ module avm_bank_tb;
       close_step();
     end
     check_final_states(0, step_nchan[0]);
+    sweep_probes(step_nchan[0]);
+  endtask
+
+  // New states as the program numbers them, -1 for a result that is not written back
+  function automatic int written_state(input int quantity);
+    case (quantity)
+      6: return 9;
+      7: return 8;
+      12: return 10;
+      13: return 11;
+      20, 21, 22, 23, 24, 25: return quantity - 20;
+      26: return 7;
+      27: return 6;
+      default: return -1;
+    endcase
+  endfunction
+
+  // All four probes select the same result for one more step each, so they must show one word. That
+  // word must also match the state written back or the injection sent for that channel.
+  task automatic sweep_probes(input int n);
+    for (int q = 0; q < 28; q++) begin
+      int chan;
+      logic [23:0] word;
+      chan = (5 * q + 1) % n;
+      for (int p = 0; p < 4; p++)
+        apb_write(A_PROBE_SEL + 16'(4 * p), 32'(chan) << 8 | 32'(q));
+      strobe_at(clk_edge + 3, 1'b1, -1);
+      wait_edge(busy_end + 4);
+      close_step();
+
+      word = probe_data[23:0];
+      for (int p = 1; p < 4; p++)
+        if (probe_data[24*p +: 24] !== word)
+          fail($sformatf("quantity %0d of channel %0d: probe %0d shows %06h, probe 0 %06h", q, chan, p,
+                         probe_data[24*p +: 24], word));
+      if (q == 24 && word !== beat_alpha[chan])
+        fail($sformatf("probe of i2_alpha of channel %0d is %06h, beat %06h", chan, word, beat_alpha[chan]));
+      if (q == 25 && word !== beat_beta[chan])
+        fail($sformatf("probe of i2_beta of channel %0d is %06h, beat %06h", chan, word, beat_beta[chan]));
+      if (written_state(q) >= 0) begin
+        apb_read(state_address(written_state(q), chan));
+        if (last_error || last_rdata[23:0] !== word)
+          fail($sformatf("probe of quantity %0d of channel %0d is %06h, state %0d reads %08h", q, chan, word,
+                         written_state(q), last_rdata));
+      end
+    end
   endtask
 
   // RUN: APB
