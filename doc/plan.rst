@@ -551,12 +551,15 @@ with macros included at the floorplan, with the core 20 um inside the die.
   pair, which opens south into the logic. The mirror keeps the bit order of
   both macros of a pair the same across the channel. From west to east: coefficient and
   sine, the three state pairs, the voltage pair and the injection pair.
-- The registers on a macro's pins (address, enables, write data and read
-  data) stand in the channel beside their pins, in one column along each
-  macro, in the row nearest the pin and one site clear of the halo. A
-  register is then at most 40 um across and 20 um along the edge from its
-  pin, and no net of a macro crosses another macro. The rest of the channel
-  is kept free of other logic.
+- The read registers of each macro stand in its channel, in one column along
+  the macro, stacked upwards from the mouth in the order of their pins. The
+  data pins spread over the whole 700 um edge, so a register beside each pin
+  would move up to 700 um of wire into the cycle after the read, which feeds
+  the lanes and the APB side and has less to spare than the read itself
+  (about 2 ns). The address, enable and write-data registers are placed with
+  the logic, which keeps their nets short on the side that is timed tighter.
+  No macro's net crosses another macro, and the rest of the channel is kept
+  free of other logic.
 - The lanes sit under the state channels, the transform near the sine
   channel in the west, the controller in the middle and the plant under the
   stream pairs in the east, next to the stream pins on the east edge below the

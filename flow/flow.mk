@@ -28,7 +28,7 @@ global-place: $(BUILD)/3_1_global_place.odb
 place: $(BUILD)/3_place.odb $(BUILD)/reports/place.png
 
 # SYNTHESIS
-$(BUILD)/1_synth.v: $(DESIGN_JSON) $(RTL) $(LIB_DIR)/synth.tcl $(LIB_DIR)/abc_delay.script flow/$(BLOCK)/setup.tcl
+$(BUILD)/1_synth.v: $(DESIGN_JSON) $(RTL) $(LIB_DIR)/synth.tcl $(LIB_DIR)/abc_delay.script $(LIB_DIR)/lcu_cells.v flow/$(BLOCK)/setup.tcl
 	$(call STAGE,1_synth,$(YOSYS) -c $(LIB_DIR)/synth.tcl)
 
 # FLOORPLAN AND POWER GRID
@@ -97,9 +97,9 @@ check-floorplan: $(CHECK_DB) scripts/check_floorplan.tcl
 clean-flow:
 	rm -rf $(BUILD)
 
-# The floorplan check must fail on a database whose macro faces away from its channel, and so
-# from its registers. That database comes from global placement, before the chains are stitched,
-# so the chain items fail too.
+# The floorplan check must fail on a database whose macro faces away from its channel and whose
+# read register has left its channel. That database comes from global placement, before the chains
+# are stitched, so the chain items fail too.
 BAD_DB := $(BUILD)/bad_rotated_macro.odb
 check-floorplan-bad: $(BUILD)/3_1_global_place.odb scripts/check_floorplan.tcl tests/cases/floorplan/rotate_macro.tcl
 	mkdir -p $(LOGS)
@@ -107,7 +107,7 @@ check-floorplan-bad: $(BUILD)/3_1_global_place.odb scripts/check_floorplan.tcl t
 	if CHECK_DB=$(BAD_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed a rotated macro"; exit 1; fi
 	grep "FAIL macro_pins_face_channel" $(LOGS)/check_floorplan_bad.log
-	grep "FAIL macro_registers_beside_pins" $(LOGS)/check_floorplan_bad.log
+	grep "FAIL read_registers_in_channel" $(LOGS)/check_floorplan_bad.log
 	grep "FAIL scan_chain_0" $(LOGS)/check_floorplan_bad.log
 
 # POWER FEED POINTS

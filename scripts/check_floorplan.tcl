@@ -254,8 +254,6 @@ proc macro_pin_registers {net} {
     return $found
 }
 
-set register_reach_across 40.0 ;# um, halo, one site and the flop
-set register_reach_along 20.0
 foreach pair $pairs {
     set west [find_macro [lindex $pair 0]]
     set east [find_macro [lindex $pair 1]]
@@ -297,27 +295,28 @@ foreach pair $pairs {
     }
     verdict [expr {[llength $unrelated] == 0}] channel_unrelated_cells "$pair: [llength $unrelated] [lrange $unrelated 0 4]"
 
-    # Every register on a macro pin stands in the channel beside that pin.
+    # Every read register stands in the channel, between the mouth and its pin.
+    set fence [list [expr {[lindex $channel 0] + round($macro_halo * $dbu)}] [expr {[lindex $channel 1] - round($macro_halo * $dbu)}] \
+        [expr {[lindex $channel 2] - round($macro_halo * $dbu)}] [lindex $channel 3]]
     foreach inst [list $west $east] {
         set registers 0
-        set worst_across 0.0
-        set worst_along 0.0
+        set outside {}
+        set mouth [expr {[[$inst getBBox] yMin] - round($macro_halo * $dbu)}]
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
             set pin [$iterm getBBox]
             foreach cell [macro_pin_registers $net] {
-                set box [$cell getBBox]
-                set across [microns [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$pin xMin] + [$pin xMax]) / 2.0)}]]
-                set along [microns [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - ([$pin yMin] + [$pin yMax]) / 2.0)}]]
-                set worst_across [expr {max($worst_across, $across)}]
-                set worst_along [expr {max($worst_along, $along)}]
+                set box [box_list [$cell getBBox]]
                 incr registers
+                if {[lindex $box 0] < [lindex $fence 0] || [lindex $box 2] > [lindex $fence 2] \
+                        || [lindex $box 1] < $mouth || [lindex $box 1] > [$pin yMax]} {
+                    lappend outside [$cell getName]
+                }
             }
         }
-        verdict [expr {$registers > 0 && $worst_across <= $register_reach_across && $worst_along <= $register_reach_along}] \
-            macro_registers_beside_pins [format "%s: %d registers, at most %.1f um across and %.1f um along the edge" \
-            [$inst getName] $registers $worst_across $worst_along]
+        verdict [expr {$registers > 0 && [llength $outside] == 0}] read_registers_in_channel \
+            "[$inst getName]: $registers read registers, [llength $outside] outside the channel or above their pin [lrange $outside 0 2]"
     }
 }
 

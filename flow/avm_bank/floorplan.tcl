@@ -141,68 +141,63 @@ foreach channel $channels {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_height
 
-# MACRO REGISTERS
-# The registers on a macro's pins (address, enables, write data and read data) stand in its
-# channel, each in the row nearest its pin, in a column along the macro's edge. Placed freely,
-# the timing-driven placer drew them up to 600 um towards the lanes, and their nets and repair
-# buffers then crossed the other macros on Metal5 (run R15). A fence was no way out, because
-# the global placer counts every fixed cell of the core against a fence's free area (GPL-0302).
-# They stay FIRM, so that neither the placer nor the legalizer moves them.
+# READ REGISTERS
+# The read registers of a macro stand in its channel, in a column along the macro, stacked
+# upwards from the mouth in the order of their pins. The data pins spread over the whole
+# 700 um edge, so a register beside its pin would carry the channel's length into the cycle
+# after the read, which feeds the lanes and the APB side. The read itself has about 2 ns
+# to spare for the wire down the channel. Placed freely, the timing-driven placer drew them up
+# to 600 um away under other macros, and their nets and repair buffers then crossed those
+# macros on Metal5 (run R15). They stay FIRM, so that neither the placer nor the legalizer
+# moves them. The other macro registers are placed freely.
 set row_orients [dict create]
 foreach row [$block getRows] {
     dict set row_orients [[$row getBBox] yMin] [$row getOrient]
 }
 
-proc place_macro_registers {macro side edge_x} {
+proc place_read_registers {macro side edge_x} {
     global dbu macro_halo row_height site_width row_orients
     set targets {}
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
-        if {[$iterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+        if {![$iterm isOutputSignal] || $net eq "NULL"} continue
         set pin [$iterm getBBox]
-        set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
         foreach other [$net getITerms] {
             set inst [$other getInst]
-            if {[string match {sg13g2_*df*} [[$inst getMaster] getName]] && [[$other getMTerm] getName] in {D Q}} {
-                lappend targets [list $inst $pin_y]
+            if {[string match {sg13g2_*df*} [[$inst getMaster] getName]] && [[$other getMTerm] getName] eq "D"} {
+                lappend targets [list $inst [expr {[$pin yMin] + [$pin yMax]}]]
             }
         }
     }
-    set used [dict create]
-    set farthest 0.0
-    foreach target [lsort -real -index 1 $targets] {
-        lassign $target inst pin_y
+    set row [expr {int(ceil(((double([[$macro getBBox] yMin]) / $dbu) - $macro_halo) / $row_height))}]
+    foreach target [lsort -integer -index 1 $targets] {
+        set inst [lindex $target 0]
         if {[$inst isFixed]} {
-            error "[$inst getName] is on the pins of two macros"
+            error "[$inst getName] reads two macros"
         }
         set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-        # one site clear of the row ends
+        # one site clear of the row ends at the halos
         if {$side eq "east"} {
             set x [expr {(ceil(($edge_x + $macro_halo) / $site_width) + 1) * $site_width}]
         } else {
             set x [expr {(floor(($edge_x - $macro_halo - $width) / $site_width) - 1) * $site_width}]
         }
-        # nearest free row, searching outwards from the pin
-        set wanted [expr {round(($pin_y - $row_height / 2) / $row_height)}]
-        for {set step 0} {$step < 200} {incr step} {
-            set row [expr {$wanted + ($step % 2 ? ($step + 1) / 2 : -$step / 2)}]
-            set y [expr {round($row * $row_height * $dbu)}]
-            if {![dict exists $used $row] && [dict exists $row_orients $y]} break
+        set y [expr {round($row * $row_height * $dbu)}]
+        if {![dict exists $row_orients $y]} {
+            error "no row at [expr {$row * $row_height}] um for [$inst getName]"
         }
-        dict set used $row 1
         $inst setOrient [dict get $row_orients $y]
         $inst setLocation [expr {round($x * $dbu)}] $y
         $inst setPlacementStatus FIRM
-        set farthest [expr {max($farthest, abs($row * $row_height + $row_height / 2 - $pin_y))}]
+        incr row
     }
-    puts [format "%s: %d registers, farthest %.1f um along the edge from its pin" \
-        [$macro getName] [llength $targets] $farthest]
+    puts [format "%s: %d read registers up to %.1f um" [$macro getName] [llength $targets] [expr {$row * $row_height}]]
 }
 
 foreach pair $wall_pairs channel $channels {
     lassign $channel channel_west channel_bottom channel_east
-    place_macro_registers [find_macro [lindex $pair 0]] east $channel_west
-    place_macro_registers [find_macro [lindex $pair 1]] west $channel_east
+    place_read_registers [find_macro [lindex $pair 0]] east $channel_west
+    place_read_registers [find_macro [lindex $pair 1]] west $channel_east
 }
 
 # MACRO CHECKS

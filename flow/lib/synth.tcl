@@ -32,9 +32,11 @@ hierarchy -check -top $top
 setattr -set keep 1 $top/w:gen_lane*.ctl_* %ci1 t:\$dff %i
 
 # GENERIC SYNTHESIS
-# Booth multipliers and Kogge-Stone carry chains, because the default ripple adders of Yosys
-# cannot close an accumulate in one cycle.
-set fast_arithmetic [list -booth -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
+# Booth multipliers and Kogge-Stone carry networks, because the default ripple adders of Yosys
+# cannot close an accumulate in one cycle. Wide carry networks are built from library cells,
+# because ABC turned the generic prefix trees back into carry chains of a dozen stages.
+set fast_arithmetic [list -booth -extra-map flow/lib/lcu_cells.v \
+    -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 synth -flatten -top $top -run :fine {*}$fast_arithmetic
 synth -top $top -run fine:check {*}$fast_arithmetic
 chformal -remove

@@ -16,4 +16,9 @@ $inst setPlacementStatus PLACED
 $inst setOrient R90
 $inst setLocation $x $y
 $inst setPlacementStatus FIRM
+# One read register of u_state_2 moved out of its channel
+set register [$block findInst {u_state_2.rdata\[0\]$_DFF_P_}]
+$register setPlacementStatus PLACED
+set macro_box [[$block findInst u_state_2.u_macro] getBBox]
+$register setLocation [expr {[$macro_box xMin] - 60000}] [[$register getBBox] yMin]
 write_db $::env(BAD_DB)
