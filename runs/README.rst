@@ -187,6 +187,46 @@ and detailed routing run.
      -
      - 656,566 at synthesis
      - r14_first_clock_tree_and_global_route.rst
+   * - R16
+     - b3d86ef, R15 netlist
+     - setup repair, every macro register beside its pin
+     - -1.718
+     - -246.9
+     - -0.598
+     -
+     -
+     - 656,566 at synthesis
+     - r16_channel_registers_and_carry_cells.rst
+   * - R16P
+     - b3d86ef and a trial lane, not committed
+     - setup repair (4 threads), dropped
+     - -1.887
+     - -665.4
+     - -0.603
+     -
+     -
+     - 682,702 at synthesis
+     - r16_channel_registers_and_carry_cells.rst
+   * - R17
+     - d9df0e9 floorplan, R15 netlist
+     - setup repair, read registers stacked at the channel mouths
+     - -1.717
+     - -193.2
+     - -0.453
+     -
+     -
+     - 656,566 at synthesis
+     - r16_channel_registers_and_carry_cells.rst
+   * - R18
+     - d9df0e9
+     - setup repair (4 threads), carry networks of library cells
+     - -0.310
+     - -3.2
+     - -0.495
+     -
+     -
+     - 741,460 at synthesis
+     - r16_channel_registers_and_carry_cells.rst
    * - C01
      - 4a5cda3
      - CI from a fresh clone, through detailed placement
