@@ -1,11 +1,12 @@
 # GLOBAL ROUTE
 # Metal1 holds the rails and the cell pins, so the router reaches it only for pin access.
 set route_layers Metal2-Metal5
-# Share of each layer held back from the global router. A crowded Metal2 slows detailed
-# routing most, and these values halved its time against a flat 0.2.
-set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Share of each layer held back from the global router. With 0.65 on Metal2 and 0.5 on Metal3
+# the nets into the macro channels overflowed at the channel mouths and over the macros' south
+# ends (run R18: 4,543 overflows after three iterations), while these values routed with none.
+set route_layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set congestion_iterations 100
-set grt_repair_window 0.6 ;# ns below the setup margin within which setup is repaired here
+set grt_repair_window 1.5 ;# ns below the setup margin within which setup is repaired here
 
 # ANTENNAS
 # Every repair after detailed routing reruns the router's first passes (6 to 12 minutes),
