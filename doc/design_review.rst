@@ -79,8 +79,9 @@ cover marked *open* has not run yet.
      - medium
      - One wall of six face-to-face pairs on the whole north edge, die at
        1.5:1, with a stated fallback for a small logic area.
-     - Trial placement picture and the floorplan check in CI (99 items with
-       the scan chains, fails on a macro turned away from its channel).
+     - Trial placement picture and the floorplan check in CI (111 items with
+       the scan chains and the read registers in their channels, fails on a
+       macro turned away from its channel and a read register moved out).
    * - R9
      - The drain and channel arithmetic of the plan was inconsistent.
      - low

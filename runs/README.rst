@@ -19,6 +19,12 @@ bench_drain96_cycles 42; mutants caught 26 of 30 (control 18 of 20), and the
 check failed only because the pending row for mutants no longer had anything
 to hold, which was removed at 2b0edf9.
 
+S03 is the mutant check of sign-off at commit d28a300 in the working tree
+(``--only mutants``, 3 jobs): 26 of 30 caught and control 19 of 20, where the
+new probe sweep of the bench catches control mutant 109. Mutants 5, 9, 15 and
+17 survive, and a port trace of every run showed no difference at the ports
+for 5, 9 and 15.
+
 One row per run that decided something. Slack is at the slow corner
 (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty, ideal clocks before
 the tree), hold at the fast corner. Overflow and DRC are empty until global
@@ -227,6 +233,16 @@ and detailed routing run.
      -
      - 741,460 at synthesis
      - r16_channel_registers_and_carry_cells.rst
+   * - R19
+     - d9df0e9, 293dd30 (global route)
+     - clock tree with setup and hold repair; global route with no overflow, estimate before repair
+     - -0.691 (tree), -2.088 (global route)
+     - -14.9 (tree)
+     - +0.050 (tree)
+     - 0 after 21 iterations
+     -
+     - 741,460 at synthesis
+     - r19_tree_and_global_route.rst
    * - C01
      - 4a5cda3
      - CI from a fresh clone, through detailed placement

@@ -10,11 +10,11 @@ in twelve IHP SG13G2 SRAM macros. The block is hardened flat in IHP SG13G2 for
 120 MHz, and a 125 MHz revision is planned as a timing ECO on the routed
 database.
 
-![clock tree database](runs/r15_cts.png)
+![clock tree database](runs/r19_cts.png)
 
-Run R15 (commit d0cc4f9) after the clock tree: the twelve macros in a wall
-along the north edge with their pin channels opening south, and the logic
-below.
+Run R19 (commit d9df0e9) after the clock tree: the twelve macros in a wall
+along the north edge with their pin channels opening south, the read
+registers stacked at the channel mouths, and the logic below.
 
 The specification is `doc/plan.rst`, the port and register view
 `doc/interface.rst`, the review table `doc/design_review.rst` and the
@@ -22,45 +22,52 @@ integration notes `doc/integration.rst`.
 
 ## Status
 
-**Not signed off.** The RTL, its bench, the model and the flow through the
-clock tree exist at full size, with scan chains stitched, the clock tree of
-the plan and hold repaired. The design misses the 8.333 ns period by
-1.134 ns at the slow corner after the tree (run R15), so the trial target of
--0.42 ns is not met yet, and detailed routing has not been started, because
-the flow only routes a design whose timing is nearly met. Global routing
-ends with 565 overflows at the mouths of the state macros' channels, and
-detailed routing, GDS, power and IR, the whole sign-off run and the 125 MHz
-revision are open. RTL freeze is not declared, since the timing runs still
-call for RTL changes (runs/r08).
-The function group of sign-off passes (run S02). Runs are listed in
-`runs/README.rst`, and `signoff/pending` is empty because no sign-off run
-with open items has been kept.
+**Not signed off.** The RTL, its bench, the model and the flow through
+global routing exist at full size, with scan chains stitched, the clock tree
+of the plan and hold repaired. Wide carry networks are now built from library
+cells, which brought setup after placement repair to -0.310 ns (run R18, the
+trial target of -0.42 ns is met) and after the tree to -0.691 ns at the slow
+corner with placement parasitics (run R19). The read registers of every macro
+stand in its channel, and global routing ends with no overflow (run R19). The
+global-route estimate of setup is -2.09 ns, mostly on nets from the freely
+placed macro input registers up the channels, so setup repair there was
+skipped and the miss goes back to the floorplan. Detailed routing, GDS, power
+and IR, the whole sign-off run and the 125 MHz revision are open. RTL freeze
+is not declared, since the routed timing is not seen yet. Runs are listed in
+`runs/README.rst`, and `signoff/pending` is empty because no sign-off run with
+open items has been kept.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | WNS -1.134 ns, TNS -143.4 ns (placement parasitics) | d0cc4f9, R15 | open |
-| trial placement WNS (first-pass target) | no worse than -0.42 ns | -1.473 ns after setup repair | d0cc4f9, R15 | open |
-| hold at fast, after the tree | >= 0 | +0.047 ns (placement parasitics) | d0cc4f9, R15 | met before routing |
+| core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | WNS -0.691 ns, TNS -14.9 ns (placement parasitics) | d9df0e9, R19 | open |
+| core clock, setup at global route (estimate) | WNS >= 0 | WNS -2.09 ns before repair | 293dd30, R19 | open |
+| trial placement WNS (first-pass target) | no worse than -0.42 ns | -0.310 ns after setup repair | d9df0e9, R18 and R19 | met |
+| hold at fast, after the tree | >= 0 | +0.050 ns (placement parasitics) | d9df0e9, R19 | met before routing |
 | channels per step at 120 MHz | >= 92 | 92 | a9d01db, S02 | met (RTL bench) |
 | step length at 92 channels | <= 600 cycles | 588 | a9d01db, S02 | met (RTL bench) |
 | drain, strobe to channel 0 | <= 48 cycles | 42 | a9d01db, S02 | met (RTL bench) |
 | 96 channels at 125 MHz | >= 96 in <= 625 cycles | 96 in 612 | a9d01db, S02 | met (RTL bench) |
 | coverage, lines and branches | >= 90% | pass | a9d01db, S02 | met |
-| mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 18 of 20 | a9d01db, S02 | met, four survivors without a test |
-| size | about 33,000 instances (plan) | 43,916 synthesized logic cells, 5,482 flops | f4d4a02, R14 | planned size corrected |
-| die aspect, utilization at floorplan | 1.5:1, 52% | 1.498, 51.9% | f4d4a02, R14 | met |
-| clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | 2.086 ns, 0.216 ns slow; 0.968 ns, 0.121 ns fast | f4d4a02, R14 | met before routing |
-| port registers against mean arrival (own check) | <= 0.5 ns, aim 0.3 ns | 0.140 ns slow, 0.068 ns fast | f4d4a02, R14 | met before routing |
-| scan chains | 8 (7 clk, 1 pclk) | 7 of 769 or 770 flops, 1 of 95 | f4d4a02, R14 | met |
+| mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 19 of 20 | d28a300, S03 | met, four survivors without a test |
+| size | about 33,000 instances (plan) | 50,194 synthesized logic cells, 5,482 flops, 741,460 um2 | d9df0e9, R19 | planned size corrected |
+| die aspect, utilization at floorplan | 1.5:1, 52% | 1.499 (2397.60 x 1598.94 um), 52.0% | d9df0e9, R19 | met |
+| clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | 2.124 ns, 0.273 ns slow; 1.029 ns, 0.182 ns fast | d9df0e9, R19 | met before routing |
+| port registers against mean arrival (own check) | <= 0.5 ns, aim 0.3 ns | 0.169 ns slow, 0.097 ns fast | d9df0e9, R19 | met before routing |
+| scan chains | 8 (7 clk, 1 pclk) | 7 of 769 or 770 flops, 1 of 95 | d9df0e9, R18 | met |
 | static IR drop | <= 3% per rail | not run | | open |
-| global route overflow | none | 565 after 68 congestion iterations, at the mouths of the state channels | d0cc4f9, R15 | open |
-| routing, DRC, LVS, GDS | clean | not run | | open |
+| global route overflow | none | 0 after 21 congestion iterations | 293dd30, R19 | met |
+| routing, DRC, LVS, GDS | clean | detailed routing not finished | | open |
 | 125 MHz revision by ECO | sign-off within 4% | not built | | open |
 
 Known weaknesses: the four surviving mutants (5, 9, 15 and 17 of the sign-off
-draw) have no test that catches them; slack figures before routing rest on
-placement estimates; the SRAM fast views are at -55 C where the fast corner
-is -40 C.
+draw) have no test that catches them. A port trace of every run shows no
+difference for 5, 9 and 15, and 17 only moves a register write by one clock
+inside its APB transfer, which the interface leaves open. Slack figures before
+routing rest on placement estimates. The SRAM fast views are at -55 C where
+the fast corner is -40 C. The macro input registers (address, enables, write
+data) are placed freely, and their nets reach the channels from far away,
+which sets the global-route estimate. The carry networks of library cells
+cost 13% of cell area.
 
 ## Layout
 
