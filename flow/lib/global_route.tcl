@@ -29,6 +29,10 @@ set repaired 0
 if {$electrical} {
     repair_design -slew_margin 10 -cap_margin 10
     set repaired 1
+    # a slow net can hide the real setup slack until its slew is repaired
+    estimate_parasitics -global_routing
+    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    puts [format "after electrical repair: setup %.3f ns" $setup_slack]
 }
 # Setup repair on global routes is slow, so it runs only when the miss is small. A larger miss
 # goes back to the netlist and the placement repair.
