@@ -243,6 +243,16 @@ and detailed routing run.
      -
      - 741,460 at synthesis
      - r19_tree_and_global_route.rst
+   * - R20
+     - e886381 and a trial floorplan, not committed
+     - input registers under the channel mouths, macro clock buffers beside the pins; stopped at global route
+     - -1.117 (tree)
+     - -27.4 (tree)
+     - +0.050 (tree)
+     -
+     -
+     - 741,460 at synthesis
+     - r19_tree_and_global_route.rst
    * - C01
      - 4a5cda3
      - CI from a fresh clone, through detailed placement

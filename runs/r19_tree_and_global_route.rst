@@ -1,5 +1,5 @@
-R19: clock tree and global route with the carry cells and the channel read registers
-====================================================================================
+R19 and R20: clock tree and global route with the carry cells and the channel read registers
+===========================================================================================
 
 Commit d9df0e9 from synthesis to the tree, 293dd30 for global routing. Thread
 count 8. Synthesis, placement, repair and the tree gave the same figures as
@@ -118,9 +118,56 @@ hold at a macro enable by 1.6 ns::
 
 With placement parasitics the same enable path met hold by +0.077 ns and
 setup by +6.6 ns, so the routed estimate moved the macro's clock or data by
-more than a nanosecond. The hold repair was still running when this record
-was written, after 1 h 45 min in the stage, and no global-route database has
-been kept. Not run: detailed routing, GDS, IR and the whole sign-off.
+more than a nanosecond. The stage's hold repair was still running when this record
+was written, after more than three hours in the stage, and no global-route
+database has been kept. Not run: detailed routing, GDS, IR and the whole sign-off.
+
+A separate session of the global router alone on the same tree database
+(30 congestion iterations, no pin access, then repair_design) showed that the
+stage had judged setup before its electrical repair, with one o21ai_1 driving
+0.18 pF at a 2.7 ns slew into u_state_1.b_din[31]::
+
+  EVAL before repair: setup -1.924 ns, tns -16.9, hold -0.942 ns
+  EVAL after electrical repair: setup -1.070 ns, tns -16.1, hold -0.942 ns
+
+After the electrical repair the worst setup endpoints are that write-data
+register (-1.07 ns), the lane operand registers fed across lanes (-0.47 ns)
+and the lane products (-0.42 ns). Commit e886381 measures setup again after
+the electrical repair, so that setup repair runs at this stage. The hold
+misses are all at macro inputs (A_MEN, A_ADDR, B_ADDR, down to -0.94 ns):
+with the routed clock wire the library hold time of A_MEN rose from 0.194 to
+0.764 ns at the fast corner, because the macro's clock buffer stands 10 um
+below the macro and its wire runs 370 um up the channel to the clock pins.
+
+R20, a trial in a separate checkout (not committed)
+---------------------------------------------------
+
+R20 placed the input registers of each macro (address, enables, write data)
+FIRM in the rows right under its channel mouth, and put each macro's clock
+buffer in the channel beside its clock pins. On the R19 netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - R19 WNS, TNS (ns)
+     - R20 WNS, TNS (ns)
+   * - setup repair
+     - -0.310, -3.2
+     - -0.779, -9.4
+   * - clock tree (propagated clocks)
+     - -0.691, -14.9
+     - -1.117, -27.4
+   * - global route, before electrical repair
+     - -1.924
+     - -10.806
+
+After R20's repair the worst endpoints were the APB core's state (-0.78 ns),
+because the grant logic of every macro wrapper now stands at the far mouths,
+and the lane operands and products (-0.52 ns and -0.49 ns). The write-data
+registers went from -1.07 ns to -0.02 ns. R20's global-route session was
+stopped in repair_design after 30 minutes, so its routed estimate is unknown,
+and the change is not taken.
 
 Two faults of the flow showed up. A killed make left its openroad.bin behind
 (the stop matched only the wrapper), so two old global routes ran beside this

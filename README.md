@@ -29,9 +29,13 @@ cells, which brought setup after placement repair to -0.310 ns (run R18, the
 trial target of -0.42 ns is met) and after the tree to -0.691 ns at the slow
 corner with placement parasitics (run R19). The read registers of every macro
 stand in its channel, and global routing ends with no overflow (run R19). The
-global-route estimate of setup is -2.09 ns, mostly on nets from the freely
-placed macro input registers up the channels, so setup repair there was
-skipped and the miss goes back to the floorplan. Detailed routing, GDS, power
+global-route estimate after electrical repair is -1.070 ns of setup, worst on
+a freely placed write-data register, and -0.942 ns of hold at macro inputs,
+where the clock wire up the channel slows the edge at the macros' clock pins.
+The stage judged setup before its electrical repair and skipped setup repair
+(fixed since), and its hold repair was still running at the time of writing.
+A trial that placed the input registers under the channel mouths (run R20)
+made the placed and tree timing worse and is not taken. Detailed routing, GDS, power
 and IR, the whole sign-off run and the 125 MHz revision are open. RTL freeze
 is not declared, since the routed timing is not seen yet. Runs are listed in
 `runs/README.rst`, and `signoff/pending` is empty because no sign-off run with
@@ -40,7 +44,7 @@ open items has been kept.
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | WNS -0.691 ns, TNS -14.9 ns (placement parasitics) | d9df0e9, R19 | open |
-| core clock, setup at global route (estimate) | WNS >= 0 | WNS -2.09 ns before repair | 293dd30, R19 | open |
+| core clock, setup at global route (estimate) | WNS >= 0 | WNS -1.070 ns after electrical repair, hold -0.942 ns at macro inputs | 293dd30, R19 | open |
 | trial placement WNS (first-pass target) | no worse than -0.42 ns | -0.310 ns after setup repair | d9df0e9, R18 and R19 | met |
 | hold at fast, after the tree | >= 0 | +0.050 ns (placement parasitics) | d9df0e9, R19 | met before routing |
 | channels per step at 120 MHz | >= 92 | 92 | a9d01db, S02 | met (RTL bench) |
@@ -66,7 +70,8 @@ inside its APB transfer, which the interface leaves open. Slack figures before
 routing rest on placement estimates. The SRAM fast views are at -55 C where
 the fast corner is -40 C. The macro input registers (address, enables, write
 data) are placed freely, and their nets reach the channels from far away,
-which sets the global-route estimate. The carry networks of library cells
+which sets the global-route estimate. Each macro's clock buffer stands below
+the macro, 370 um from its clock pins. The carry networks of library cells
 cost 13% of cell area.
 
 ## Layout
