@@ -283,3 +283,13 @@ and detailed routing run.
      -
      -
      - 19 passed, 0 failed, about 14 minutes
+   * - C04
+     - e886381
+     - CI from a fresh clone with an empty HOME, with the carry cells and the channel read registers
+     - -9.277 (before repair)
+     -
+     -
+     -
+     -
+     -
+     - 19 passed, 0 failed, about 17 minutes

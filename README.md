@@ -129,4 +129,4 @@ negative case, the scan stage's negative cases, the shift simulation through
 every chain and the four-state simulation, each with its negative case, and
 `signoff run --early` on the placed database. It closes with a line
 `ci: N passed, N failed`. From a fresh clone with an empty HOME it took about
-14 minutes at commit 4f5667f (run C03, 19 passed, 0 failed).
+17 minutes at commit e886381 (run C04, 19 passed, 0 failed).
