@@ -187,7 +187,7 @@ for {set round 0} {$round < 4} {incr round} {
 puts "$pads pad buffers, [format %.3f $pad_delay] ns each"
 
 # MACRO HOOKUP
-# Each macro gets a buffer of its own below its clock pins, on the net that feeds the capture flops' leaf
+# Each macro gets a buffer of its own beside its clock pins, on the net that feeds the capture flops' leaf
 # buffer nearest to the pins, so that it is clocked with them. An early macro moves up a level, past full
 # nets, until it arrives no later than the earliest of its capture flops.
 set clock_pins {}
@@ -225,7 +225,12 @@ dict for {name pins} $macros {
         error "$name: no leaf of its [dict size $captures] capture flops has room for the macro's clock buffer"
     }
     set master [[[$block findInst $leaf] getMaster] getName]
-    set net [add_buffer ${name}_clock $master $pin_x [expr {[[$macro getBBox] yMin] - 10 * $dbu}] $feed]
+    # The buffer stands in the channel beside the clock pins. Below the macro, its wire up the
+    # channel slowed the clock edge at the pins so far that the macro's hold time rose from 0.19 to
+    # 0.76 ns at the fast corner on the routed estimate (run R19).
+    lassign [centre [$macro getBBox]] macro_x
+    set side [expr {$pin_x > $macro_x ? 1 : -1}]
+    set net [add_buffer ${name}_clock $master [expr {$pin_x + $side * ($macro_halo + 5.0) * $dbu}] $pin_y $feed]
     foreach iterm $pins {
         $iterm connect $net
     }

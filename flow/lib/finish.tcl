@@ -24,6 +24,10 @@ set fd [open $timing_report w]
 puts $fd "setup worst slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"
 puts $fd "setup total negative slack [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ns"
 puts $fd "hold worst slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ns"
+
+# The 8.0 ns revision takes 0.323 ns from every setup path.
+set eco_paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.323]
+puts $fd "setup endpoints below +0.323 ns: [llength $eco_paths]"
 close $fd
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $timing_report
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end >> $timing_report
