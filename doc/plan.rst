@@ -588,7 +588,10 @@ and every clock gate, so the gated trees grow from the same point. Branches
 that arrive early get pad buffers until each branch's mean arrival is within
 half a buffer of the slowest. Each macro gets a buffer of its own on the net
 that feeds the leaf buffer of its capture flops, and the 512x64 macro moves up
-the tree until it is clocked no later than its earliest capture flop.
+the tree until it is clocked no later than its earliest capture flop. The
+macro buffer stands in the channel beside the clock pins. Placed below the
+macro, its wire ran 370 um up the channel, and the slow edge at the pins raised
+the macro's hold time at the fast corner from 0.19 to 0.76 ns.
 
 Timing budgets
 --------------

@@ -79,6 +79,16 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(LIB_DIR)/global_route.tcl flow/$(BLOC
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(LIB_DIR)/route.tcl flow/$(BLOCK)/route.tcl $(SETUP)
 	$(call STAGE,5_route,$(OPENROAD) $(LIB_DIR)/route.tcl)
 
+# ROUTED REPAIR
+.PHONY: eco
+eco: $(BUILD)/5_2_eco.odb
+
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(LIB_DIR)/extract.tcl $(SETUP)
+	$(call STAGE,5_route_extract,env EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) $(LIB_DIR)/extract.tcl)
+
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_route.spef $(LIB_DIR)/eco.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
+	$(call STAGE,5_2_eco,$(OPENROAD) $(LIB_DIR)/eco.tcl)
+
 # FINAL DATABASE AND GDS
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds: $(BUILD)/5_route.odb $(LIB_DIR)/finish.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl $(SETUP) $(SDC)
 	$(call STAGE,6_finish,$(OPENROAD) $(LIB_DIR)/finish.tcl)
@@ -115,3 +125,17 @@ check-floorplan-bad: $(BUILD)/3_1_global_place.odb scripts/check_floorplan.tcl t
 .PHONY: power-sources
 power-sources: $(BUILD)/2_floorplan.odb $(LIB_DIR)/power_sources.tcl flow/$(BLOCK)/route.tcl
 	FEED_DB=$< $(OPENROAD) $(LIB_DIR)/power_sources.tcl
+
+# HAND-OFF VIEWS
+# Each timing view is written in a session with only its corner loaded.
+.PHONY: handoff
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/6_final.gds $(LIB_DIR)/handoff.tcl
+	mkdir -p $(HANDOFF) $(LOGS)
+	CORNERS=slow ABSTRACT=1 $(OPENROAD) $(LIB_DIR)/handoff.tcl > $(LOGS)/handoff_slow.log 2>&1
+	CORNERS=fast $(OPENROAD) $(LIB_DIR)/handoff.tcl > $(LOGS)/handoff_fast.log 2>&1
+	cp $(BUILD)/6_final.gds $(HANDOFF)/$(BLOCK).gds
+	cp $(BUILD)/6_final.v $(HANDOFF)/$(BLOCK).v
+	cp $(BUILD)/6_final.spef $(HANDOFF)/$(BLOCK).spef
+	cp constraints/$(BLOCK).func.sdc constraints/$(BLOCK).shift.sdc $(HANDOFF)/
+	test -s $(HANDOFF)/$(BLOCK).lef -a -s $(HANDOFF)/$(BLOCK)_slow.lib -a -s $(HANDOFF)/$(BLOCK)_fast.lib

@@ -25,6 +25,9 @@ new probe sweep of the bench catches control mutant 109. Mutants 5, 9, 15 and
 17 survive, and a port trace of every run showed no difference at the ports
 for 5, 9 and 15.
 
+S04 is the first whole sign-off run, on the routed database of run R21 at
+commit 309b904; see r21_routed_base.rst.
+
 One row per run that decided something. Slack is at the slow corner
 (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty, ideal clocks before
 the tree), hold at the fast corner. Overflow and DRC are empty until global
@@ -293,3 +296,13 @@ and detailed routing run.
      -
      -
      - 19 passed, 0 failed, about 17 minutes
+   * - R21
+     - 309b904
+     - final database and GDS
+     - -2.388
+     - -81.9
+     - -0.063
+     - 0
+     - 0 (router)
+     -
+     - r21_routed_base.rst

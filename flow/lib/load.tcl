@@ -7,6 +7,11 @@ read_lef $cell_lef
 foreach lef $macro_lefs {
     read_lef $lef
 }
+# A timing view is written with its own corner alone, because with both loaded the fast view
+# takes the slow clock-to-output.
+if {[info exists ::env(CORNERS)]} {
+    set corner_libs [dict filter $corner_libs key {*}$::env(CORNERS)]
+}
 define_corners {*}[dict keys $corner_libs]
 dict for {corner libs} $corner_libs {
     foreach lib $libs {

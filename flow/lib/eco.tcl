@@ -1,0 +1,177 @@
+source flow/lib/load.tcl
+source flow/$design/route.tcl
+source flow/$design/clock.tcl
+source flow/$design/eco.tcl
+set ::clock_tree_built 1
+set func_sdc $sdc_file
+set sdc_file $shift_sdc
+load_stage $eco_input
+foreach cell $dont_use_cells {
+    set_dont_use [get_lib_cells */$cell]
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_routing_layers -signal $route_layers
+dict for {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+if {![grt::have_routes]} {
+    error "$eco_input holds no global routes"
+}
+
+# EXTRACTED TIMING
+# Global-route parasitics come first, so that nets changed by the repair get an estimate from
+# their new global routes. Every other net keeps its extracted parasitics.
+estimate_parasitics -global_routing
+read_spef $eco_spef
+proc timing_figures {} {
+    list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+        [sta::time_sta_ui [sta::worst_slack_cmd min]]
+}
+
+# NETLIST BEFORE
+# Each net's pins and each cell's master and place, to find what the repair touched.
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    dict set before_nets [$net getName] [net_pins $net]
+}
+set before_cells [dict create]
+foreach inst [$block getInsts] {
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+}
+global_route -start_incremental
+
+# SHIFT MODE HOLD
+# In shift mode both clocks run at one period and are timed together, so the handshake
+# synchronizers' first stages see the APB clock tree's earlier arrival as a hold miss. Their
+# functional paths are bounded by a maximum delay, which the added delay leaves met.
+lassign [timing_figures] shift_setup shift_tns shift_hold
+puts [format "shift mode before: setup %.3f ns, hold %.3f ns" $shift_setup $shift_hold]
+if {$shift_hold < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_max_buffer_percent
+}
+
+# FUNCTIONAL MODE
+# The functional constraints replace every clock and budget of the shift mode. scan_en has no
+# case analysis there.
+unset_case_analysis [get_ports $scan_enable_port]
+read_constraints $func_sdc
+lassign [timing_figures] setup_before tns_before hold_before
+puts [format "functional mode before: setup %.3f ns, tns %.1f ns, hold %.3f ns" $setup_before $tns_before $hold_before]
+# On the extracted routes, single-strength gates drive nets of up to 0.14 pF with edges of 2 ns
+# (run R21), which the global-route estimate did not show.
+repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+if {$setup_before < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+}
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_max_buffer_percent
+}
+lassign [timing_figures] setup_repaired tns_repaired hold_repaired
+puts [format "functional mode after repair (estimate): setup %.3f ns, tns %.1f ns, hold %.3f ns" \
+    $setup_repaired $tns_repaired $hold_repaired]
+
+# PORT BUFFERS
+# The repair can leave a port wired straight to logic. Such a port gets its own buffer again.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {!$bare || ![llength [$net getITerms]]} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y]
+    incr port_buffers
+}
+puts "port buffers added: $port_buffers"
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# Every other cell is locked, so that its wires stay valid.
+set changed_cells {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} {
+        lappend changed_cells $name
+    } elseif {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed_cells $name
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name]} {
+        $inst setPlacementStatus [lindex [dict get $before_cells $name] 3]
+    }
+}
+check_placement -verbose
+connect_supplies
+
+# TOUCHED NETS
+# A net whose pins changed, or that reaches a new, resized or moved cell, loses its wires and is
+# routed again.
+set touched 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set name [$net getName]
+    set redo [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
+    if {!$redo} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set before [dict get $before_cells [$inst getName]]
+            if {[lindex $before 0] ne [[$inst getMaster] getName] || [lrange $before 1 2] ne [$inst getLocation]} {
+                set redo 1
+                break
+            }
+        }
+    }
+    if {$redo && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr touched
+    }
+}
+set added [expr {[llength [$block getInsts]] - [dict size $before_cells]}]
+puts "eco: [llength $changed_cells] new or resized cells, $added cells added, $touched nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# DETAILED ROUTE
+set drc_report $report_dir/eco_drc.rpt
+detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+set antennas [check_antennas -report_file $report_dir/eco_antennas.txt]
+set markers 0
+set fd [open $drc_report]
+foreach line [split [read $fd] \n] {
+    if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+    }
+}
+close $fd
+set routed [design_is_routed -verbose]
+
+# REPORTS
+set fd [open $report_dir/eco_timing.txt w]
+puts $fd [format "shift mode before: setup %.3f ns, hold %.3f ns" $shift_setup $shift_hold]
+puts $fd [format "functional mode before: setup %.3f ns, tns %.1f ns, hold %.3f ns" $setup_before $tns_before $hold_before]
+puts $fd [format "functional mode after repair, estimated on the changed nets: setup %.3f ns, tns %.1f ns, hold %.3f ns" \
+    $setup_repaired $tns_repaired $hold_repaired]
+puts $fd "[llength $changed_cells] new or resized cells, $added cells added, $port_buffers port buffers, $touched nets routed again"
+puts $fd "detailed route: $markers markers, $antennas antenna violations, routed $routed"
+close $fd
+if {$markers || $antennas || !$routed} {
+    write_db $build_dir/5_2_eco_failed.odb
+    error "eco route left $markers markers and $antennas antenna violations, routed $routed"
+}
+
+write_stage $eco_output

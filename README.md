@@ -10,11 +10,10 @@ in twelve IHP SG13G2 SRAM macros. The block is hardened flat in IHP SG13G2 for
 120 MHz, and a 125 MHz revision is planned as a timing ECO on the routed
 database.
 
-![clock tree database](runs/r19_cts.png)
+![routed database](runs/r21_final.png)
 
-Run R19 (commit d9df0e9) after the clock tree: the twelve macros in a wall
-along the north edge with their pin channels opening south, the read
-registers stacked at the channel mouths, and the logic below.
+Run R21 (commit 309b904), routed: the twelve macros in a wall along the north
+edge with their pin channels opening south, and the logic below.
 
 The specification is `doc/plan.rst`, the port and register view
 `doc/interface.rst`, the review table `doc/design_review.rst` and the
@@ -22,29 +21,23 @@ integration notes `doc/integration.rst`.
 
 ## Status
 
-**Not signed off.** The RTL, its bench, the model and the flow through
-global routing exist at full size, with scan chains stitched, the clock tree
-of the plan and hold repaired. Wide carry networks are now built from library
-cells, which brought setup after placement repair to -0.310 ns (run R18, the
-trial target of -0.42 ns is met) and after the tree to -0.691 ns at the slow
-corner with placement parasitics (run R19). The read registers of every macro
-stand in its channel, and global routing ends with no overflow (run R19). The
-global-route estimate after electrical repair is -1.070 ns of setup, worst on
-a freely placed write-data register, and -0.942 ns of hold at macro inputs,
-where the clock wire up the channel slows the edge at the macros' clock pins.
-The stage judged setup before its electrical repair and skipped setup repair
-(fixed since), and its hold repair was still running at the time of writing.
-A trial that placed the input registers under the channel mouths (run R20)
-made the placed and tree timing worse and is not taken. Detailed routing, GDS, power
-and IR, the whole sign-off run and the 125 MHz revision are open. RTL freeze
-is not declared, since the routed timing is not seen yet. Runs are listed in
-`runs/README.rst`, and `signoff/pending` is empty because no sign-off run with
-open items has been kept.
+**Not signed off.** The full-size design is routed with no DRC marker or
+antenna violation from the router, and has a GDS (run R21, commit 309b904).
+The first whole sign-off run (S04) on it ended SIGNOFF FAIL: setup -3.137 ns
+at the slow corner in func, hold misses in func (-0.075 ns) and shift
+(-0.687 ns), slew, capacitance and port-buffer misses, clock slew at typ on
+pclk leaves, IR drop 3.49% against 3%, 32 metal filler spacing markers in the
+DRC deck, and configuration entries for structure and crossings that were
+added after the run. Each is listed in `signoff/pending`. The routed repair
+stage (`make eco`) is written but has not completed a run, so the routed
+database is not repaired. RTL freeze is not declared. The 125 MHz revision is
+not built.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | WNS -0.691 ns, TNS -14.9 ns (placement parasitics) | d9df0e9, R19 | open |
-| core clock, setup at global route (estimate) | WNS >= 0 | WNS -1.070 ns after electrical repair, hold -0.942 ns at macro inputs | 293dd30, R19 | open |
+| core clock, setup and hold at sign-off (extracted) | WNS >= 0, hold >= 0 | setup -3.137 ns, hold -0.075 ns func, -0.687 ns shift | 309b904, S04 | open |
+| core clock, setup at global route (estimate) | WNS >= 0 | -0.216 ns after repair, hold -0.002 ns | 309b904, R21 | open |
 | trial placement WNS (first-pass target) | no worse than -0.42 ns | -0.310 ns after setup repair | d9df0e9, R18 and R19 | met |
 | hold at fast, after the tree | >= 0 | +0.050 ns (placement parasitics) | d9df0e9, R19 | met before routing |
 | channels per step at 120 MHz | >= 92 | 92 | a9d01db, S02 | met (RTL bench) |
@@ -58,9 +51,9 @@ open items has been kept.
 | clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | 2.124 ns, 0.273 ns slow; 1.029 ns, 0.182 ns fast | d9df0e9, R19 | met before routing |
 | port registers against mean arrival (own check) | <= 0.5 ns, aim 0.3 ns | 0.169 ns slow, 0.097 ns fast | d9df0e9, R19 | met before routing |
 | scan chains | 8 (7 clk, 1 pclk) | 7 of 769 or 770 flops, 1 of 95 | d9df0e9, R18 | met |
-| static IR drop | <= 3% per rail | not run | | open |
+| static IR drop | <= 3% per rail | 3.49% VDD, 3.49% VSS | 309b904, S04 | open |
 | global route overflow | none | 0 after 21 congestion iterations | 293dd30, R19 | met |
-| routing, DRC, LVS, GDS | clean | detailed routing not finished | | open |
+| routing, DRC, LVS, GDS | clean | router 0 markers, LVS pass, DRC deck 32 filler spacing markers | 309b904, R21 and S04 | open |
 | 125 MHz revision by ECO | sign-off within 4% | not built | | open |
 
 Known weaknesses: the four surviving mutants (5, 9, 15 and 17 of the sign-off
