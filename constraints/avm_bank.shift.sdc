@@ -5,8 +5,7 @@ if {![info exists shift_period]} {
     set shift_period 40.0
 }
 
-# Both clocks shift at the same period and phase, so paths between clk and pclk are timed as
-# synchronous in this mode.
+# Both clocks shift at the same period and phase.
 create_clock -name clk -period $shift_period [get_ports clk]
 create_clock -name pclk -period $shift_period [get_ports pclk]
 set_clock_uncertainty -setup 1.2 [all_clocks]
@@ -79,3 +78,10 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 8.0 -ignore_clock_latency -from [get_ports presetn]
 # presetn is held inactive during shift and has no hold relation to either clock.
 set_false_path -hold -from [get_ports presetn]
+# CLOCK CROSSINGS IN SHIFT
+# In shift, scan_en at 1 makes every scan flop load its scan input, and no chain runs between clk
+# and pclk (the scan stage stops on a chain that mixes the two clocks), so no data passes between
+# the clocks' registers in this mode. The functional paths between them, which end on data pins
+# that the scan mux deselects, are timed in func as crossings. Scan ports keep their budgets.
+set_false_path -from [all_registers -clock clk] -to [all_registers -clock pclk]
+set_false_path -from [all_registers -clock pclk] -to [all_registers -clock clk]

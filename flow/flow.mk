@@ -16,7 +16,7 @@ STAGE = mkdir -p $(LOGS); start=$$SECONDS; \
 	else tail -n 30 $(LOGS)/$(1).log; exit 1; fi
 
 LIB_DIR := flow/lib
-SETUP := flow/$(BLOCK)/setup.tcl $(LIB_DIR)/load.tcl
+SETUP := flow/$(BLOCK)/setup.tcl $(LIB_DIR)/load.tcl $(LIB_DIR)/parasitics.tcl
 SDC := $(wildcard constraints/$(BLOCK).func.sdc)
 RTL := $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); print(" ".join(d["files"]))' 2>/dev/null)
 
@@ -83,14 +83,15 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(LIB_DIR)/route.tcl flow/$(BLOCK)/ro
 .PHONY: eco
 eco: $(BUILD)/5_2_eco.odb
 
+# One extraction at nominal and a copy for each corner with its capacitance factor.
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(LIB_DIR)/extract.tcl $(SETUP)
-	$(call STAGE,5_route_extract,env EXTRACT_DB=$< EXTRACT_SPEF=$@ $(OPENROAD) $(LIB_DIR)/extract.tcl)
+	$(call STAGE,5_route_extract,env EXTRACT_DB=$< EXTRACT_STEM=$(BUILD)/5_route $(OPENROAD) $(LIB_DIR)/extract.tcl)
 
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_route.spef $(LIB_DIR)/eco.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
 	$(call STAGE,5_2_eco,$(OPENROAD) $(LIB_DIR)/eco.tcl)
 
 # FINAL DATABASE AND GDS
-$(BUILD)/6_final.odb $(BUILD)/6_final.gds: $(BUILD)/5_route.odb $(LIB_DIR)/finish.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl $(SETUP) $(SDC)
+$(BUILD)/6_final.odb $(BUILD)/6_final.gds: $(BUILD)/5_2_eco.odb $(LIB_DIR)/finish.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
 	$(call STAGE,6_finish,$(OPENROAD) $(LIB_DIR)/finish.tcl)
 
 $(BUILD)/reports/final.png: $(BUILD)/6_final.odb $(LIB_DIR)/image.tcl
@@ -130,7 +131,7 @@ power-sources: $(BUILD)/2_floorplan.odb $(LIB_DIR)/power_sources.tcl flow/$(BLOC
 # Each timing view is written in a session with only its corner loaded.
 .PHONY: handoff
 HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/6_final.gds $(LIB_DIR)/handoff.tcl
+handoff: $(BUILD)/6_final.gds $(LIB_DIR)/handoff.tcl $(SETUP)
 	mkdir -p $(HANDOFF) $(LOGS)
 	CORNERS=slow ABSTRACT=1 $(OPENROAD) $(LIB_DIR)/handoff.tcl > $(LOGS)/handoff_slow.log 2>&1
 	CORNERS=fast $(OPENROAD) $(LIB_DIR)/handoff.tcl > $(LOGS)/handoff_fast.log 2>&1

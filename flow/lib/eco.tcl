@@ -3,8 +3,6 @@ source flow/$design/route.tcl
 source flow/$design/clock.tcl
 source flow/$design/eco.tcl
 set ::clock_tree_built 1
-set func_sdc $sdc_file
-set sdc_file $shift_sdc
 load_stage $eco_input
 foreach cell $dont_use_cells {
     set_dont_use [get_lib_cells */$cell]
@@ -21,9 +19,9 @@ if {![grt::have_routes]} {
 
 # EXTRACTED TIMING
 # Global-route parasitics come first, so that nets changed by the repair get an estimate from
-# their new global routes. Every other net keeps its extracted parasitics.
+# their new global routes. Every other net keeps its extracted parasitics at each corner.
 estimate_parasitics -global_routing
-read_spef $eco_spef
+read_corner_spefs $eco_spef_stem
 proc timing_figures {} {
     list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -45,21 +43,9 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
-# SHIFT MODE HOLD
-# In shift mode both clocks run at one period and are timed together, so the handshake
-# synchronizers' first stages see the APB clock tree's earlier arrival as a hold miss. Their
-# functional paths are bounded by a maximum delay, which the added delay leaves met.
-lassign [timing_figures] shift_setup shift_tns shift_hold
-puts [format "shift mode before: setup %.3f ns, hold %.3f ns" $shift_setup $shift_hold]
-if {$shift_hold < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_max_buffer_percent
-}
-
 # FUNCTIONAL MODE
-# The functional constraints replace every clock and budget of the shift mode. scan_en has no
-# case analysis there.
-unset_case_analysis [get_ports $scan_enable_port]
-read_constraints $func_sdc
+# Shift mode needs no repair of its own: its only paths beyond the functional ones are the chains
+# and the scan ports, whose hold the functional hold repair covers with the same clock trees.
 lassign [timing_figures] setup_before tns_before hold_before
 puts [format "functional mode before: setup %.3f ns, tns %.1f ns, hold %.3f ns" $setup_before $tns_before $hold_before]
 # On the extracted routes, single-strength gates drive nets of up to 0.14 pF with edges of 2 ns
@@ -162,7 +148,6 @@ set routed [design_is_routed -verbose]
 
 # REPORTS
 set fd [open $report_dir/eco_timing.txt w]
-puts $fd [format "shift mode before: setup %.3f ns, hold %.3f ns" $shift_setup $shift_hold]
 puts $fd [format "functional mode before: setup %.3f ns, tns %.1f ns, hold %.3f ns" $setup_before $tns_before $hold_before]
 puts $fd [format "functional mode after repair, estimated on the changed nets: setup %.3f ns, tns %.1f ns, hold %.3f ns" \
     $setup_repaired $tns_repaired $hold_repaired]

@@ -1,7 +1,8 @@
 source flow/lib/load.tcl
 source flow/$design/route.tcl
+source flow/$design/eco.tcl
 set ::clock_tree_built 1
-load_stage $build_dir/5_route.odb
+load_stage $eco_output
 
 # FILL CELLS
 filler_placement $fill_cells
@@ -15,10 +16,8 @@ write_def $build_dir/6_final.def
 write_verilog -remove_cells $fill_cells $build_dir/6_final.v
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $build_dir/6_final.spef
-read_spef $build_dir/6_final.spef
+write_corner_spefs $build_dir/6_final
+read_corner_spefs $build_dir/6_final
 set timing_report $report_dir/final_timing.txt
 set fd [open $timing_report w]
 puts $fd "setup worst slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"

@@ -180,6 +180,29 @@ def fill(region, cell, pitch_x, pitch_y, spacing):
         region = left
 
 
+def drop_close_fill(number, space):
+    """Delete every fill square that stands closer than the pattern's spacing to another.
+
+    Successive rounds and patterns each keep their spacing from what was placed before, but
+    corners of squares from different rounds can still meet closer (run S04: 33 metal filler
+    spacing markers in the kit's deck, M2Fil.b to M5Fil.b). Any square in such a pair goes.
+    """
+    close = filler(number).space_check(um(space)).extents()
+    doomed = {}
+    for box in close.each():
+        for instance in top.each_touching_inst(box.bbox()):
+            if instance.cell.name.startswith(f"{args.top}_fill_") and instance.cell.bbox().area() > 0:
+                shapes = instance.cell.shapes(stream.layer(number, FILLER))
+                if not shapes.is_empty():
+                    doomed[instance.to_s()] = instance
+    for instance in doomed.values():
+        instance.delete()
+    left = filler(number).space_check(um(space)).count()
+    if left:
+        fail(f"layer {number}: {left} fill spacing pairs left after dropping {len(doomed)} squares")
+    return len(doomed)
+
+
 die_layer = stream.find_layer(189, 4)
 die_box = top.bbox_per_layer(die_layer) if die_layer is not None else top.bbox()
 die_area = die_box.area()
@@ -217,6 +240,8 @@ if not args.no_fill:
             cell = fill_cell(f"{args.top}_fill_{name}_{round(square * 1000)}", [(number, db.Box(0, 0, um(square), um(square)))])
             fill(free, cell, square + spacing, square + spacing, spacing)
             free -= filler(number).sized(um(spacing))
+        dropped = drop_close_fill(number, min(spacing for _, spacing in patterns))
+        log(f"{name:10} {dropped} fill squares dropped for spacing")
         log(f"{name:10} {density(number, drawn):6.1f}% {density(number, drawn + filler(number)):6.1f}%   {filler(number).count():7}   ({time.time() - start:.0f} s)")
 
     # Activ squares of 3.4 um with a GatPoly bar 1.1 um to their right, on a 7.0 x 4.5 um pitch.

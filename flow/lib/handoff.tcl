@@ -1,7 +1,7 @@
 source flow/lib/load.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/6_final.odb
-read_spef $build_dir/6_final.spef
+read_corner_spefs $build_dir/6_final
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
 

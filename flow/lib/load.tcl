@@ -1,4 +1,5 @@
 source flow/$::env(BLOCK)/setup.tcl
+source flow/lib/parasitics.tcl
 file mkdir $build_dir $report_dir
 
 # LIBRARIES
@@ -54,11 +55,46 @@ proc connect_supplies {} {
     }
 }
 
+# WIRE ESTIMATES
+# The platform's layer and wire values for estimated parasitics are taken once for each corner,
+# with the corner's capacitance factor of the extraction (flow/lib/parasitics.tcl), so that the
+# estimates before routing time the slow corner at maximum and the fast at minimum capacitance as
+# the extracted timing does. Run R21 read 12% more wire capacitance extracted at slow than
+# estimated on global routes, and 28% more on nets above 20 fF.
+proc set_estimate_rc {} {
+    global corner_libs corner_cap_factors
+    set ::platform_rc_calls {}
+    rename ::set_layer_rc ::platform_set_layer_rc
+    rename ::set_wire_rc ::platform_set_wire_rc
+    proc ::set_layer_rc {args} { lappend ::platform_rc_calls [list ::set_layer_rc $args] }
+    proc ::set_wire_rc {args} { lappend ::platform_rc_calls [list ::set_wire_rc $args] }
+    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    rename ::set_layer_rc {}
+    rename ::set_wire_rc {}
+    rename ::platform_set_layer_rc ::set_layer_rc
+    rename ::platform_set_wire_rc ::set_wire_rc
+    if {![llength $::platform_rc_calls]} {
+        error "the platform's setRC.tcl set no layer or wire values"
+    }
+    foreach corner [dict keys $corner_libs] {
+        set factor [dict get $corner_cap_factors $corner]
+        foreach call $::platform_rc_calls {
+            lassign $call command arguments
+            set index [lsearch -exact $arguments -capacitance]
+            if {$index >= 0} {
+                incr index
+                lset arguments $index [expr {[lindex $arguments $index] * $factor}]
+            }
+            $command {*}$arguments -corner $corner
+        }
+    }
+}
+
 proc load_stage {database} {
     global sdc_file
     read_db $database
     read_constraints $sdc_file
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    set_estimate_rc
 }
 
 proc write_stage {database} {

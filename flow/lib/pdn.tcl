@@ -38,6 +38,57 @@ add_pdn_connect -grid macros -layers {Metal4 TopMetal1}
 
 pdngen
 
+# RAILS UNDER A METAL5 STRAP
+# pdngen gives a rail that runs under a Metal5 strap of its own net one capped stack for the
+# whole overlap, so the rail, up to 2,100 um long, is fed at a single point. Sign-off run S04
+# read 41.9 mV (3.49%) on such a rail against 2 mV on its neighbours. The capped stack is
+# repeated under every TopMetal1 via on that strap, where the other rails get their stacks too,
+# so each rail is fed every TopMetal1 pitch.
+proc via_of {sbox} {
+    set via [$sbox getTechVia]
+    if {$via eq "NULL"} {
+        set via [$sbox getBlockVia]
+    }
+    return $via
+}
+
+proc repeat_rail_stacks {block} {
+    set added 0
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        foreach swire [$net getSWires] {
+            set stacks {}
+            set top_vias {}
+            foreach sbox [$swire getWires] {
+                if {![$sbox isVia]} continue
+                set name [[via_of $sbox] getName]
+                if {[regexp {^via[1-4]_[2-5]_\d+_\d+_1_4_} $name]} {
+                    lappend stacks $sbox
+                } elseif {[string match via5_6_* $name]} {
+                    lappend top_vias $sbox
+                }
+            }
+            # Group the capped stack's cuts by their rail, then repeat them under every
+            # TopMetal1 via that stands over the rail within the overlap.
+            foreach sbox $stacks {
+                set name [[via_of $sbox] getName]
+                regexp {^via[1-4]_[2-5]_(\d+)_} $name -> overlap
+                lassign [$sbox getViaXY] x0 y0
+                set half [expr {$overlap / 2}]
+                foreach top $top_vias {
+                    lassign [$top getViaXY] x y
+                    if {[$top yMin] > $y0 || [$top yMax] < $y0} continue
+                    if {abs($x - $x0) > $half - 2000 || abs($x - $x0) < 5000} continue
+                    odb::dbSBox_create $swire [via_of $sbox] $x $y0 [$sbox getWireShapeType]
+                    incr added
+                }
+            }
+        }
+    }
+    return $added
+}
+puts "rail stacks repeated under TopMetal1 vias: [repeat_rail_stacks $block] vias"
+
 # SUPPLY CHECKS
 # check_power_grid stops the flow on a supply pin that the grid does not reach.
 foreach net {VDD VSS} {
