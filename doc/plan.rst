@@ -570,7 +570,11 @@ with macros included at the floorplan, with the core 20 um inside the die.
   south, with ``clk`` at the west end.
 - Signals use Metal1 to Metal5. The grid uses Metal1 rails, horizontal Metal5
   straps and vertical TopMetal1 straps, with the block's supply pins on
-  TopMetal1. TopMetal2 is left to the chip.
+  TopMetal1. TopMetal2 is left to the chip. Each rail takes a via stack to
+  TopMetal1 at every strap of its net. A rail that runs under a Metal5 strap of
+  its own net takes its stack to that strap, at the same places, since a stack
+  along the whole strap would close the vertical tracks of Metal2 to Metal4
+  over the row.
 
 Clock tree
 ----------
@@ -617,11 +621,19 @@ The ECO takes 0.323 ns from every setup slack (0.333 ns of period less the
 smaller uncertainty at 8.0 ns), so the base flow repairs setup to a margin of at
 least 0.33 ns at 8.333 ns.
 
+The slow corner is timed with wire capacitance 12% above nominal and the fast
+corner 12% below, both in the estimates before routing and on the extracted
+routes. The last setup and hold misses are repaired on the routed database,
+with its extracted parasitics, before fill.
+
 Test
 ----
 
 Full scan with eight chains, seven in ``clk`` by placement and one in ``pclk``,
-none ending on a synchronizer's first stage, is inserted after synthesis.
+none ending on a synchronizer's first stage, is inserted after synthesis. In
+shift, ``scan_en`` selects every flop's scan input and no chain runs between
+the clocks, so the shift constraints time nothing between ``clk`` and ``pclk``
+registers; those paths are timed in ``func``.
 
 The testbench's workload runs 92 channels with a strobe every 600 cycles and
 prints the channels per step, the step length and the drain. A second sustained

@@ -24,6 +24,7 @@ set cts_root_buffer sg13g2_buf_16
 set cts_cluster_size $clock_fanout
 set cts_cluster_diameter 60
 set cts_buffer_distance 300 ;# 200 gave 0.24 ns more insertion and the same skew
+set leaf_move_distance 150 ;# um from a leaf buffer to the centre of its sinks
 
 # MACROS
 set macro_clock_pins {A_CLK B_CLK}

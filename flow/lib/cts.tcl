@@ -34,6 +34,15 @@ proc driver {net} {
     return NULL
 }
 
+proc driver_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
 # The clock input of a buffer or a clock gate
 proc input_net {inst} {
     if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
@@ -131,6 +140,33 @@ clock_tree_synthesis -clk_nets [lmap net [list $register_net {*}$gate_nets $apb_
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
     -apply_ndr none -repair_clock_nets
+
+# LEAVES AWAY FROM THEIR SINKS
+# On the sparse pclk tree the builder left leaf buffers at their branch point, up to 750 um from
+# their registers (run R21), and those leaf wires broke the clock slew limit at typ. A leaf buffer
+# more than the limit below from the centre of its sinks moves to that centre; its input wire
+# takes the distance instead, with a single load.
+set leaf_moves 0
+foreach inst [$block getInsts] {
+    set output [driver_net $inst]
+    if {![string match clkbuf_* [$inst getName]] || $output eq "NULL"} continue
+    set sinks [loads $output]
+    if {![llength $sinks] || [llength [lsearch -all -inline -glob [lmap iterm $sinks { [$iterm getInst] getName }] clkbuf_*]]} continue
+    set x 0.0
+    set y 0.0
+    foreach iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
+    }
+    set box [$inst getBBox]
+    set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2.0) + abs($y - ([$box yMin] + [$box yMax]) / 2.0)) / $dbu}]
+    if {$distance > $leaf_move_distance} {
+        $inst setLocation [expr {round($x)}] [expr {round($y)}]
+        incr leaf_moves
+    }
+}
+puts "$leaf_moves leaf buffers moved to their sinks"
 
 # BRANCH BALANCE
 # The builder balances no tree against another, and a gated tree starts a gate's delay late. Pad buffers
