@@ -82,6 +82,7 @@ check-clock-tree-bad: $(BUILD)/4_cts.odb scripts/check_clock_tree.tcl tests/case
 # SIGN-OFF
 # Rebuilds every result from the checkout, then runs the sign-off command and the own checks.
 # Each step runs even when an earlier one fails, and the target fails if any did.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 .PHONY: signoff
 SIGNOFF_OWN_CHECKS := check-reset-structure check-floorplan check-scan-shift check-four-state check-clock-tree
 
@@ -90,7 +91,7 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory power-sources
 	git diff --exit-code --stat signoff/avm_bank.power.toml
 	failed=0; \
-	signoff run signoff/avm_bank.toml -j 8 --out build/signoff/avm_bank 2>&1 | tee $(LOGS)/signoff.log || failed=1; \
+	signoff run signoff/avm_bank.toml -j 8 --out build/signoff/avm_bank $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || failed=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/6_final.odb SHIFT_DB=$(BUILD)/6_final.odb || failed=1; \
 	done; \
