@@ -64,7 +64,11 @@ puts [format "functional mode after repair (estimate): setup %.3f ns, tns %.1f n
 
 # PORT BUFFERS
 # The repair can leave a port wired straight to logic. Such a port gets its own buffer again.
+# The net keeps the port and its name; the logic moves to a new net behind the buffer.
+# insert_buffer crashed here on port nets (signal 11 in makeNewInstName, R21 trial).
 set port_buffers 0
+set port_master [[ord::get_db] findMaster $port_buffer]
+set core [$block getCoreArea]
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -76,9 +80,24 @@ foreach bterm [$block getBTerms] {
     }
     if {!$bare || ![llength [$net getITerms]]} continue
     set box [$bterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
+    set inst [odb::dbInst_create $block $port_master port_buffer_$port_buffers]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set logic [odb::dbNet_create $block port_net_$port_buffers]
+    $logic setSigType SIGNAL
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+        $iterm connect $logic
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $logic
+    } else {
+        [$inst findITerm A] connect $logic
+        [$inst findITerm X] connect $net
+    }
     incr port_buffers
 }
 puts "port buffers added: $port_buffers"
