@@ -28,6 +28,12 @@ for 5, 9 and 15.
 S04 is the first whole sign-off run, on the routed database of run R21 at
 commit 309b904; see r21_routed_base.rst.
 
+S05 is ``--only structure,crossings`` on the R21 database at commit cb6a5f7,
+with the [[allow]] entry for the unread low address bits and the [[crossing]]
+entries: both checks passed every item and failed only on their pending rows,
+which were then removed. The reports of S04 were read again for the causes of
+its misses; see s04_diagnosis.rst.
+
 One row per run that decided something. Slack is at the slow corner
 (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty, ideal clocks before
 the tree), hold at the fast corner. Overflow and DRC are empty until global
