@@ -640,3 +640,12 @@ prints the channels per step, the step length and the drain. A second sustained
 run uses 96 channels with a strobe every 625 cycles, for the 125 MHz revision,
 whose sign-off configuration must hold its figures to at least 96 channels and at
 most 625 cycles.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ef45ad5: ``rtl/`` and the issue-table generator are
+unchanged from there on. The routed runs and the first whole sign-off run
+(S04) called for no RTL change; their misses are in the layout and the flow.
+A later RTL change needs a reason from a report, a review finding or a failing
+test, written in its commit message, and the 125 MHz revision changes no RTL.
