@@ -21,23 +21,29 @@ integration notes `doc/integration.rst`.
 
 ## Status
 
-**Not signed off.** The full-size design is routed with no DRC marker or
-antenna violation from the router, and has a GDS (run R21, commit 309b904).
-The first whole sign-off run (S04) on it ended SIGNOFF FAIL: setup -3.137 ns
-at the slow corner in func, hold misses in func (-0.075 ns) and shift
-(-0.687 ns), slew, capacitance and port-buffer misses, clock slew at typ on
-pclk leaves, IR drop 3.49% against 3%, 32 metal filler spacing markers in the
-DRC deck, and configuration entries for structure and crossings that were
-added after the run. Each is listed in `signoff/pending`. The routed repair
-stage (`make eco`) is written but has not completed a run, so the routed
-database is not repaired. RTL freeze is not declared. The 125 MHz revision is
-not built.
+**Not signed off.** RTL freeze is declared at commit ef45ad5 (`doc/plan.rst`,
+RTL freeze). Run R22 rebuilt the design from a clean checkout (commit 88b5de2
+and the flow commits that followed it, see `runs/r22_clean_checkout.rst`) with
+the fixes that the first whole sign-off run (S04, on run R21) called for: rails
+under Metal5 straps fed at every TopMetal1 via (S04: 3.49% IR drop), estimates
+and extraction at the corner capacitance factors that sign-off uses (S04 read
+-3.137 ns where the flow's nominal extraction read -2.388 ns), a 0.75 ns limit
+on data edges in repair, clock leaf buffers moved to their sinks, dropped fill
+squares that broke the filler spacing rule, and no timing between the two
+clocks' registers in shift. R22 routed with no overflow, no marker and no
+antenna violation; on its extracted routes setup reads -2.112 ns and hold
+-0.066 ns before the routed repair stage. The routed repair stage (`make eco`)
+is part of `make signoff` from now on. Its trial on R21 took setup from -3.137
+to -0.467 ns (estimate on the changed nets) before routing again. The
+structure and crossings checks pass (run S05). Open items are in
+`signoff/pending`. The 125 MHz revision is not built.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | WNS -0.691 ns, TNS -14.9 ns (placement parasitics) | d9df0e9, R19 | open |
 | core clock, setup and hold at sign-off (extracted) | WNS >= 0, hold >= 0 | setup -3.137 ns, hold -0.075 ns func, -0.687 ns shift | 309b904, S04 | open |
-| core clock, setup at global route (estimate) | WNS >= 0 | -0.216 ns after repair, hold -0.002 ns | 309b904, R21 | open |
+| core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | -0.604 ns after repair, hold -0.009 ns | 88b5de2 and cb6a5f7, R22 | open |
+| core clock, setup and hold on the extracted routes before routed repair | WNS >= 0, hold >= 0 | setup -2.112 ns, TNS -22.0 ns, hold -0.066 ns | a16ad8b, R22 | open |
 | trial placement WNS (first-pass target) | no worse than -0.42 ns | -0.310 ns after setup repair | d9df0e9, R18 and R19 | met |
 | hold at fast, after the tree | >= 0 | +0.050 ns (placement parasitics) | d9df0e9, R19 | met before routing |
 | channels per step at 120 MHz | >= 92 | 92 | a9d01db, S02 | met (RTL bench) |
@@ -52,9 +58,10 @@ not built.
 | port registers against mean arrival (own check) | <= 0.5 ns, aim 0.3 ns | 0.169 ns slow, 0.097 ns fast | d9df0e9, R19 | met before routing |
 | scan chains | 8 (7 clk, 1 pclk) | 7 of 769 or 770 flops, 1 of 95 | d9df0e9, R18 | met |
 | static IR drop | <= 3% per rail | 3.49% VDD, 3.49% VSS | 309b904, S04 | open |
-| global route overflow | none | 0 after 21 congestion iterations | 293dd30, R19 | met |
-| routing, DRC, LVS, GDS | clean | router 0 markers, LVS pass, DRC deck 32 filler spacing markers | 309b904, R21 and S04 | open |
+| global route overflow | none | 0 | 88b5de2 and cb6a5f7, R22 | met |
+| routing, DRC, LVS, GDS | clean | router 0 markers and 0 antenna violations (R22); LVS pass, DRC deck 32 filler spacing markers (S04) | R22; 309b904, S04 | open |
 | 125 MHz revision by ECO | sign-off within 4% | not built | | open |
+| RTL freeze | declared | at ef45ad5 | a16ad8b | met |
 
 Known weaknesses: the four surviving mutants (5, 9, 15 and 17 of the sign-off
 draw) have no test that catches them. A port trace of every run shows no
@@ -63,8 +70,7 @@ inside its APB transfer, which the interface leaves open. Slack figures before
 routing rest on placement estimates. The SRAM fast views are at -55 C where
 the fast corner is -40 C. The macro input registers (address, enables, write
 data) are placed freely, and their nets reach the channels from far away,
-which sets the global-route estimate. Each macro's clock buffer stands below
-the macro, 370 um from its clock pins. The carry networks of library cells
+which sets the global-route estimate. The carry networks of library cells
 cost 13% of cell area.
 
 ## Layout
