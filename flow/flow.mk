@@ -91,8 +91,10 @@ $(BUILD)/5_2_eco.odb: $(BUILD)/5_route.spef $(LIB_DIR)/eco.tcl flow/$(BLOCK)/eco
 	$(call STAGE,5_2_eco,$(OPENROAD) $(LIB_DIR)/eco.tcl)
 
 # FINAL DATABASE AND GDS
-$(BUILD)/6_final.odb $(BUILD)/6_final.gds: $(BUILD)/5_2_eco.odb $(LIB_DIR)/finish.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
-	$(call STAGE,6_finish,$(OPENROAD) $(LIB_DIR)/finish.tcl)
+# FINISH_INPUT=$(BUILD)/5_route.odb finishes without the routed repair, to judge a routed run alone.
+FINISH_INPUT ?= $(BUILD)/5_2_eco.odb
+$(BUILD)/6_final.odb $(BUILD)/6_final.gds: $(FINISH_INPUT) $(LIB_DIR)/finish.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
+	$(call STAGE,6_finish,env FINISH_DB=$(FINISH_INPUT) $(OPENROAD) $(LIB_DIR)/finish.tcl)
 
 $(BUILD)/reports/final.png: $(BUILD)/6_final.odb $(LIB_DIR)/image.tcl
 	rm -f $@

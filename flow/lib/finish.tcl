@@ -2,7 +2,7 @@ source flow/lib/load.tcl
 source flow/$design/route.tcl
 source flow/$design/eco.tcl
 set ::clock_tree_built 1
-load_stage $eco_output
+load_stage $::env(FINISH_DB)
 
 # FILL CELLS
 filler_placement $fill_cells
