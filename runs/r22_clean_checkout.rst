@@ -49,3 +49,53 @@ netlist.
      - 0 markers, 0 antenna violations after two rounds, 5,635 s, 64% utilization
 
 The grid stage repeated 1,891 rail stacks (7,564 vias) under the Metal5 straps.
+
+Routed repair
+-------------
+
+The routed repair stage read the extracted routes at each corner (slow at 1.12
+and fast at 0.88 times nominal capacitance) and repaired in the functional
+mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - before: setup, TNS, hold (ns)
+     - after repair, estimated on the changed nets
+     - cells new or resized, added, port buffers
+     - detailed route
+   * - R21 (trial, 6 threads)
+     - -3.137, -172.0, -0.075
+     - -0.467, -3.0, +0.055
+     - 2,900, 2,327, 54
+     - 76,854 violations after the first pass, 2,624 after the sixth,
+       over 80 minutes; not converged when this record was written
+   * - R22 (8 threads)
+     - -2.112, -22.0, -0.066
+     - -0.591, -3.3, +0.050
+     - 1,724, 1,383, 59
+     - 67,875 violations after the first pass; stopped there, since at the
+       pace of the R21 trial it would not have ended in time for sign-off
+
+Without the 0.75 ns edge limit, the first trial on R21 reached only -2.321 ns:
+repair_timing cannot size a single-strength cell that has no stronger variant
+(o21ai_1, a221oi_1, nand4_1), and did not buffer behind it. That trial then
+crashed in insert_buffer on a port net (signal 11 in makeNewInstName), and the
+port buffers are now made by database edits.
+
+The router treats the repaired database as a new problem: the first pass of
+the incremental detailed route found more violations than the first pass of
+the full route of R21 (42,148), and the passes after it converge slowly. The
+stage stays in the flow and ``make signoff`` runs it by default; the sign-off
+run S06 of R22 was made with ``FINISH_INPUT`` set to the routed database
+without repair.
+
+The worst path left after the repair estimate on R22 runs from
+``u_seq.phase[1]`` to ``u_apb.u_core.state[7]`` (five more APB core control
+flops share it): from the sequencer phase across the die through about twenty
+buffers, then a chain of wide gates (nor4_2, nand4_1, or4_2, nor4_2, nand4_1)
+into the APB core's state. On the extracted routes before repair it arrived at
+12.01 ns against a capture clock at 10.35 ns. Buffering cannot remove that
+logic depth; a register on the path in the RTL is the next step, which the
+RTL freeze allows with this report as its reason. It is not done yet.
