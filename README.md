@@ -10,9 +10,9 @@ in twelve IHP SG13G2 SRAM macros. The block is hardened flat in IHP SG13G2 for
 120 MHz, and a 125 MHz revision is planned as a timing ECO on the routed
 database.
 
-![routed database](runs/r21_final.png)
+![routed database](runs/r22_final.png)
 
-Run R21 (commit 309b904), routed: the twelve macros in a wall along the north
+Run R22 (from a clean checkout, commits 88b5de2 to 3207f36), routed: the twelve macros in a wall along the north
 edge with their pin channels opening south, and the logic below.
 
 The specification is `doc/plan.rst`, the port and register view
