@@ -81,7 +81,9 @@ set_false_path -hold -from [get_ports presetn]
 # CLOCK CROSSINGS IN SHIFT
 # In shift, scan_en at 1 makes every scan flop load its scan input, and no chain runs between clk
 # and pclk (the scan stage stops on a chain that mixes the two clocks), so no data passes between
-# the clocks' registers in this mode. The functional paths between them, which end on data pins
-# that the scan mux deselects, are timed in func as crossings. Scan ports keep their budgets.
-set_false_path -from [all_registers -clock clk] -to [all_registers -clock pclk]
-set_false_path -from [all_registers -clock pclk] -to [all_registers -clock clk]
+# the clocks' registers in this mode. Those paths end on data pins that the scan mux deselects;
+# they are bounded to 8.0 ns as in func, and have no hold requirement. Scan ports keep their budgets.
+set_max_delay 8.0 -ignore_clock_latency -from [all_registers -clock clk] -to [all_registers -clock pclk]
+set_false_path -hold -from [all_registers -clock clk] -to [all_registers -clock pclk]
+set_max_delay 8.0 -ignore_clock_latency -from [all_registers -clock pclk] -to [all_registers -clock clk]
+set_false_path -hold -from [all_registers -clock pclk] -to [all_registers -clock clk]
