@@ -632,8 +632,8 @@ Test
 Full scan with eight chains, seven in ``clk`` by placement and one in ``pclk``,
 none ending on a synchronizer's first stage, is inserted after synthesis. In
 shift, ``scan_en`` selects every flop's scan input and no chain runs between
-the clocks, so the shift constraints time nothing between ``clk`` and ``pclk``
-registers; those paths are timed in ``func``.
+the clocks, so the shift constraints bound the paths between ``clk`` and
+``pclk`` registers to 8.0 ns with no hold requirement, as in ``func``.
 
 The testbench's workload runs 92 channels with a strobe every 600 cycles and
 prints the channels per step, the step length and the drain. A second sustained

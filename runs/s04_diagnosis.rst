@@ -76,7 +76,10 @@ All 47 hold misses in shift (-0.687 ns worst) run from ``pclk`` registers to
 ``clk`` registers, into data pins that ``scan_en`` deselects, for example
 ``u_apb.u_port.req_wdata[15]`` to ``u_apb.u_core.wdata[15]`` through the
 enable mux; ``clk`` arrives 1.2 ns after ``pclk`` there. No chain runs between
-the clocks, so the shift constraints now time nothing between the two clocks'
-registers, with the reason written above the exception. With that, the same
+the clocks, so the shift constraints now bound the paths between the two
+clocks' registers to 8.0 ns, as func does, with no hold requirement, and the
+reason written above the exceptions. A first version that left them untimed
+failed the early sign-off check in CI run C05 ('crossings/shift: no bound on
+the paths'), and was replaced at 62d2c1d. With that, the same
 database read +0.08 ns of hold at slow and -0.07 ns at fast in shift, the
 fast figure being the functional hold misses at the macro inputs.
