@@ -57,7 +57,7 @@ structure and crossings checks pass (run S05). Open items are in
 | clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | 2.124 ns, 0.273 ns slow; 1.029 ns, 0.182 ns fast | d9df0e9, R19 | met before routing |
 | port registers against mean arrival (own check) | <= 0.5 ns, aim 0.3 ns | 0.169 ns slow, 0.097 ns fast | d9df0e9, R19 | met before routing |
 | scan chains | 8 (7 clk, 1 pclk) | 7 of 769 or 770 flops, 1 of 95 | d9df0e9, R18 | met |
-| static IR drop | <= 3% per rail | 3.49% VDD, 3.49% VSS | 309b904, S04 | open |
+| static IR drop | <= 3% per rail | 0.09% VDD, 0.13% VSS (S04: 3.49%) | 62d2c1d, R22 and S06 | met |
 | global route overflow | none | 0 | 88b5de2 and cb6a5f7, R22 | met |
 | routing, DRC, LVS, GDS | clean | router 0 markers and 0 antenna violations (R22); LVS pass, DRC deck 32 filler spacing markers (S04) | R22; 309b904, S04 | open |
 | 125 MHz revision by ECO | sign-off within 4% | not built | | open |
@@ -127,5 +127,7 @@ with the scan chains stitched, the floorplan and scan-target check and its
 negative case, the scan stage's negative cases, the shift simulation through
 every chain and the four-state simulation, each with its negative case, and
 `signoff run --early` on the placed database. It closes with a line
-`ci: N passed, N failed`. From a fresh clone with an empty HOME it took about
-17 minutes at commit e886381 (run C04, 19 passed, 0 failed).
+`ci: N passed, N failed`. From a fresh clone with an empty HOME it took 17
+minutes at commit 62d2c1d (run C06, 19 passed, 0 failed). Run C05 at 3207f36
+failed the early sign-off check on the shift constraints (18 passed, 1
+failed), which 62d2c1d fixed.
