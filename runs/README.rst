@@ -34,6 +34,15 @@ entries: both checks passed every item and failed only on their pending rows,
 which were then removed. The reports of S04 were read again for the causes of
 its misses; see s04_diagnosis.rst.
 
+S06 is ``make signoff FINISH_INPUT=build/avm_bank/5_route.odb
+SIGNOFF_ARGS=--record`` in the clean clone of run R22 at commit 62d2c1d: the
+whole sign-off run with 8 jobs (74 minutes) and then the own checks. It ended
+SIGNOFF FAIL with 23 checks passed; ir (0.09% VDD, 0.13% VSS), drc (0
+markers), clocks and record failed only on pending rows that had nothing left
+to hold, and slack and electrical stayed open. The own checks (reset
+structure, floorplan, scan shift through all eight chains, four-state,
+clock tree) all passed. See r22_clean_checkout.rst.
+
 One row per run that decided something. Slack is at the slow corner
 (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty, ideal clocks before
 the tree), hold at the fast corner. Overflow and DRC are empty until global
@@ -312,3 +321,43 @@ and detailed routing run.
      - 0 (router)
      -
      - r21_routed_base.rst
+   * - C05
+     - 3207f36
+     - CI from a fresh clone: early sign-off failed on the shift crossings
+     -
+     -
+     -
+     -
+     -
+     -
+     - 18 passed, 1 failed
+   * - C06
+     - 62d2c1d
+     - CI from a fresh clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - 19 passed, 0 failed, 17 minutes
+   * - R22
+     - 88b5de2 to 3207f36
+     - final database and GDS from a clean checkout, without the routed repair
+     - -2.112
+     - -22.0
+     - -0.066
+     - 0
+     - 0 (router), 0 (deck, S06)
+     - 1,192,500
+     - r22_clean_checkout.rst
+   * - S06
+     - 62d2c1d
+     - whole sign-off on R22 (make signoff, recorded)
+     - -2.112
+     - -22.02
+     - -0.037
+     -
+     - 0
+     -
+     - r22_clean_checkout.rst

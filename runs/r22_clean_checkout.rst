@@ -99,3 +99,36 @@ into the APB core's state. On the extracted routes before repair it arrived at
 12.01 ns against a capture clock at 10.35 ns. Buffering cannot remove that
 logic depth; a register on the path in the RTL is the next step, which the
 RTL freeze allows with this report as its reason. It is not done yet.
+
+Sign-off S06
+------------
+
+``make signoff FINISH_INPUT=build/avm_bank/5_route.odb SIGNOFF_ARGS=--record``
+in the clone at 62d2c1d finished the routed database without the routed repair
+and ran the whole sign-off and the own checks. Its first attempt stopped
+before sign-off, because the committed power feed points no longer matched
+their generator; the regenerated list was committed at c3642b4. A second
+attempt was stopped seven minutes in, when CI run C05 showed that the early
+check wanted a bound on the shift crossings (fixed at 62d2c1d).
+
+::
+
+    OPEN  slack        36 of 39 items passed, 354 s
+            fail setup/func/slow_1p08V_125C: -2.1119 ns (at least 0), u_seq.phase[1]$_DFF_PN0_/Q to u_apb.u_core.state[7]$_DFF_PN0_/D; 57 of 17070 endpoints miss, by 22.02 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.036906 ns (at least 0), sv_beta[22] to u_stream_in.beta[22]$_DFF_P_/D; 1 of 16966 endpoints miss
+    OPEN  electrical   8 of 19 items passed, 350 s
+            fail port_buffers: 25 ports meet logic with no buffer or pad between: inj_alpha[18], inj_alpha[22], inj_beta[10], ...
+    FAIL  ir           2 of 3 items passed, 1192 s
+            fail pending/*: nothing fails under the pending row avm_bank:ir: remove the row
+    FAIL  drc          3 of 4 items passed, 4392 s
+            fail pending/*: nothing fails under the pending row avm_bank:drc: remove the row
+    SIGNOFF FAIL avm_bank (not signed off): 23 passed; failed: ir, drc, clocks, record; open: slack, electrical
+
+Static IR drop read 0.09% on VDD and 0.13% on VSS (S04: 3.49%), at the 630 and
+635 feed points of the regenerated list. Power read 31.02 mW. The own clock
+check on the final database: clk insertion 2.130 ns and skew 0.280 ns at slow
+(1.042 and 0.193 ns at fast), port spread 0.178 ns; pclk insertion 1.165 ns,
+skew 0.186 ns. The clock slew limit at typ, which S04 failed on 11 pclk leaf
+pins, passed. The final report counts 246 setup endpoints below +0.323 ns.
+The rows for ir, drc, clocks and record were then removed from the pending
+list, and the slack and electrical rows were rewritten with these figures.
