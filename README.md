@@ -21,27 +21,28 @@ integration notes `doc/integration.rst`.
 
 ## Status
 
-**Not signed off.** RTL freeze is declared at commit ef45ad5 (`doc/plan.rst`,
-RTL freeze). Run R22 rebuilt the design from a clean checkout (commit 88b5de2
-and the flow commits that followed it, see `runs/r22_clean_checkout.rst`) with
-the fixes that the first whole sign-off run (S04, on run R21) called for: rails
-under Metal5 straps fed at every TopMetal1 via (S04: 3.49% IR drop), estimates
-and extraction at the corner capacitance factors that sign-off uses (S04 read
--3.137 ns where the flow's nominal extraction read -2.388 ns), a 0.75 ns limit
-on data edges in repair, clock leaf buffers moved to their sinks, dropped fill
-squares that broke the filler spacing rule, and no timing between the two
-clocks' registers in shift. R22 routed with no overflow, no marker and no
-antenna violation; on its extracted routes setup reads -2.112 ns and hold
--0.066 ns before the routed repair stage. The routed repair stage (`make eco`)
-is part of `make signoff` from now on. Its trial on R21 took setup from -3.137
-to -0.467 ns (estimate on the changed nets) before routing again. The
-structure and crossings checks pass (run S05). Open items are in
-`signoff/pending`. The 125 MHz revision is not built.
+**Not signed off.** The last whole sign-off run, S06 (`make signoff` in a
+clean checkout, run R22, commit 62d2c1d, recorded in `runs/signoff.csv`),
+ended SIGNOFF FAIL with 23 checks passed. Open: setup -2.112 ns at slow (57 of
+17,070 endpoints, worst from `u_seq.phase[1]` to `u_apb.u_core.state[7]`, a
+logic path across the die that needs a register in the RTL), hold -0.037 ns at
+fast on one input path, two macro data inputs over the slew limit, 15 macro
+outputs over 64 fF, and 25 output ports without a buffer. IR drop (0.09%),
+DRC (0 markers), LVS, clock slew, crossings, structure and the own checks
+passed; four checks failed only on pending rows that had nothing left to
+hold, removed since. S06 finished the routed database without the routed
+repair stage: that stage's repair reached -0.591 ns (estimate) on R22, but its
+detailed route had not converged when it was stopped (`runs/r22_clean_checkout.rst`).
+RTL freeze is declared at commit ef45ad5 (`doc/plan.rst`, RTL freeze). The
+fixes that S04 called for (grid rails, corner capacitance factors, data edge
+limit, clock leaves, fill spacing, shift crossings) are in
+`runs/s04_diagnosis.rst`. Open items are in `signoff/pending`. The 125 MHz
+revision is not built.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | WNS -0.691 ns, TNS -14.9 ns (placement parasitics) | d9df0e9, R19 | open |
-| core clock, setup and hold at sign-off (extracted) | WNS >= 0, hold >= 0 | setup -3.137 ns, hold -0.075 ns func, -0.687 ns shift | 309b904, S04 | open |
+| core clock, setup and hold at sign-off (extracted) | WNS >= 0, hold >= 0 | setup -2.112 ns (57 endpoints, TNS -22.02 ns), hold -0.037 ns func and shift (S04: -3.137, -0.075, -0.687 ns) | 62d2c1d, R22 and S06 | open |
 | core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | -0.604 ns after repair, hold -0.009 ns | 88b5de2 and cb6a5f7, R22 | open |
 | core clock, setup and hold on the extracted routes before routed repair | WNS >= 0, hold >= 0 | setup -2.112 ns, TNS -22.0 ns, hold -0.066 ns | a16ad8b, R22 | open |
 | trial placement WNS (first-pass target) | no worse than -0.42 ns | -0.310 ns after setup repair | d9df0e9, R18 and R19 | met |
@@ -54,14 +55,19 @@ structure and crossings checks pass (run S05). Open items are in
 | mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 19 of 20 | d28a300, S03 | met, four survivors without a test |
 | size | about 33,000 instances (plan) | 50,194 synthesized logic cells, 5,482 flops, 741,460 um2 | d9df0e9, R19 | planned size corrected |
 | die aspect, utilization at floorplan | 1.5:1, 52% | 1.499 (2397.60 x 1598.94 um), 52.0% | d9df0e9, R19 | met |
-| clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | 2.124 ns, 0.273 ns slow; 1.029 ns, 0.182 ns fast | d9df0e9, R19 | met before routing |
-| port registers against mean arrival (own check) | <= 0.5 ns, aim 0.3 ns | 0.169 ns slow, 0.097 ns fast | d9df0e9, R19 | met before routing |
+| clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | 2.130 ns, 0.280 ns slow; 1.042 ns, 0.193 ns fast (final database) | 62d2c1d, R22 and S06 | met |
+| clock slew at typ (sign-off) | <= 150 ps | met (S04: 162.6 ps on 11 pclk leaf pins) | 62d2c1d, S06 | met |
+| port registers against mean arrival (own check) | <= 0.5 ns, aim 0.3 ns | clk 0.178 ns slow, 0.104 ns fast; pclk 0.145 and 0.122 ns | 62d2c1d, R22 and S06 | met |
 | scan chains | 8 (7 clk, 1 pclk) | 7 of 769 or 770 flops, 1 of 95 | d9df0e9, R18 | met |
 | static IR drop | <= 3% per rail | 0.09% VDD, 0.13% VSS (S04: 3.49%) | 62d2c1d, R22 and S06 | met |
 | global route overflow | none | 0 | 88b5de2 and cb6a5f7, R22 | met |
-| routing, DRC, LVS, GDS | clean | router 0 markers and 0 antenna violations (R22); LVS pass, DRC deck 32 filler spacing markers (S04) | R22; 309b904, S04 | open |
+| routing, DRC, LVS, GDS | clean | router 0 markers, 0 antenna violations, LVS pass, DRC deck 0 markers (S04: 32 filler spacing markers) | 62d2c1d, R22 and S06 | met |
 | 125 MHz revision by ECO | sign-off within 4% | not built | | open |
 | RTL freeze | declared | at ef45ad5 | a16ad8b | met |
+| make signoff from a clean checkout | rebuilds all and runs every check | ran in the R22 clone with FINISH_INPUT set to the unrepaired routes; own checks passed | 62d2c1d, S06 | routed repair not in that run |
+| setup endpoints below +0.323 ns (review R7) | count recorded | 246 (R21: 291) | 62d2c1d, R22 | recorded |
+| electrical (slew, capacitance, port buffers) | none over | 2 slew, 15 capacitance pins, 25 ports without a buffer | 62d2c1d, S06 | open |
+| power on the workload | figure | 31.02 mW | 62d2c1d, S06 | recorded |
 
 Known weaknesses: the four surviving mutants (5, 9, 15 and 17 of the sign-off
 draw) have no test that catches them. A port trace of every run shows no
