@@ -77,7 +77,14 @@ routing rest on placement estimates. The SRAM fast views are at -55 C where
 the fast corner is -40 C. The macro input registers (address, enables, write
 data) are placed freely, and their nets reach the channels from far away,
 which sets the global-route estimate. The carry networks of library cells
-cost 13% of cell area.
+cost 13% of cell area. The routed repair stage's detailed route treats the repaired
+database as a new routing problem (R21 trial: 2,624 violations after the
+sixth pass, over 80 minutes), so `make signoff` has not yet run it to the end;
+`FINISH_INPUT=build/avm_bank/5_route.odb` finishes without it. The shift-mode
+paths between the two clocks' registers are bounded rather than hold-timed,
+with the reason in the shift constraints. The committed power feed points had
+drifted from their generator before S06; `make signoff` now stops on such a
+difference.
 
 ## Layout
 
@@ -110,7 +117,8 @@ root; the other tools come with the machine.
 make synth floorplan place     # flow to detailed placement with scan chains, databases in build/avm_bank/
 make repair                    # setup repair on the placement (about 15 minutes)
 make cts                       # clock tree, setup and hold repair (about 17 minutes)
-make global-route route finish # routing, final database and GDS
+make global-route route eco finish  # routing, routed repair, final database and GDS
+                               # (FINISH_INPUT=build/avm_bank/5_route.odb finishes without the repair)
 make signoff                   # everything from the checkout, the sign-off command and the own checks
 make check-clock-tree          # insertion, skew and port-register spread per corner
 make check-floorplan           # floorplan and scan targets on the placed database
