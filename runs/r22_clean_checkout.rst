@@ -69,8 +69,9 @@ mode:
      - -3.137, -172.0, -0.075
      - -0.467, -3.0, +0.055
      - 2,900, 2,327, 54
-     - 76,854 violations after the first pass, 2,624 after the sixth,
-       over 80 minutes; not converged when this record was written
+     - 76,854 violations after the first pass, 2,624 after the sixth
+       (80 minutes), 117 after the thirteenth and about 100 in the
+       fourteenth, four hours in; not ended when this record was written
    * - R22 (8 threads)
      - -2.112, -22.0, -0.066
      - -0.591, -3.3, +0.050
