@@ -80,9 +80,8 @@ module avm_apb_core (
     DECODE,
     REG_WRITE,
     MEM_REQUEST,
-    READ_1,
-    READ_2,
-    READ_3,
+    READ_2,     // second cycle after the grant
+    READ_3,     // third cycle after the grant: the macro's read register holds the word
     DONE
   } state_t;
 
@@ -229,10 +228,23 @@ module avm_apb_core (
 
   // TRANSFER SEQUENCE
   // A request that falls before its transfer is performed is dropped.
+  // The grant of a macro port comes from the engine's schedule across the die,
+  // so it is registered here before the sequence reads it: the access is made
+  // in the grant cycle, and the request is withdrawn in the cycle after, when
+  // granted_q is 1, so that one request makes one access.
   logic [11:0] target;
   logic        granted;
+  logic        granted_q;
 
   assign granted = |(mem_req & mem_grant);
+
+  always_ff @(posedge clk or negedge handshake_rst_n) begin
+    if (!handshake_rst_n) begin
+      granted_q <= 1'b0;
+    end else begin
+      granted_q <= granted;
+    end
+  end
 
   always_ff @(posedge clk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin
@@ -263,14 +275,11 @@ module avm_apb_core (
         MEM_REQUEST: begin
           if (!req_sync) begin
             state <= IDLE;
-          end else if (granted && write) begin
+          end else if (granted_q && write) begin
             state <= DONE;
-          end else if (granted) begin
-            state <= READ_1;
+          end else if (granted_q) begin
+            state <= READ_2;
           end
-        end
-        READ_1: begin
-          state <= READ_2;
         end
         READ_2: begin
           state <= READ_3;
@@ -331,7 +340,7 @@ module avm_apb_core (
   logic stage_commit;
 
   assign stage_load   = (state == DECODE) && req_sync && in_coef && write && !coef_half;
-  assign stage_commit = (state == MEM_REQUEST) && granted && target[COEF] && write;
+  assign stage_commit = (state == MEM_REQUEST) && granted_q && target[COEF] && write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -362,7 +371,7 @@ module avm_apb_core (
       mem_pending <= 1'b0;
     end else if ((state == DECODE) && req_sync && !decode_error && decode_mem) begin
       mem_pending <= 1'b1;
-    end else if (granted || !req_sync) begin
+    end else if (granted_q || !req_sync) begin
       mem_pending <= 1'b0;
     end
   end
@@ -379,7 +388,7 @@ module avm_apb_core (
   assign in_flight = ({1'b0, request_addr[6:0]} >= flight_first) && ({1'b0, request_addr[6:0]} < flight_end);
 
   always_comb begin
-    mem_req = target & {12{mem_pending}};
+    mem_req = target & {12{mem_pending & ~granted_q}};
     if (mem_write && in_flight) begin
       mem_req[5:0] = 6'b000000;
     end
@@ -437,7 +446,7 @@ module avm_apb_core (
       case (state)
         DECODE: ack <= req_sync && (decode_error || !(decode_mem || file_write));
         REG_WRITE: ack <= req_sync;
-        MEM_REQUEST: ack <= req_sync && granted && write;
+        MEM_REQUEST: ack <= req_sync && granted_q && write;
         READ_3: ack <= req_sync;
         DONE: ack <= req_sync;
         default: ack <= 1'b0;
