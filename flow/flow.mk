@@ -73,7 +73,7 @@ global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.gds $(BUILD)/reports/final.png
 
-$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(LIB_DIR)/global_route.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
+$(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(LIB_DIR)/global_route.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
 	$(call STAGE,5_1_grt,$(OPENROAD) $(LIB_DIR)/global_route.tcl)
 
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(LIB_DIR)/route.tcl flow/$(BLOCK)/route.tcl $(SETUP)
@@ -87,7 +87,7 @@ eco: $(BUILD)/5_2_eco.odb
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(LIB_DIR)/extract.tcl $(SETUP)
 	$(call STAGE,5_route_extract,env EXTRACT_DB=$< EXTRACT_STEM=$(BUILD)/5_route $(OPENROAD) $(LIB_DIR)/extract.tcl)
 
-$(BUILD)/5_2_eco.odb: $(BUILD)/5_route.spef $(LIB_DIR)/eco.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_route.spef $(LIB_DIR)/eco.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
 	$(call STAGE,5_2_eco,$(OPENROAD) $(LIB_DIR)/eco.tcl)
 
 # FINAL DATABASE AND GDS

@@ -4,4 +4,3 @@ set eco_input $build_dir/5_route.odb
 set eco_spef_stem $build_dir/5_route
 set eco_output $build_dir/5_2_eco.odb
 set eco_max_buffer_percent 4 ;# of all cells, the share that the 8.0 ns revision may add or move
-set port_buffer sg13g2_buf_4

@@ -11,6 +11,8 @@ set grt_repair_window 1.5 ;# ns below the setup margin within which setup is rep
 # 0.16 pF with 2.35 ns edges on the APB read path (-3.137 ns at sign-off), and sizing cannot help
 # a cell that has no stronger variant. Repair holds data edges to this instead, at the slow corner.
 set max_data_slew 0.75
+# Every digital port gets a buffer of this size at its pin, if the repairs left it bare.
+set port_buffer sg13g2_buf_4
 
 # ANTENNAS
 # Every repair after detailed routing reruns the router's first passes (6 to 12 minutes),

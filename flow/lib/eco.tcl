@@ -1,4 +1,5 @@
 source flow/lib/load.tcl
+source flow/lib/ports.tcl
 source flow/$design/route.tcl
 source flow/$design/clock.tcl
 source flow/$design/eco.tcl
@@ -63,43 +64,8 @@ puts [format "functional mode after repair (estimate): setup %.3f ns, tns %.1f n
     $setup_repaired $tns_repaired $hold_repaired]
 
 # PORT BUFFERS
-# The repair can leave a port wired straight to logic. Such a port gets its own buffer again.
-# The net keeps the port and its name; the logic moves to a new net behind the buffer.
-# insert_buffer crashed here on port nets (signal 11 in makeNewInstName, R21 trial).
-set port_buffers 0
-set port_master [[ord::get_db] findMaster $port_buffer]
-set core [$block getCoreArea]
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set bare 0
-    foreach iterm [$net getITerms] {
-        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-            set bare 1
-        }
-    }
-    if {!$bare || ![llength [$net getITerms]]} continue
-    set box [$bterm getBBox]
-    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_master getWidth])}]
-    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_master getHeight])}]
-    set inst [odb::dbInst_create $block $port_master port_buffer_$port_buffers]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    set logic [odb::dbNet_create $block port_net_$port_buffers]
-    $logic setSigType SIGNAL
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-        $iterm connect $logic
-    }
-    if {[$bterm getIoType] eq "INPUT"} {
-        [$inst findITerm A] connect $net
-        [$inst findITerm X] connect $logic
-    } else {
-        [$inst findITerm A] connect $logic
-        [$inst findITerm X] connect $net
-    }
-    incr port_buffers
-}
+# The repair can leave a port wired straight to logic again.
+set port_buffers [buffer_bare_ports $port_buffer eco_port_buffer]
 puts "port buffers added: $port_buffers"
 
 # PLACEMENT OF NEW AND RESIZED CELLS

@@ -1,4 +1,5 @@
 source flow/lib/load.tcl
+source flow/lib/ports.tcl
 source flow/$design/clock.tcl
 source flow/$design/route.tcl
 set ::clock_tree_built 1
@@ -47,13 +48,16 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
     set repaired 1
 }
-if {$repaired} {
-    global_route -start_incremental
+# Port buffers go in here, with the last netlist change before detailed routing.
+global_route -start_incremental
+set port_buffers [buffer_bare_ports $port_buffer grt_port_buffer]
+puts "port buffers added: $port_buffers"
+if {$repaired || $port_buffers} {
     detailed_placement
-    global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
     check_placement -verbose
     connect_supplies
 }
+global_route -end_incremental -congestion_report_file $report_dir/grt_congestion_repair.rpt
 
 # ANTENNAS
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin

@@ -1,0 +1,48 @@
+# PORT BUFFERS
+# Sign-off wants a buffer or pad on every digital port (S06: 25 output ports were wired straight
+# to logic after the repairs). A port whose net reaches anything but a buffer gets a buffer of
+# its own at its pin: the net keeps the port and its name, and the logic moves to a new net
+# behind the buffer. insert_buffer crashed on port nets (signal 11 in makeNewInstName, R21
+# trial), so the buffers are made by database edits. The caller legalises them and routes the
+# changed nets. Returns the number of buffers added.
+proc buffer_bare_ports {master_name prefix} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "port buffer master $master_name not found"
+    }
+    set core [$block getCoreArea]
+    set added 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare || ![llength [$net getITerms]]} continue
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        set inst [odb::dbInst_create $block $master ${prefix}_$added]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        set logic [odb::dbNet_create $block ${prefix}_net_$added]
+        $logic setSigType SIGNAL
+        foreach iterm [$net getITerms] {
+            $iterm disconnect
+            $iterm connect $logic
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $logic
+        } else {
+            [$inst findITerm A] connect $logic
+            [$inst findITerm X] connect $net
+        }
+        incr added
+    }
+    return $added
+}
