@@ -118,9 +118,38 @@ set added [expr {[llength [$block getInsts]] - [dict size $before_cells]}]
 puts "eco: [llength $changed_cells] new or resized cells, $added cells added, $touched nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
+# ROUTE MODE
+# The detailed router keeps a net that still has wires fixed in its first passes and routes only
+# the nets without. After a repair of more than a few hundred nets that was slower than routing
+# anew: on R21 (2,327 cells added) the first pass left 76,854 violations, more than the first
+# pass of the full route (42,148), and about 100 were left after fourteen passes and four hours.
+# Above eco_incremental_nets the stage therefore takes every signal and clock wire off and
+# routes the whole block again from the global routes, which the repair has just updated.
+set route_mode incremental
+if {$touched > $eco_incremental_nets} {
+    set route_mode full
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "eco: $touched nets touched, more than $eco_incremental_nets: all $cleared routed nets lose their wires"
+}
+
 # DETAILED ROUTE
 set drc_report $report_dir/eco_drc.rpt
-detailed_route -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
+set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas -report_file $report_dir/eco_antennas.txt] && $round < $antenna_rounds} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
+    connect_supplies
+    detailed_route {*}$route_args
+    incr round
+}
 set antennas [check_antennas -report_file $report_dir/eco_antennas.txt]
 set markers 0
 set fd [open $drc_report]
@@ -138,7 +167,7 @@ puts $fd [format "functional mode before: setup %.3f ns, tns %.1f ns, hold %.3f 
 puts $fd [format "functional mode after repair, estimated on the changed nets: setup %.3f ns, tns %.1f ns, hold %.3f ns" \
     $setup_repaired $tns_repaired $hold_repaired]
 puts $fd "[llength $changed_cells] new or resized cells, $added cells added, $port_buffers port buffers, $touched nets routed again"
-puts $fd "detailed route: $markers markers, $antennas antenna violations, routed $routed"
+puts $fd "detailed route ($route_mode): $markers markers, $antennas antenna violations after $round antenna rounds, routed $routed"
 close $fd
 if {$markers || $antennas || !$routed} {
     write_db $build_dir/5_2_eco_failed.odb
