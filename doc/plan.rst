@@ -649,3 +649,19 @@ unchanged from there on. The routed runs and the first whole sign-off run
 (S04) called for no RTL change; their misses are in the layout and the flow.
 A later RTL change needs a reason from a report, a review finding or a failing
 test, written in its commit message, and the 125 MHz revision changes no RTL.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - reason
+   * - 65f5607
+     - the APB core registers the memory grant (``granted_q``) before its
+       transfer sequence reads it; a memory write is acknowledged one cycle
+       later, and reads keep their timing
+     - sign-off S06 failed setup by 2.112 ns from ``u_seq.phase`` through the
+       macro grant logic into the APB core state, and the routed repair left
+       0.591 ns on the same path
