@@ -4,7 +4,10 @@ set route_layers Metal2-Metal5
 # Share of each layer held back from the global router. With 0.65 on Metal2 and 0.5 on Metal3
 # the nets into the macro channels overflowed at the channel mouths and over the macros' south
 # ends (run R18: 4,543 overflows after three iterations), while these values routed with none.
-set route_layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# Metal4 keeps no reserve: in run R23 three gcells in the pin channel between u_state_2 and
+# u_state_3 stayed one vertical track short and the router stopped refining (GRT-0230), while
+# Metal4, the channel's second vertical layer, was 21% used.
+set route_layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.0 Metal5 0.1}
 set congestion_iterations 100
 set grt_repair_window 1.5 ;# ns below the setup margin within which setup is repaired here
 # Liberty lets a cell drive edges of up to 2.5 ns. On the routed R21 single-strength gates drove
