@@ -15,9 +15,10 @@ database.
 Run R22 (from a clean checkout, commits 88b5de2 to 3207f36), routed: the twelve macros in a wall along the north
 edge with their pin channels opening south, and the logic below.
 
-The specification is `doc/plan.rst`, the port and register view
-`doc/interface.rst`, the review table `doc/design_review.rst` and the
-integration notes `doc/integration.rst`.
+The documents are in `doc/`: the specification (Converter model bank:
+specification), the port and register view (Converter model bank: interface),
+the review table (Design review) and the integration notes (Converter model
+bank: integration notes). Run records are in `runs/`.
 
 ## Status
 
