@@ -341,6 +341,16 @@ and detailed routing run.
      -
      -
      - 19 passed, 0 failed, 17 minutes
+   * - C07
+     - 60fb5e8
+     - CI from a fresh clone with an empty HOME, after the APB grant register
+     -
+     -
+     -
+     -
+     -
+     -
+     - 19 passed, 0 failed, 10 minutes
    * - R22
      - 88b5de2 to 3207f36
      - final database and GDS from a clean checkout, without the routed repair
