@@ -621,6 +621,13 @@ The ECO takes 0.323 ns from every setup slack (0.333 ns of period less the
 smaller uncertainty at 8.0 ns), so the base flow repairs setup to a margin of at
 least 0.33 ns at 8.333 ns.
 
+One path is given more than a cycle. An APB memory read loads the one-hot
+target at decode and captures the word in READ_3, at least four clock edges
+later, so the target's select paths to the read data register are a multicycle
+path of three cycles. The testbench asserts in every run that the target is
+unchanged in READ_3 and in the two cycles before it. The macro read registers
+still reach the read data register in one cycle.
+
 The slow corner is timed with wire capacitance 12% above nominal and the fast
 corner 12% below, both in the estimates before routing and on the extracted
 routes. The last setup and hold misses are repaired on the routed database,

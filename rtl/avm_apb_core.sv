@@ -439,6 +439,22 @@ module avm_apb_core (
     end
   end
 
+  // READ SELECT CHECK
+  // The constraints give the target's paths to ack_rdata three cycles, which holds only while the
+  // target is unchanged in READ_3 and in the two cycles before it.
+`ifndef SYNTHESIS
+  logic [11:0] target_before [2];
+
+  always_ff @(posedge clk) begin
+    target_before[0] <= target;
+    target_before[1] <= target_before[0];
+    if (state == READ_3) begin
+      assert ((target == target_before[0]) && (target == target_before[1]))
+        else $error("target %03h in READ_3 after %03h and %03h", target, target_before[0], target_before[1]);
+    end
+  end
+`endif
+
   always_ff @(posedge clk or negedge handshake_rst_n) begin
     if (!handshake_rst_n) begin
       ack <= 1'b0;
