@@ -77,14 +77,14 @@ set_output_delay {*}$pclk_outside -max $pclk_scan_budget [get_ports {scan_out[7]
 set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # CLK: APB MEMORY READ
-# The APB core loads its target select at decode and captures the memory word only in READ_3,
-# at least four clk edges later, so the select paths to the read data register get three cycles.
-# A testbench assertion checks in every run that the target is unchanged in READ_3 and the two
-# cycles before it.
 set apb_read_targets [get_cells {u_apb.u_core.target?*$_SDFF*}]
 set apb_read_data [get_pins {u_apb.u_core.ack_rdata?*$_DFF*/D}]
+# The APB core loads its target select at decode and captures the memory word only in READ_3,
+# at least four clk edges later, so the select paths to the read data register get three cycles.
+# An assertion in the APB core checks in every bench run that the target is unchanged in READ_3
+# and in the two cycles before it.
 set_multicycle_path -setup 3 -from $apb_read_targets -to $apb_read_data
-# Hold stays at the launch edge.
+# Hold of the same paths stays at the launch edge.
 set_multicycle_path -hold 2 -from $apb_read_targets -to $apb_read_data
 
 # CLOCK CROSSINGS
