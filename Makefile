@@ -83,8 +83,10 @@ check-clock-tree-bad: $(BUILD)/4_cts.odb scripts/check_clock_tree.tcl tests/case
 # Rebuilds every result from the checkout, then runs the sign-off command and the own checks.
 # Each step runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
-.PHONY: signoff
+# SIGNOFF_REVISION=0 leaves out the 125 MHz revision, which signoff-revision then runs alone.
+.PHONY: signoff signoff-revision
 SIGNOFF_OWN_CHECKS := check-reset-structure check-floorplan check-scan-shift check-four-state check-clock-tree
+SIGNOFF_REVISION ?= 1
 
 signoff: $(BUILD)/6_final.gds
 	mkdir -p $(LOGS)
@@ -95,4 +97,9 @@ signoff: $(BUILD)/6_final.gds
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/6_final.odb SHIFT_DB=$(BUILD)/6_final.odb || failed=1; \
 	done; \
+	if [ "$(SIGNOFF_REVISION)" = 1 ]; then $(MAKE) --no-print-directory signoff-revision || failed=1; fi; \
 	exit $$failed
+
+signoff-revision: $(ECO_BUILD)/6_final.gds
+	mkdir -p $(LOGS)
+	signoff run signoff/avm_bank_eco.toml -j 8 --out build/signoff/avm_bank_eco $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff_revision.log

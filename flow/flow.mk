@@ -96,6 +96,22 @@ FINISH_INPUT ?= $(BUILD)/5_2_eco.odb
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds: $(FINISH_INPUT) $(LIB_DIR)/finish.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
 	$(call STAGE,6_finish,env FINISH_DB=$(FINISH_INPUT) $(OPENROAD) $(LIB_DIR)/finish.tcl)
 
+# 125 MHZ REVISION
+# A timing ECO on the base's final database and its extracted routes, in a folder of its own.
+ECO_BUILD ?= $(BUILD)_eco
+ECO_PERIOD := 8.0
+ECO_ENV := BUILD=$(ECO_BUILD) CLK_PERIOD=$(ECO_PERIOD) ECO_INPUT=$(BUILD)/6_final.odb ECO_SPEF_STEM=$(BUILD)/6_final
+.PHONY: eco-revision
+eco-revision: $(ECO_BUILD)/6_final.gds
+
+ECO_STAGE = $(subst $(LOGS),$(ECO_BUILD)/logs,$(call STAGE,$(1),$(2)))
+
+$(ECO_BUILD)/5_2_eco.odb: $(BUILD)/6_final.odb $(LIB_DIR)/eco.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
+	$(call ECO_STAGE,5_2_eco,env $(ECO_ENV) $(OPENROAD) $(LIB_DIR)/eco.tcl)
+
+$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/5_2_eco.odb $(LIB_DIR)/finish.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
+	$(call ECO_STAGE,6_finish,env $(ECO_ENV) FINISH_DB=$(ECO_BUILD)/5_2_eco.odb $(OPENROAD) $(LIB_DIR)/finish.tcl)
+
 $(BUILD)/reports/final.png: $(BUILD)/6_final.odb $(LIB_DIR)/image.tcl
 	rm -f $@
 	$(call STAGE,final_image,env IMAGE_DB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_init -gui $(LIB_DIR)/image.tcl)

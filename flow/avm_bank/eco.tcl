@@ -1,7 +1,24 @@
 # ROUTED REPAIR
 # The base revision repairs its last misses on the routed database, before fill.
-set eco_input $build_dir/5_route.odb
-set eco_spef_stem $build_dir/5_route
 set eco_output $build_dir/5_2_eco.odb
 set eco_max_buffer_percent 4 ;# of all cells, the share that the 8.0 ns revision may add or move
 set eco_incremental_nets 300 ;# touched nets above which the routed repair routes the block anew
+if {[info exists ::env(CLK_PERIOD)]} {
+    # 125 MHz REVISION
+    # It starts from the base's final database and its extracted routes, and repairs only setup
+    # and hold, within the share of cells that the revision may add or move.
+    set clk_period $::env(CLK_PERIOD)
+    set eco_input $::env(ECO_INPUT)
+    set eco_spef_stem $::env(ECO_SPEF_STEM)
+    set eco_setup_margin 0.05
+    set eco_electrical 0
+    set eco_setup_args [list -max_buffer_percent 3]
+    set eco_hold_buffer_percent 1
+} else {
+    set eco_input $build_dir/5_route.odb
+    set eco_spef_stem $build_dir/5_route
+    set eco_setup_margin {} ;# the base flow's setup margin
+    set eco_electrical 1
+    set eco_setup_args {}
+    set eco_hold_buffer_percent $eco_max_buffer_percent
+}

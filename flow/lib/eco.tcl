@@ -4,7 +4,21 @@ source flow/$design/route.tcl
 source flow/$design/clock.tcl
 source flow/$design/eco.tcl
 set ::clock_tree_built 1
+if {$eco_setup_margin eq ""} {
+    set eco_setup_margin $setup_margin
+}
 load_stage $eco_input
+# A final database carries fill, which the repair needs room from.
+set fill_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] in $fill_cells} {
+        incr fill_count
+    }
+}
+if {$fill_count} {
+    remove_fillers
+    puts "fill cells removed: $fill_count"
+}
 foreach cell $dont_use_cells {
     set_dont_use [get_lib_cells */$cell]
 }
@@ -52,12 +66,15 @@ puts [format "functional mode before: setup %.3f ns, tns %.1f ns, hold %.3f ns" 
 # On the extracted routes, single-strength gates drive nets of up to 0.16 pF with edges of 2 ns
 # (run R21), which the global-route estimate did not show.
 set_max_transition $max_data_slew [current_design]
-repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
-if {$setup_before < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal
+if {$eco_electrical} {
+    repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+}
+if {$setup_before < $eco_setup_margin} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
+        {*}$eco_setup_args
 }
 if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_margin} {
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_max_buffer_percent
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $eco_hold_buffer_percent
 }
 lassign [timing_figures] setup_repaired tns_repaired hold_repaired
 puts [format "functional mode after repair (estimate): setup %.3f ns, tns %.1f ns, hold %.3f ns" \

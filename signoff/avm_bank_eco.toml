@@ -1,0 +1,41 @@
+include = ["signoff/avm_bank.limits.toml", "signoff/avm_bank.power.toml", "signoff/avm_bank.common.toml"]
+name = "avm_bank_eco"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/avm_bank/1_synth.v"
+odb = "build/avm_bank_eco/6_final.odb"
+gds = "build/avm_bank_eco/6_final.gds"
+
+# 125 MHZ REVISION
+[[mode]]
+name = "func"
+sdc = ["constraints/avm_bank.func.sdc"]
+vars = { clk_period = "8.0" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/avm_bank.shift.sdc"]
+
+[frozen]
+start = "build/avm_bank/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+reason = "the revision only resizes cells and adds or moves data-path buffers on the base's routed database; RTL, pins, macros and the clock tree stay as they are"
+
+[[goal]]
+figure = "period_ns"
+max = 8.0
+
+[[goal]]
+figure = "bench_step96_channels"
+min = 96
+
+[[goal]]
+figure = "bench_step96_cycles"
+max = 625
+
+[[goal]]
+figure = "eco_changed_pct"
+value = "(cells_added + cells_moved) * 100 / placed_cells"
+max = 4.0
