@@ -676,6 +676,21 @@ and register transfers in a harness outside the project, showed no difference
 for 5, 9, 15 and 92. For 17 the random run showed a step starting one cycle
 earlier when a strobe met the cycle in which the RUN write landed.
 
+125 MHz revision
+----------------
+
+The revision is a timing ECO on the base's final database. It reads the
+base's extracted routes at each corner, removes the fill, and repairs setup at
+8.0 ns to a margin of 0.05 ns with at most 3% of cells added as buffers, and
+hold with at most 1% more. Unchanged cells are locked while the new and
+resized ones are legalized, so the clock tree, the macros and the pins stay in
+place. The changed nets are routed again, or the whole block when more than
+300 nets changed, and the block is filled and written to GDS as in the base.
+Its sign-off configuration includes the same limits, freezes ports, logic,
+clock tree, pins and outline against the base's final database, and adds the
+goals of the revision: a clock of at most 8.0 ns, 96 channels in at most 625
+cycles, and at most 4% of cells added or moved.
+
 RTL freeze
 ----------
 
