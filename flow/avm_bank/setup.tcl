@@ -66,6 +66,20 @@ set metal5_strap_pitch 68.04 ;# nine row pairs, an odd number
 set topmetal1_strap_width 2.2
 set topmetal1_strap_pitch 33.6 ;# a pair in every channel and across every SRAM supply bar
 
+# WIRE ESTIMATES
+# Resistance and capacitance per um of each routing layer, fitted by tools/calibrate_rc.py to the
+# nominal extraction of run R23's routes (26,612 nets of 50 um and more, median error 9%). The
+# platform's values carry 1.4 to 5.8 times this resistance and less than half of this Metal5
+# capacitance, so in run R22 the long nets on Metal5 read 1.5 ns faster on the global routes
+# (-0.604 ns) than extracted (-2.112 ns). Via values stay the platform's.
+set calibrated_layer_rc {
+    Metal2 {4.386e-04 1.626e-04}
+    Metal3 {4.406e-04 1.791e-04}
+    Metal4 {4.372e-04 1.803e-04}
+    Metal5 {4.389e-04 1.917e-04}
+}
+set calibrated_signal_rc {4.39e-04 1.776e-04} ;# mean of the four layers, weighted by routed length
+
 # PLACEMENT
 set place_density 0.60
 set min_routing_layer Metal1

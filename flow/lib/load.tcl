@@ -62,7 +62,7 @@ proc connect_supplies {} {
 # the extracted timing does. Run R21 read 12% more wire capacitance extracted at slow than
 # estimated on global routes, and 28% more on nets above 20 fF.
 proc set_estimate_rc {} {
-    global corner_libs corner_cap_factors
+    global corner_libs corner_cap_factors calibrated_layer_rc calibrated_signal_rc
     set ::platform_rc_calls {}
     rename ::set_layer_rc ::platform_set_layer_rc
     rename ::set_wire_rc ::platform_set_wire_rc
@@ -76,6 +76,32 @@ proc set_estimate_rc {} {
     if {![llength $::platform_rc_calls]} {
         error "the platform's setRC.tcl set no layer or wire values"
     }
+
+    # CALIBRATION
+    # The block's fitted values replace the platform's for the routing layers and signal wires.
+    set calibrated 0
+    set calls {}
+    foreach call $::platform_rc_calls {
+        lassign $call command arguments
+        set values {}
+        set layer_index [lsearch -exact $arguments -layer]
+        if {$command eq "::set_layer_rc" && $layer_index >= 0
+                && [dict exists $calibrated_layer_rc [lindex $arguments $layer_index+1]]} {
+            set values [dict get $calibrated_layer_rc [lindex $arguments $layer_index+1]]
+        } elseif {$command eq "::set_wire_rc" && "-signal" in $arguments} {
+            set values $calibrated_signal_rc
+        }
+        if {[llength $values]} {
+            lset arguments [lsearch -exact $arguments -resistance]+1 [lindex $values 0]
+            lset arguments [lsearch -exact $arguments -capacitance]+1 [lindex $values 1]
+            incr calibrated
+        }
+        lappend calls [list $command $arguments]
+    }
+    if {$calibrated != [dict size $calibrated_layer_rc] + 1} {
+        error "calibrated $calibrated of [expr {[dict size $calibrated_layer_rc] + 1}] platform wire values"
+    }
+    set ::platform_rc_calls $calls
     foreach corner [dict keys $corner_libs] {
         set factor [dict get $corner_cap_factors $corner]
         foreach call $::platform_rc_calls {
