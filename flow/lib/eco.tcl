@@ -131,8 +131,17 @@ foreach net [$block getNets] {
         incr touched
     }
 }
+# The repair itself takes the wires off the nets that it changes, so every net left without wires
+# counts, not only those cut here.
+set unrouted 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        incr unrouted
+    }
+}
 set added [expr {[llength [$block getInsts]] - [dict size $before_cells]}]
-puts "eco: [llength $changed_cells] new or resized cells, $added cells added, $touched nets to route again"
+puts "eco: [llength $changed_cells] new or resized cells, $added cells added, $touched nets cut, $unrouted nets to route"
+set touched $unrouted
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 
 # ROUTE MODE
