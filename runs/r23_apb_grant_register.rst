@@ -51,3 +51,113 @@ lowers a gcell's capacity further (Metal2 resources 447,195 with 0.15 in the
 channels, against 462,205 without). With Metal4 at 0 the route had no
 overflow after 17 congestion iterations; a side trial with Metal2 at 0.25 as
 well also had none after 14, and was stopped.
+
+Global and detailed route
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - notes
+   * - global route, before repair
+     - -0.547
+     -
+     - -0.213
+     - 1,661 nets over the 0.75 ns edge limit or a capacitance limit
+   * - global route, after repair, port buffers and antennas
+     - -1.056
+     - -1.7
+     - -0.056
+     - 0 overflow, 27 port buffers, 65 hold buffers, 1,513 s (R22: 5,450 s);
+       one endpoint below -0.22 ns, ``u_apb.u_core.ack_rdata[29]``
+   * - detailed route
+     -
+     -
+     -
+     - 44,808 violations after the first pass, 0 after the ninth, 0 markers
+       and 0 antenna violations after two antenna rounds, 3,075 s (R22:
+       5,635 s), 65% utilization
+
+The worst endpoint after global routing runs from the APB core's one-hot
+``target`` register through the select fan-out to every macro's read data
+and back to ``ack_rdata``. The target is loaded at decode and the word is
+captured in READ_3, four clock edges later, so the functional constraints now
+give those paths three cycles (66a7fe1), with an assertion in the APB core that
+the target is unchanged in READ_3 and the two cycles before (seen to fail with
+the target cleared in READ_2). On the same global routes the endpoint then
+reads +0.56 ns and the worst setup -0.221 ns (lane control registers). The
+stages up to detailed routing ran with the constraints without this exception;
+the clone was brought to the new constraints after routing and the stage
+outputs were marked current, so only the extraction and the stages after it
+read the exception.
+
+Extracted routes and routed repair
+----------------------------------
+
+The extraction at slow (1.12 times nominal capacitance) reads -0.775 ns, TNS
+-18.4 ns and hold -0.236 ns (R22: -2.112, -22.0, -0.066 ns). The worst path
+runs from ``u_apb.u_core.request_addr[6]`` through the in-flight compare to
+``u_state_0.b_din[31]``, through fan-out buffers of size 2 and 4 that drive
+0.12 to 0.18 pF.
+
+The routed repair's first attempt reached -0.107 ns setup and +0.052 ns hold
+(estimate), with 1,595 new or resized cells, 1,211 added and 20 port buffers,
+but counted only 6 nets to route again: the repair takes the wires off the
+nets that it changes before the stage compares them. It therefore kept the
+incremental route, whose first pass stood at 32,945 violations at 60%, and it
+was stopped after 13 minutes of routing. The count now takes every net left
+without wires (a2198df), and the stage was run again.
+
+Wire estimates against the extraction
+-------------------------------------
+
+``tools/calibrate_rc.py`` fitted resistance and capacitance per um of each
+layer to R23's routed DEF and nominal SPEF (26,612 nets of 50 um and more):
+
+::
+
+    layer     length (mm)  C (fF/um)  R (ohm/um)
+    Metal2         1308.1     0.1626      0.4386
+    Metal3         1875.4     0.1791      0.4406
+    Metal4          917.4     0.1803      0.4372
+    Metal5          968.1     0.1917      0.4389
+    capacitance fit: median error 9.2%, 90th percentile 25.3%
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - platform R (ohm/um)
+     - fitted R
+     - platform C (fF/um)
+     - fitted C
+   * - Metal2
+     - 2.535
+     - 0.439
+     - 0.169
+     - 0.163
+   * - Metal3
+     - 1.543
+     - 0.441
+     - 0.183
+     - 0.179
+   * - Metal4
+     - 0.631
+     - 0.437
+     - 0.166
+     - 0.180
+   * - Metal5
+     - 0.684
+     - 0.439
+     - 0.086
+     - 0.192
+
+The fitted values replace the platform's in the estimates from the next run
+(b100290). On R23's routed database they move the global-route estimate at
+slow from -0.221 to -0.301 ns, against -0.775 ns extracted, so most of the gap
+is elsewhere; the worst extracted paths are weak fan-out buffers on heavily
+loaded nets, which the estimate loads less. This is not resolved.
