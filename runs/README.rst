@@ -341,6 +341,16 @@ and detailed routing run.
      -
      -
      - 19 passed, 0 failed, 17 minutes
+   * - R23
+     - 65f5607 to 287638e
+     - detailed route from a clean checkout (APB grant register, port buffers at global route, no Metal4 reserve)
+     - -0.775 (extracted, with the read-target exception)
+     - -18.4
+     - -0.236
+     - 0
+     - 0 (router)
+     -
+     - r23_apb_grant_register.rst
    * - C07
      - 60fb5e8
      - CI from a fresh clone with an empty HOME, after the APB grant register
