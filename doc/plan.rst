@@ -715,3 +715,9 @@ Changes after the freeze:
      - sign-off S06 failed setup by 2.112 ns from ``u_seq.phase`` through the
        macro grant logic into the APB core state, and the routed repair left
        0.591 ns on the same path
+   * - 66a7fe1
+     - an assertion in the APB core, outside synthesis, that the read target
+       is unchanged in READ_3 and the two cycles before it
+     - the global-route report of run R23 ended on the target's select paths
+       to ``ack_rdata`` (-1.056 ns), which the constraints now give three
+       cycles, and a multicycle path needs an assertion or a proof

@@ -10,10 +10,11 @@ in twelve IHP SG13G2 SRAM macros. The block is hardened flat in IHP SG13G2 for
 120 MHz, and a 125 MHz revision is planned as a timing ECO on the routed
 database.
 
-![routed database](runs/r22_final.png)
+![routed database](runs/r23_final.png)
 
-Run R22 (from a clean checkout, commits 88b5de2 to 3207f36), routed: the twelve macros in a wall along the north
-edge with their pin channels opening south, and the logic below.
+Run R23 (from a clean checkout, commits 65f5607 to a2198df), final database
+without the routed repair: the twelve macros in a wall along the north edge
+with their pin channels between facing pairs, and the logic below.
 
 The documents are in `doc/`: the specification (Converter model bank:
 specification), the port and register view (Converter model bank: interface),
@@ -22,30 +23,39 @@ bank: integration notes). Run records are in `runs/`.
 
 ## Status
 
-**Not signed off.** The last whole sign-off run, S06 (`make signoff` in a
-clean checkout, run R22, commit 62d2c1d, recorded in `runs/signoff.csv`),
-ended SIGNOFF FAIL with 23 checks passed. Open: setup -2.112 ns at slow (57 of
-17,070 endpoints, worst from `u_seq.phase[1]` to `u_apb.u_core.state[7]`, a
-logic path across the die that needs a register in the RTL), hold -0.037 ns at
-fast on one input path, two macro data inputs over the slew limit, 15 macro
-outputs over 64 fF, and 25 output ports without a buffer. IR drop (0.09%),
-DRC (0 markers), LVS, clock slew, crossings, structure and the own checks
-passed; four checks failed only on pending rows that had nothing left to
-hold, removed since. S06 finished the routed database without the routed
-repair stage: that stage's repair reached -0.591 ns (estimate) on R22, but its
-detailed route had not converged when it was stopped (`runs/r22_clean_checkout.rst`).
-RTL freeze is declared at commit ef45ad5 (`doc/plan.rst`, RTL freeze). The
-fixes that S04 called for (grid rails, corner capacitance factors, data edge
-limit, clock leaves, fill spacing, shift crossings) are in
-`runs/s04_diagnosis.rst`. Open items are in `signoff/pending`. The 125 MHz
-revision is not built.
+**Not signed off.** The last whole sign-off run, S08 (`make signoff` on run
+R23 from a clean checkout, commit a2198df, finished without the routed repair,
+recorded in `runs/signoff.csv`), gave slack, electrical and clocks as open or
+failed items and every other check passed. Setup at slow is -0.775 ns on 83 of
+17,069 endpoints (TNS -18.35 ns; S06: -2.112 ns), worst from
+`u_apb.u_core.request_addr[6]` through the in-flight compare to
+`u_state_0.b_din[31]`. Hold is -0.236 ns at slow and -0.138 ns at fast on the
+write data of `u_vin_alpha` (13 endpoints). One macro data input is over its
+slew limit, 11 macro outputs are over 64 fF, and 3 `pclk` flop clock pins read
+229 ps of slew at typ, where one flop lies 1,000 um from its leaf buffer. Port
+buffers, IR drop (0.10% VDD), LVS, equivalence, crossings, structure and the
+own checks passed.
+
+The routed repair stage, which `make signoff` runs by default, repaired R23's
+extracted routes to -0.117 ns setup and +0.051 ns hold (estimate, 1,427 cells
+added), but its full re-route of the block converged too slowly for this run
+(79,379 violations after the first pass, 6,634 after the sixth, about 70
+minutes in), so S08 finished the routed database without it
+(`FINISH_INPUT=build/avm_bank/5_route.odb`).
+
+RTL freeze is declared at commit ef45ad5. Two changes followed it, each with
+its reason in the specification (RTL freeze): the registered APB grant
+(65f5607) and an assertion on the APB read target that backs a multicycle
+constraint (66a7fe1). The 125 MHz revision has its ECO stage, sign-off configuration and
+make targets (a5938da) but has not been built, since it starts from the base's
+final database with the routed repair. Open items are in `signoff/pending`.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | WNS -0.691 ns, TNS -14.9 ns (placement parasitics) | d9df0e9, R19 | open |
-| core clock, setup and hold at sign-off (extracted) | WNS >= 0, hold >= 0 | setup -2.112 ns (57 endpoints, TNS -22.02 ns), hold -0.037 ns func and shift (S04: -3.137, -0.075, -0.687 ns) | 62d2c1d, R22 and S06 | open |
-| core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | -0.604 ns after repair, hold -0.009 ns | 88b5de2 and cb6a5f7, R22 | open |
-| core clock, setup and hold on the extracted routes before routed repair | WNS >= 0, hold >= 0 | setup -2.112 ns, TNS -22.0 ns, hold -0.066 ns | a16ad8b, R22 | open |
+| core clock, setup and hold at sign-off (extracted) | WNS >= 0, hold >= 0 | setup -0.775 ns (83 endpoints, TNS -18.35 ns), hold -0.236 ns slow, -0.138 ns fast (S06: -2.112, -0.037 ns) | a2198df, R23 and S08 | open |
+| core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | -1.056 ns after repair, hold -0.056 ns; -0.221 ns on the same routes with the read-target exception | 65f5607 to 287638e, R23 | open |
+| core clock, setup and hold on the extracted routes before routed repair | WNS >= 0, hold >= 0 | setup -0.775 ns, TNS -18.4 ns, hold -0.236 ns; routed repair estimate -0.117 ns and +0.051 ns, its re-route not converged | a2198df, R23 | open |
 | trial placement WNS (first-pass target) | no worse than -0.42 ns | -0.310 ns after setup repair | d9df0e9, R18 and R19 | met |
 | hold at fast, after the tree | >= 0 | +0.050 ns (placement parasitics) | d9df0e9, R19 | met before routing |
 | channels per step at 120 MHz | >= 92 | 92 | a9d01db, S02 | met (RTL bench) |
@@ -53,39 +63,35 @@ revision is not built.
 | drain, strobe to channel 0 | <= 48 cycles | 42 | a9d01db, S02 | met (RTL bench) |
 | 96 channels at 125 MHz | >= 96 in <= 625 cycles | 96 in 612 | a9d01db, S02 | met (RTL bench) |
 | coverage, lines and branches | >= 90% | pass | a9d01db, S02 | met |
-| mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 19 of 20 | d28a300, S03 | met, four survivors without a test |
+| mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 19 of 20 | 66a7fe1, S07 | met; survivors 5, 9, 15, 17 and control 92 change no port behaviour that the specification fixes (specification, Test), so they stay without a test |
 | size | about 33,000 instances (plan) | 50,194 synthesized logic cells, 5,482 flops, 741,460 um2 | d9df0e9, R19 | planned size corrected |
 | die aspect, utilization at floorplan | 1.5:1, 52% | 1.499 (2397.60 x 1598.94 um), 52.0% | d9df0e9, R19 | met |
 | clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | 2.130 ns, 0.280 ns slow; 1.042 ns, 0.193 ns fast (final database) | 62d2c1d, R22 and S06 | met |
-| clock slew at typ (sign-off) | <= 150 ps | met (S04: 162.6 ps on 11 pclk leaf pins) | 62d2c1d, S06 | met |
+| clock slew at typ (sign-off) | <= 150 ps | 229.4 ps on 3 `pclk` flop pins (S06: met) | a2198df, S08 | open |
 | port registers against mean arrival (own check) | <= 0.5 ns, aim 0.3 ns | clk 0.178 ns slow, 0.104 ns fast; pclk 0.145 and 0.122 ns | 62d2c1d, R22 and S06 | met |
 | scan chains | 8 (7 clk, 1 pclk) | 7 of 769 or 770 flops, 1 of 95 | d9df0e9, R18 | met |
-| static IR drop | <= 3% per rail | 0.09% VDD, 0.13% VSS (S04: 3.49%) | 62d2c1d, R22 and S06 | met |
-| global route overflow | none | 0 | 88b5de2 and cb6a5f7, R22 | met |
+| static IR drop | <= 3% per rail | 0.10% VDD (S06: 0.09%, S04: 3.49%) | a2198df, R23 and S08 | met |
+| global route overflow | none | 0 after dropping the Metal4 reserve (first attempt: 4 gcells) | 287638e, R23 | met |
 | routing, DRC, LVS, GDS | clean | router 0 markers, 0 antenna violations, LVS pass, DRC deck 0 markers (S04: 32 filler spacing markers) | 62d2c1d, R22 and S06 | met |
-| 125 MHz revision by ECO | sign-off within 4% | not built | | open |
-| RTL freeze | declared | at ef45ad5 | a16ad8b | met |
-| make signoff from a clean checkout | rebuilds all and runs every check | ran in the R22 clone with FINISH_INPUT set to the unrepaired routes; own checks passed | 62d2c1d, S06 | routed repair not in that run |
-| setup endpoints below +0.323 ns (review R7) | count recorded | 246 (R21: 291) | 62d2c1d, R22 | recorded |
-| electrical (slew, capacitance, port buffers) | none over | 2 slew, 15 capacitance pins, 25 ports without a buffer | 62d2c1d, S06 | open |
-| power on the workload | figure | 31.02 mW | 62d2c1d, S06 | recorded |
+| 125 MHz revision by ECO | sign-off within 4% | ECO stage and configuration written, not built | a5938da | open |
+| RTL freeze | declared | at ef45ad5, changes 65f5607 and 66a7fe1 with reasons | a16ad8b | met |
+| make signoff from a clean checkout | rebuilds all and runs every check | ran in the R23 clone with FINISH_INPUT set to the unrepaired routes and SIGNOFF_REVISION=0; own checks passed | a2198df, S08 | routed repair and revision not in that run |
+| setup endpoints below +0.323 ns (review R7) | count recorded | 435 before the routed repair (R22: 246) | a2198df, R23 | recorded |
+| electrical (slew, capacitance, port buffers) | none over | 1 slew, 11 capacitance pins (macro outputs); port buffers met | a2198df, S08 | open |
+| power on the workload | figure | 30.9 mW | a2198df, S08 | recorded |
 
-Known weaknesses: the four surviving mutants (5, 9, 15 and 17 of the sign-off
-draw) have no test that catches them. A port trace of every run shows no
-difference for 5, 9 and 15, and 17 only moves a register write by one clock
-inside its APB transfer, which the interface leaves open. Slack figures before
-routing rest on placement estimates. The SRAM fast views are at -55 C where
-the fast corner is -40 C. The macro input registers (address, enables, write
-data) are placed freely, and their nets reach the channels from far away,
-which sets the global-route estimate. The carry networks of library cells
-cost 13% of cell area. The routed repair stage's detailed route treats the repaired
-database as a new routing problem (R21 trial: 2,624 violations after the
-sixth pass, over 80 minutes), so `make signoff` has not yet run it to the end;
-`FINISH_INPUT=build/avm_bank/5_route.odb` finishes without it. The shift-mode
-paths between the two clocks' registers are bounded rather than hold-timed,
-with the reason in the shift constraints. The committed power feed points had
-drifted from their generator before S06; `make signoff` now stops on such a
-difference.
+Known weaknesses: five mutants of the sign-off draw survive (specification,
+Test). Slack figures before routing rest on placement and global-route
+estimates, which read 0.5 ns better than the extraction on R23 even with the
+block's own wire values (run record R23). The routed repair's full re-route
+converges far more slowly than the first route, so `make signoff` with its
+default finish input does not end in a working session. One `pclk` flop lies
+1,000 um from its clock leaf buffer. The SRAM fast views are at -55 C where the
+fast corner is -40 C. The shift-mode paths between the two clocks' registers
+are bounded rather than hold-timed, with the reason in the shift constraints.
+The stages of R23 up to detailed routing were built before the read-target
+exception and the wire calibration were committed; the clone's stage outputs
+were then marked current, so a fresh `make` would rebuild them with both.
 
 ## Layout
 
