@@ -393,8 +393,18 @@ foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [odb::dbWire_getShapes $wire] {
-        set layer [$shape getTechLayer]
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+        if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+            set layer [$decoder getLayer]
+        } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+            set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+            set layer [[$decoder getVia] getTopLayer]
+        } else {
+            continue
+        }
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $max_level} {
             incr high_wires
         }
