@@ -43,6 +43,14 @@ to hold, and slack and electrical stayed open. The own checks (reset
 structure, floorplan, scan shift through all eight chains, four-state,
 clock tree) all passed. See r22_clean_checkout.rst.
 
+S07 is the function group of sign-off (lock, design, bench, coverage,
+mutants) in the working tree with the APB read-target assertion, before commit
+66a7fe1, with 3 jobs: every check passed, with the same figures as S02 and the
+same survivors (5, 9, 15, 17 and control 92).
+
+S08 is ``make signoff`` on the routed database of run R23 without the routed
+repair, recorded; see r23_apb_grant_register.rst.
+
 One row per run that decided something. Slack is at the slow corner
 (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty, ideal clocks before
 the tree), hold at the fast corner. Overflow and DRC are empty until global
@@ -350,6 +358,16 @@ and detailed routing run.
      - 0
      - 0 (router)
      -
+     - r23_apb_grant_register.rst
+   * - S08
+     - a2198df
+     - whole sign-off on R23 (make signoff, recorded)
+     - -0.775
+     - -18.35
+     - -0.236
+     -
+     - 0
+     - 1,203,559
      - r23_apb_grant_register.rst
    * - C07
      - 60fb5e8

@@ -161,3 +161,55 @@ The fitted values replace the platform's in the estimates from the next run
 slow from -0.221 to -0.301 ns, against -0.775 ns extracted, so most of the gap
 is elsewhere; the worst extracted paths are weak fan-out buffers on heavily
 loaded nets, which the estimate loads less. This is not resolved.
+
+The second attempt counted 11,831 nets to route and took every signal and
+clock wire off (67,297 nets). Its repair reached -0.117 ns setup (TNS
+-0.5 ns) and +0.051 ns hold on the estimate, with 1,795 new or resized cells
+and 1,427 added. The full re-route, at 14 threads, did not converge:
+
+::
+
+    violations after each pass: 79379 40267 36324 8488 6634 6001 5631 5381
+
+The first route of the same block had 44,808 after its first pass and none
+after its ninth. The 1,427 new cells were legalized with every other cell
+locked, into the sites that were left at 65% utilization, which is the likely
+cause; it was not examined further. The stage was stopped after eight passes
+(about 2 hours 20 minutes) and the sign-off below used the routed database
+without it.
+
+Sign-off S08
+------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_REVISION=0
+FINISH_INPUT=build/avm_bank/5_route.odb THREADS=4``, in a copy of the clone at
+a2198df, finished the routed database (336 s) and ran the whole sign-off and
+the own checks:
+
+::
+
+    OPEN  slack        32 of 39 items passed, 166 s
+            fail setup/func/slow_1p08V_125C: -0.77451 ns (at least 0), u_apb.u_core.request_addr[6]$_DFFE_PP_/Q to u_state_0.b_din[31]$_DFFE_PP_/D; 83 of 17069 endpoints miss, by 18.35 ns in all
+            fail hold/func/fast_1p32V_m40C: -0.13825 ns (at least 0), u_vin_alpha.b_din[26]$_DFFE_PP_/Q to u_vin_alpha.u_macro/B_DIN[26]; 13 of 16966 endpoints miss, by 0.6591 ns in all
+    OPEN  electrical   13 of 19 items passed, 165 s
+    FAIL  clocks       14 of 16 items passed, 282 s
+            fail slew/func/typ_1p20V_25C: 229.37 ps (at most 150), u_apb.u_port.req_wdata[20]$_DFFE_PP_/CLK; 3 of 5482 pins over
+    PASS  drc          3 of 3 items passed, 2326 s
+    SIGNOFF FAIL avm_bank (not signed off): 25 passed; failed: clocks; open: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Hold also misses at slow (-0.236 ns) on the same macro write data path. Port
+buffers passed, which S06 failed on 25 ports. Static IR drop read 0.10% on VDD
+and 0.12% on VSS, power 30.95 mW, cell area 1,203,559 um2 and 77,659 placed
+cells. The clock slew miss is one ``pclk`` flop, ``u_apb.u_port.req_wdata[20]``
+at x = 779 um, on a leaf net whose buffer and five other sinks stand near
+x = 1,800 to 2,030 um.
+
+Of the own checks, reset structure, scan shift through all eight chains,
+four-state and clock tree passed (clk insertion 2.300 ns and skew 0.421 ns at
+slow, 1.154 and 0.292 ns at fast; port spread 0.214 ns; pclk insertion
+1.247 ns, skew 0.268 ns). The floorplan check stopped on the routed database
+with ``invalid command name "odb::dbWire_getShapes"``, a crash counted as a
+failure. It was rewritten to walk the wires with ``odb::dbWireDecoder``
+(6de07dc) and then passed on the same final database, with 0 signal wire
+shapes above Metal5; that item has not yet been seen to fail on a bad input.
+The final report counts 435 setup endpoints below +0.323 ns.
