@@ -26,13 +26,13 @@ new probe sweep of the bench catches control mutant 109. Mutants 5, 9, 15 and
 for 5, 9 and 15.
 
 S04 is the first whole sign-off run, on the routed database of run R21 at
-commit 309b904; see r21_routed_base.rst.
+commit 309b904; see the run record of R21 and S04.
 
 S05 is ``--only structure,crossings`` on the R21 database at commit cb6a5f7,
 with the [[allow]] entry for the unread low address bits and the [[crossing]]
 entries: both checks passed every item and failed only on their pending rows,
 which were then removed. The reports of S04 were read again for the causes of
-its misses; see s04_diagnosis.rst.
+its misses; see the record "S04 read again".
 
 S06 is ``make signoff FINISH_INPUT=build/avm_bank/5_route.odb
 SIGNOFF_ARGS=--record`` in the clean clone of run R22 at commit 62d2c1d: the
@@ -41,7 +41,7 @@ SIGNOFF FAIL with 23 checks passed; ir (0.09% VDD, 0.13% VSS), drc (0
 markers), clocks and record failed only on pending rows that had nothing left
 to hold, and slack and electrical stayed open. The own checks (reset
 structure, floorplan, scan shift through all eight chains, four-state,
-clock tree) all passed. See r22_clean_checkout.rst.
+clock tree) all passed. See the run record of R22.
 
 S07 is the function group of sign-off (lock, design, bench, coverage,
 mutants) in the working tree with the APB read-target assertion, before commit
@@ -49,7 +49,7 @@ mutants) in the working tree with the APB read-target assertion, before commit
 same survivors (5, 9, 15, 17 and control 92).
 
 S08 is ``make signoff`` on the routed database of run R23 without the routed
-repair, recorded; see r23_apb_grant_register.rst.
+repair, recorded; see the run record of R23.
 
 One row per run that decided something. Slack is at the slow corner
 (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty, ideal clocks before

@@ -33,8 +33,9 @@ failed items and every other check passed. Setup at slow is -0.775 ns on 83 of
 write data of `u_vin_alpha` (13 endpoints). One macro data input is over its
 slew limit, 11 macro outputs are over 64 fF, and 3 `pclk` flop clock pins read
 229 ps of slew at typ, where one flop lies 1,000 um from its leaf buffer. Port
-buffers, IR drop (0.10% VDD), LVS, equivalence, crossings, structure and the
-own checks passed.
+buffers, IR drop (0.10% VDD), DRC, LVS, equivalence, crossings, structure
+and every other check passed. Of the own checks, the floorplan check crashed
+on the routed database and passed after a fix (6de07dc); the others passed.
 
 The routed repair stage, which `make signoff` runs by default, repaired R23's
 extracted routes to -0.117 ns setup and +0.051 ns hold (estimate, 1,427 cells
@@ -66,13 +67,13 @@ final database with the routed repair. Open items are in `signoff/pending`.
 | mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 19 of 20 | 66a7fe1, S07 | met; survivors 5, 9, 15, 17 and control 92 change no port behaviour that the specification fixes (specification, Test), so they stay without a test |
 | size | about 33,000 instances (plan) | 50,194 synthesized logic cells, 5,482 flops, 741,460 um2 | d9df0e9, R19 | planned size corrected |
 | die aspect, utilization at floorplan | 1.5:1, 52% | 1.499 (2397.60 x 1598.94 um), 52.0% | d9df0e9, R19 | met |
-| clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | 2.130 ns, 0.280 ns slow; 1.042 ns, 0.193 ns fast (final database) | 62d2c1d, R22 and S06 | met |
+| clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | 2.300 ns, 0.421 ns slow; 1.154 ns, 0.292 ns fast (final database) | a2198df, R23 and S08 | met |
 | clock slew at typ (sign-off) | <= 150 ps | 229.4 ps on 3 `pclk` flop pins (S06: met) | a2198df, S08 | open |
-| port registers against mean arrival (own check) | <= 0.5 ns, aim 0.3 ns | clk 0.178 ns slow, 0.104 ns fast; pclk 0.145 and 0.122 ns | 62d2c1d, R22 and S06 | met |
+| port registers against mean arrival (own check) | <= 0.5 ns, aim 0.3 ns | clk 0.214 ns slow, 0.175 ns fast; pclk 0.227 and 0.195 ns | a2198df, R23 and S08 | met |
 | scan chains | 8 (7 clk, 1 pclk) | 7 of 769 or 770 flops, 1 of 95 | d9df0e9, R18 | met |
 | static IR drop | <= 3% per rail | 0.10% VDD (S06: 0.09%, S04: 3.49%) | a2198df, R23 and S08 | met |
 | global route overflow | none | 0 after dropping the Metal4 reserve (first attempt: 4 gcells) | 287638e, R23 | met |
-| routing, DRC, LVS, GDS | clean | router 0 markers, 0 antenna violations, LVS pass, DRC deck 0 markers (S04: 32 filler spacing markers) | 62d2c1d, R22 and S06 | met |
+| routing, DRC, LVS, GDS | clean | router 0 markers, 0 antenna violations, LVS pass, DRC deck 0 markers | a2198df, R23 and S08 | met |
 | 125 MHz revision by ECO | sign-off within 4% | ECO stage and configuration written, not built | a5938da | open |
 | RTL freeze | declared | at ef45ad5, changes 65f5607 and 66a7fe1 with reasons | a16ad8b | met |
 | make signoff from a clean checkout | rebuilds all and runs every check | ran in the R23 clone with FINISH_INPUT set to the unrepaired routes and SIGNOFF_REVISION=0; own checks passed | a2198df, S08 | routed repair and revision not in that run |
@@ -126,7 +127,9 @@ make repair                    # setup repair on the placement (about 15 minutes
 make cts                       # clock tree, setup and hold repair (about 17 minutes)
 make global-route route eco finish  # routing, routed repair, final database and GDS
                                # (FINISH_INPUT=build/avm_bank/5_route.odb finishes without the repair)
-make signoff                   # everything from the checkout, the sign-off command and the own checks
+make eco-revision              # 125 MHz revision: timing ECO on the final database, in build/avm_bank_eco/
+make signoff-revision          # sign-off of the 125 MHz revision (signoff/avm_bank_eco.toml)
+make signoff                   # everything from the checkout, the sign-off command, the own checks and the revision
 make check-clock-tree          # insertion, skew and port-register spread per corner
 make check-floorplan           # floorplan and scan targets on the placed database
 make check-reset-structure     # no macro input or output port driven by a flop with its reset in use
