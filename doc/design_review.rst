@@ -72,9 +72,9 @@ cover marked *open* has not run yet.
        at 8.0 ns, far beyond the 4% ECO budget.
      - medium
      - The base flow repairs setup to at least 0.33 ns at 8.333 ns.
-     - Base routed run's count of endpoints below +0.323 ns: 291 in run R21
-       and 246 in run R22 before the routed repair, whose detailed route has
-       not yet converged (*open*).
+     - Base routed run's count of endpoints below +0.323 ns: 291 in run R21,
+       246 in run R22 and 435 in run R23, each before the routed repair, whose
+       detailed route has not yet converged (*open*).
    * - R8
      - The first wall left a corner empty and fitted only above a minimum
        logic area.
@@ -108,7 +108,8 @@ cover marked *open* has not run yet.
        check finds at most eight loads on every clock net (run R15); the
        sign-off clock slew check failed on 11 ``pclk`` leaf pins in S04 (R21)
        and passed in S06 (R22) after leaf buffers far from their sinks were
-       moved to them.
+       moved to them; it failed again in S08 (R23) on 3 pins, where one
+       ``pclk`` flop lies 1,000 um from its leaf buffer (*open*).
    * - S1
      - Upstream flops cleared asynchronously change inside the window of
        macro-input flops without reset, so a write lands at a wrong address;
