@@ -25,8 +25,8 @@ bank: integration notes). Run records are in `runs/`.
 
 **Not signed off.** The last whole sign-off run, S08 (`make signoff` on run
 R23 from a clean checkout, commit a2198df, finished without the routed repair,
-recorded in `runs/signoff.csv`), gave slack, electrical and clocks as open or
-failed items and every other check passed. Setup at slow is -0.775 ns on 83 of
+recorded in `runs/signoff.csv`), ended SIGNOFF FAIL with 25 checks passed, clocks
+failed, and slack and electrical open. Setup at slow is -0.775 ns on 83 of
 17,069 endpoints (TNS -18.35 ns; S06: -2.112 ns), worst from
 `u_apb.u_core.request_addr[6]` through the in-flight compare to
 `u_state_0.b_din[31]`. Hold is -0.236 ns at slow and -0.138 ns at fast on the
@@ -40,8 +40,8 @@ on the routed database and passed after a fix (6de07dc); the others passed.
 The routed repair stage, which `make signoff` runs by default, repaired R23's
 extracted routes to -0.117 ns setup and +0.051 ns hold (estimate, 1,427 cells
 added), but its full re-route of the block converged too slowly for this run
-(79,379 violations after the first pass, 6,634 after the sixth, about 70
-minutes in), so S08 finished the routed database without it
+(79,379 violations after the first pass and 5,381 after the eighth, when it
+was stopped), so S08 finished the routed database without it
 (`FINISH_INPUT=build/avm_bank/5_route.odb`).
 
 RTL freeze is declared at commit ef45ad5. Two changes followed it, each with
@@ -53,7 +53,7 @@ final database with the routed repair. Open items are in `signoff/pending`.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | WNS -0.691 ns, TNS -14.9 ns (placement parasitics) | d9df0e9, R19 | open |
+| core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | WNS -0.466 ns, TNS -7.0 ns, hold +0.034 ns (placement parasitics) | 65f5607, R23 | open |
 | core clock, setup and hold at sign-off (extracted) | WNS >= 0, hold >= 0 | setup -0.775 ns (83 endpoints, TNS -18.35 ns), hold -0.236 ns slow, -0.138 ns fast (S06: -2.112, -0.037 ns) | a2198df, R23 and S08 | open |
 | core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | -1.056 ns after repair, hold -0.056 ns; -0.221 ns on the same routes with the read-target exception | 65f5607 to 287638e, R23 | open |
 | core clock, setup and hold on the extracted routes before routed repair | WNS >= 0, hold >= 0 | setup -0.775 ns, TNS -18.4 ns, hold -0.236 ns; routed repair estimate -0.117 ns and +0.051 ns, its re-route not converged | a2198df, R23 | open |
