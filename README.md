@@ -86,7 +86,7 @@ Test). Slack figures before routing rest on placement and global-route
 estimates, which read 0.5 ns better than the extraction on R23 even with the
 block's own wire values (run record R23). The routed repair's full re-route
 converges far more slowly than the first route, so `make signoff` with its
-default finish input does not end in a working session. One `pclk` flop lies
+default finish input did not end within two and a half hours of routing (run R23). One `pclk` flop lies
 1,000 um from its clock leaf buffer. The floorplan check's routing-layer item
 was rewritten for S08 and has not yet been seen to fail on a bad input. The SRAM fast views are at -55 C where the
 fast corner is -40 C. The shift-mode paths between the two clocks' registers
