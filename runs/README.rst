@@ -369,6 +369,16 @@ and detailed routing run.
      - 0
      - 1,203,559
      - r23_apb_grant_register.rst
+   * - C08
+     - 6de07dc
+     - CI from a fresh clone with an empty HOME, after S08 and the floorplan check fix
+     -
+     -
+     -
+     -
+     -
+     -
+     - 19 passed, 0 failed, 10 minutes
    * - C07
      - 60fb5e8
      - CI from a fresh clone with an empty HOME, after the APB grant register

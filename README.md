@@ -152,7 +152,6 @@ with the scan chains stitched, the floorplan and scan-target check and its
 negative case, the scan stage's negative cases, the shift simulation through
 every chain and the four-state simulation, each with its negative case, and
 `signoff run --early` on the placed database. It closes with a line
-`ci: N passed, N failed`. From a fresh clone with an empty HOME it took 17
-minutes at commit 62d2c1d (run C06, 19 passed, 0 failed). Run C05 at 3207f36
-failed the early sign-off check on the shift constraints (18 passed, 1
-failed), which 62d2c1d fixed.
+`ci: N passed, N failed`. From a fresh clone with an empty HOME it took 10
+minutes at commit 6de07dc (run C08, 19 passed, 0 failed); the commits after it
+change only documents and run records.
