@@ -146,27 +146,90 @@ clock_tree_synthesis -clk_nets [lmap net [list $register_net {*}$gate_nets $apb_
 # their registers (run R21), and those leaf wires broke the clock slew limit at typ. A leaf buffer
 # more than the limit below from the centre of its sinks moves to that centre; its input wire
 # takes the distance instead, with a single load.
-set leaf_moves 0
+proc move_leaves {} {
+    global dbu leaf_move_distance
+    set block [ord::get_db_block]
+    set leaf_moves 0
+    foreach inst [$block getInsts] {
+        set output [driver_net $inst]
+        if {![string match clkbuf_* [$inst getName]] || $output eq "NULL"} continue
+        set sinks [loads $output]
+        if {![llength $sinks] || [llength [lsearch -all -inline -glob [lmap iterm $sinks { [$iterm getInst] getName }] clkbuf_*]]} continue
+        set x 0.0
+        set y 0.0
+        foreach iterm $sinks {
+            set box [[$iterm getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
+        }
+        set box [$inst getBBox]
+        set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2.0) + abs($y - ([$box yMin] + [$box yMax]) / 2.0)) / $dbu}]
+        if {$distance > $leaf_move_distance} {
+            $inst setLocation [expr {round($x)}] [expr {round($y)}]
+            incr leaf_moves
+        }
+    }
+    return $leaf_moves
+}
+puts "[move_leaves] leaf buffers moved to their sinks"
+
+# SINKS AWAY FROM THEIR LEAF
+# Even then a leaf can keep a register far from the others (run R23: a pclk flop 1,000 um from its
+# leaf buffer, 229 ps of clock slew at typ). Such a sink moves to the nearest leaf of the same tree
+# root that is under the fanout limit, if that leaf is at most half as far.
+proc tree_root {inst} {
+    while {[string match clkbuf_* [$inst getName]]} {
+        set net [input_net $inst]
+        set inst [driver $net]
+        if {$inst eq "NULL"} {
+            return [$net getName]
+        }
+    }
+    return [$inst getName]
+}
+proc distance_um {iterm inst} {
+    global dbu
+    set a [[$iterm getInst] getBBox]
+    set b [$inst getBBox]
+    expr {(abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) + abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax])) / 2.0 / $dbu}
+}
+set leaves {}
 foreach inst [$block getInsts] {
     set output [driver_net $inst]
     if {![string match clkbuf_* [$inst getName]] || $output eq "NULL"} continue
     set sinks [loads $output]
     if {![llength $sinks] || [llength [lsearch -all -inline -glob [lmap iterm $sinks { [$iterm getInst] getName }] clkbuf_*]]} continue
-    set x 0.0
-    set y 0.0
-    foreach iterm $sinks {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $sinks]}]
-        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $sinks]}]
-    }
-    set box [$inst getBBox]
-    set distance [expr {(abs($x - ([$box xMin] + [$box xMax]) / 2.0) + abs($y - ([$box yMin] + [$box yMax]) / 2.0)) / $dbu}]
-    if {$distance > $leaf_move_distance} {
-        $inst setLocation [expr {round($x)}] [expr {round($y)}]
-        incr leaf_moves
+    lappend leaves [list $inst $output [tree_root $inst]]
+}
+set sink_moves 0
+foreach leaf $leaves {
+    lassign $leaf inst output root
+    foreach iterm [loads $output] {
+        set distance [distance_um $iterm $inst]
+        if {$distance <= 2 * $leaf_move_distance} continue
+        set best NULL
+        set best_distance [expr {$distance / 2.0}]
+        foreach other $leaves {
+            lassign $other other_inst other_output other_root
+            if {$other_inst eq $inst || $other_root ne $root || [llength [loads $other_output]] >= $clock_fanout} continue
+            set other_distance [distance_um $iterm $other_inst]
+            if {$other_distance < $best_distance} {
+                set best $other_output
+                set best_distance $other_distance
+            }
+        }
+        if {$best ne "NULL"} {
+            puts [format "sink %s moves from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] [$output getName] \
+                $distance [$best getName] $best_distance]
+            $iterm disconnect
+            $iterm connect $best
+            incr sink_moves
+        }
     }
 }
-puts "$leaf_moves leaf buffers moved to their sinks"
+puts "$sink_moves sinks moved to a nearer leaf"
+puts "[move_leaves] leaf buffers moved again"
+
 
 # BRANCH BALANCE
 # The builder balances no tree against another, and a gated tree starts a gate's delay late. Pad buffers
