@@ -213,3 +213,19 @@ failure. It was rewritten to walk the wires with ``odb::dbWireDecoder``
 (6de07dc) and then passed on the same final database, with 0 signal wire
 shapes above Metal5; that item has not yet been seen to fail on a bad input.
 The final report counts 435 setup endpoints below +0.323 ns.
+
+After S08
+---------
+
+The tree stage was run again on R23's repaired placement at commit 0ebc50a,
+with the block's wire values and the new step that moves a sink far from its
+leaf to a nearer leaf of the same root: 7 ``pclk`` sinks moved (``req_wdata[20]``
+from 1,046 to 158 um), setup read -0.255 ns and hold +0.029 ns (R23: -0.466
+and +0.034 ns), and the own clock check passed with ``pclk`` skew 0.165 ns at
+slow and at most 8 loads on every clock net. That tree has not been routed.
+
+Next steps from this run: find why the full re-route after the routed repair
+converges so slowly (the repair's new cells were legalized around locked
+cells), bring the global-route estimate nearer the extraction on heavily
+loaded fan-out nets, repair the macro write-data hold paths of ``u_vin_alpha``
+before routing, then build the 125 MHz revision from a repaired base.

@@ -86,8 +86,9 @@ Test). Slack figures before routing rest on placement and global-route
 estimates, which read 0.5 ns better than the extraction on R23 even with the
 block's own wire values (run record R23). The routed repair's full re-route
 converges far more slowly than the first route, so `make signoff` with its
-default finish input did not end within two and a half hours of routing (run R23). One `pclk` flop lies
-1,000 um from its clock leaf buffer. The floorplan check's routing-layer item
+default finish input did not end within two and a half hours of routing (run R23). In S08 one `pclk` flop lay
+1,000 um from its clock leaf buffer; the tree stage now moves such sinks to a
+nearer leaf (0ebc50a, tried on the tree stage only, not yet routed). The floorplan check's routing-layer item
 was rewritten for S08 and has not yet been seen to fail on a bad input. The SRAM fast views are at -55 C where the
 fast corner is -40 C. The shift-mode paths between the two clocks' registers
 are bounded rather than hold-timed, with the reason in the shift constraints.
@@ -154,4 +155,4 @@ every chain and the four-state simulation, each with its negative case, and
 `signoff run --early` on the placed database. It closes with a line
 `ci: N passed, N failed`. From a fresh clone with an empty HOME it took 10
 minutes at commit 6de07dc (run C08, 19 passed, 0 failed); the commits after it
-change only documents and run records.
+change documents, run records and the clock-tree stage, which CI does not run.
