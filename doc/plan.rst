@@ -624,8 +624,8 @@ least 0.33 ns at 8.333 ns.
 One path is given more than a cycle. An APB memory read loads the one-hot
 target at decode and captures the word in READ_3, at least four clock edges
 later, so the target's select paths to the read data register are a multicycle
-path of three cycles. The testbench asserts in every run that the target is
-unchanged in READ_3 and in the two cycles before it. The macro read registers
+path of three cycles. An assertion in the APB core checks in every testbench
+run that the target is unchanged in READ_3 and in the two cycles before it. The macro read registers
 still reach the read data register in one cycle.
 
 The slow corner is timed with wire capacitance 12% above nominal and the fast
