@@ -50,14 +50,15 @@ module avm_sram_2p_256x32 (
     end
   end
 
+  // Port B's address and data load in every cycle. The macro takes them only in a cycle whose
+  // enable register b_men is set, which the grant decides, so their value in other cycles is
+  // free, and the grant's address compares stay off the select of these 40 flops.
   always_ff @(posedge clk) begin
     if (a_request) begin
       a_addr <= eng_a_en ? eng_a_addr : apb_addr;
     end
-    if (b_request) begin
-      b_addr <= eng_b_en ? eng_b_addr : apb_addr;
-      b_din  <= eng_b_en ? eng_b_data : apb_wdata;
-    end
+    b_addr <= eng_b_en ? eng_b_addr : apb_addr;
+    b_din  <= eng_b_en ? eng_b_data : apb_wdata;
   end
 
   // MACRO
