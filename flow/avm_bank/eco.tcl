@@ -14,6 +14,7 @@ if {[info exists ::env(CLK_PERIOD)]} {
     set eco_electrical 0
     set eco_setup_args [list -max_buffer_percent 3]
     set eco_hold_buffer_percent 1
+    set eco_keep_placement 1 ;# the revision's changed cells count the moved ones
 } else {
     set eco_input $build_dir/5_route.odb
     set eco_spef_stem $build_dir/5_route
@@ -21,4 +22,5 @@ if {[info exists ::env(CLK_PERIOD)]} {
     set eco_electrical 1
     set eco_setup_args {}
     set eco_hold_buffer_percent $eco_max_buffer_percent
+    set eco_keep_placement 0
 }

@@ -63,10 +63,6 @@ proc macro_size {inst} {
     return [list [expr {double([$master getHeight]) / $dbu}] [expr {double([$master getWidth]) / $dbu}]]
 }
 
-proc snap {value grid} {
-    return [expr {round($value / $grid) * $grid}]
-}
-
 # MACRO WALL
 # Six face-to-face pairs stand along the north edge, west to east. The pins of a pair face each
 # other across an open channel, and neighbouring pairs stand back to back.
@@ -103,7 +99,11 @@ if {$wall_width > $core_width} {
     place_macro_facing $sine east [expr {$core_llx + $coef_width + $pair_channel}] $core_lly
     set wall_width [expr {$wall_width - $coef_width - $sine_width - $pair_channel - $pair_gap}]
 }
-set x [expr {$core_llx + [snap [expr {($core_width - $wall_width) / 2}] $site_width]}]
+# The wall starts at the core's west edge, and the core width left over lies east of it. Centred,
+# the wall left a row segment of about 27 um at each end, narrower than the TopMetal1 pitch, and
+# in run R24's first floorplan the east one had no VSS strap (PSM-0038). Flush west there is no
+# west segment, and the east one is over twice the pitch wide.
+set x $core_llx
 set channels {}
 foreach pair $wall_pairs {
     lassign $pair west_wrapper east_wrapper

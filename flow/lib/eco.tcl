@@ -85,24 +85,61 @@ puts [format "functional mode after repair (estimate): setup %.3f ns, tns %.1f n
 set port_buffers [buffer_bare_ports $port_buffer eco_port_buffer]
 puts "port buffers added: $port_buffers"
 
-# PLACEMENT OF NEW AND RESIZED CELLS
-# Every other cell is locked, so that its wires stay valid.
+# ROUTE MODE
+# The detailed router keeps a net that still has wires fixed in its first passes and routes only
+# the nets without. After a repair of more than a few hundred nets that was slower than routing
+# anew: on R21 (2,327 cells added) the first pass left 76,854 violations, more than the first
+# pass of the full route (42,148), and about 100 were left after fourteen passes and four hours.
+# Above eco_incremental_nets the stage therefore takes every signal and clock wire off and routes
+# the whole block again from the global routes. The count is taken before legalization: every net
+# that reaches a new or resized cell, and every net that the repair left without wires.
 set changed_cells {}
+set changed [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $before_cells $name]} {
+    if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
         lappend changed_cells $name
-    } elseif {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
-        lappend changed_cells $name
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+        dict set changed $name 1
+    }
+}
+set eco_nets [dict create]
+foreach name $changed_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set eco_nets [$net getName] 1
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        dict set eco_nets [$net getName] 1
+    }
+}
+set route_mode [expr {[dict size $eco_nets] > $eco_incremental_nets ? "full" : "incremental"}]
+puts "eco: [llength $changed_cells] new or resized cells, [dict size $eco_nets] nets to route: $route_mode route"
+
+# PLACEMENT OF NEW AND RESIZED CELLS
+# For an incremental route, and wherever the placement is held, every other cell is locked so that
+# its wires stay valid. For a full route the legalizer may move neighbours aside: with all of them
+# locked, R23's 1,427 new cells went into the sites left at 65% utilization, and the full route
+# did not converge (5,381 violations after eight passes, against none after nine at first).
+set lock_cells [expr {$route_mode eq "incremental" || $eco_keep_placement}]
+if {$lock_cells} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $changed $name] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
     }
 }
 detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before_cells $name]} {
-        $inst setPlacementStatus [lindex [dict get $before_cells $name] 3]
+if {$lock_cells} {
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before_cells $name]} {
+            $inst setPlacementStatus [lindex [dict get $before_cells $name] 3]
+        }
     }
 }
 check_placement -verbose
@@ -110,10 +147,18 @@ connect_supplies
 
 # TOUCHED NETS
 # A net whose pins changed, or that reaches a new, resized or moved cell, loses its wires and is
-# routed again.
+# routed again. For a full route the other wires go after the global route, which keeps their
+# guides.
 set touched 0
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && [lrange [dict get $before_cells $name] 1 2] ne [$inst getLocation]} {
+        incr moved
+    }
+}
 foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL"} continue
     set name [$net getName]
     set redo [expr {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]}]
     if {!$redo} {
@@ -126,43 +171,24 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {$redo && [$net getWire] ne "NULL"} {
+    if {$redo} {
         odb::dbWire_destroy [$net getWire]
         incr touched
     }
 }
-# The repair itself takes the wires off the nets that it changes, so every net left without wires
-# counts, not only those cut here.
-set unrouted 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        incr unrouted
-    }
-}
 set added [expr {[llength [$block getInsts]] - [dict size $before_cells]}]
-puts "eco: [llength $changed_cells] new or resized cells, $added cells added, $touched nets cut, $unrouted nets to route"
-set touched $unrouted
+puts "eco: $added cells added, $moved cells moved, $touched routed nets lose their wires ($route_mode route)"
+set touched [dict size $eco_nets]
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-# ROUTE MODE
-# The detailed router keeps a net that still has wires fixed in its first passes and routes only
-# the nets without. After a repair of more than a few hundred nets that was slower than routing
-# anew: on R21 (2,327 cells added) the first pass left 76,854 violations, more than the first
-# pass of the full route (42,148), and about 100 were left after fourteen passes and four hours.
-# Above eco_incremental_nets the stage therefore takes every signal and clock wire off and
-# routes the whole block again from the global routes, which the repair has just updated.
-set route_mode incremental
-if {$touched > $eco_incremental_nets} {
-    set route_mode full
+if {$route_mode eq "full"} {
     set cleared 0
     foreach net [$block getNets] {
-        if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-        if {[$net getWire] ne "NULL"} {
+        if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
             incr cleared
         }
     }
-    puts "eco: $touched nets touched, more than $eco_incremental_nets: all $cleared routed nets lose their wires"
+    puts "eco: full route, $cleared more routed nets lose their wires"
 }
 
 # DETAILED ROUTE

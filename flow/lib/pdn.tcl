@@ -21,8 +21,50 @@ set row_site [[lindex [$block getRows] 0] getSite]
 set row_height [expr {double([$row_site getHeight]) / [$block getDbUnitsPerMicron]}]
 add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
     -offset [expr {$row_height - $metal5_strap_width / 2}] -starts_with POWER
+# A rail takes its stacks only where a TopMetal1 strap of its net crosses it, and a row segment
+# between a macro's halo and the core's edge can be narrower than the pitch: in run R24's first
+# floorplan a 26.9 um segment at the east edge had no VSS strap, and the grid check stopped the
+# flow (PSM-0038, PSM-0069). The offset nearest a quarter pitch, in site steps, that puts a strap
+# of each net at least a strap width inside every row segment is taken.
+proc topmetal1_offset {block pitch width} {
+    set dbu [$block getDbUnitsPerMicron]
+    set step [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+    set x0 [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+    set segments {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend segments [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    }
+    set segments [lsort -unique $segments]
+    set candidates {}
+    for {set index 0} {$index * $step < $pitch} {incr index} {
+        set offset [expr {$index * $step}]
+        lappend candidates [list [expr {abs($offset - $pitch / 4)}] $offset]
+    }
+    foreach candidate [lsort -real -index 0 $candidates] {
+        set offset [lindex $candidate 1]
+        set fits 1
+        foreach segment $segments {
+            lassign $segment left right
+            foreach shift {0.0 0.5} {
+                set first [expr {$x0 + $offset + $shift * $pitch}]
+                set centre [expr {$first + ceil(($left + $width - $first) / $pitch) * $pitch}]
+                if {$centre > $right - $width} {
+                    set fits 0
+                    break
+                }
+            }
+            if {!$fits} break
+        }
+        if {$fits} {
+            puts [format "TopMetal1 strap offset %.2f um over %d row segments" $offset [llength $segments]]
+            return $offset
+        }
+    }
+    error "no TopMetal1 strap offset puts a strap of each net inside every row segment"
+}
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch \
-    -offset [expr {$topmetal1_strap_pitch / 4}]
+    -offset [topmetal1_offset $block $topmetal1_strap_pitch $topmetal1_strap_width]
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # A rail under a Metal5 strap of its own net cannot take a stack to TopMetal1, so it connects to
