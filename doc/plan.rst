@@ -545,7 +545,10 @@ The die is a 1.5:1 rectangle, wide east to west, sized for 52% utilization
 with macros included at the floorplan, with the core 20 um inside the die.
 
 - The twelve macros form a wall along the north edge, in six face-to-face
-  pairs with 20 um between the backs of neighbouring pairs. Each macro has its
+  pairs with 20 um between the backs of neighbouring pairs. The wall starts at
+  the core's west edge and the rest of the core width lies east of it: a
+  centred wall left a row segment of about 27 um at each end, narrower than
+  the TopMetal1 strap pitch, and one of them got no strap of one net. Each macro has its
   pins on one long edge, so it is turned upright (R90 in the west half of a
   pair, MXR90 in the east half) with its pins facing the 80 um channel of its
   pair, which opens south into the logic. The mirror keeps the bit order of
@@ -721,3 +724,11 @@ Changes after the freeze:
      - the global-route report of run R23 ended on the target's select paths
        to ``ack_rdata`` (-1.056 ns), which the constraints now give three
        cycles, and a multicycle path needs an assertion or a proof
+   * - afe46c0
+     - the port B address and data registers of the two-port memories load
+       in every cycle; only the enable register ``b_men`` follows the grant
+     - sign-off S08 at slow: 66 of the 90 worst setup endpoints were these
+       data registers, reached from the APB core's request address through
+       the in-flight compare and the grant into the load enable of 40 flops
+       (worst -0.775 ns); the macro takes its port B inputs only in a cycle
+       whose enable register is set
