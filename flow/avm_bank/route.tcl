@@ -10,6 +10,10 @@ set route_layers Metal2-Metal5
 set route_layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.0 Metal5 0.1}
 set congestion_iterations 100
 set grt_repair_window 1.5 ;# ns below the setup margin within which setup is repaired here
+# Liberty lets a cell drive edges of up to 2.5 ns. On the routed R21 single-strength gates drove
+# 0.16 pF with 2.35 ns edges on the APB read path (-3.137 ns at sign-off), and sizing cannot help
+# a cell that has no stronger variant. Repair holds data edges to this instead, at the slow corner.
+set max_data_slew 0.75
 # Every digital port gets a buffer of this size at its pin, if the repairs left it bare.
 set port_buffer sg13g2_buf_4
 

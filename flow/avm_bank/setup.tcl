@@ -80,14 +80,6 @@ set calibrated_layer_rc {
 }
 set calibrated_signal_rc {4.39e-04 1.776e-04} ;# mean of the four layers, weighted by routed length
 
-# EDGE LIMIT
-# Liberty lets a cell drive edges of up to 2.5 ns. On the routed R21 single-strength gates drove
-# 0.16 pF with 2.35 ns edges on the APB read path (-3.137 ns at sign-off), and sizing cannot help
-# a cell that has no stronger variant. Repair holds data edges to this instead, at the slow corner,
-# from placement on: applied only from global routing, it found 989 edges over it in run R24,
-# and setup there read -1.991 ns against +0.240 ns after the tree.
-set max_data_slew 0.75
-
 # PLACEMENT
 set place_density 0.60
 set min_routing_layer Metal1

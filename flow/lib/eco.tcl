@@ -65,6 +65,7 @@ lassign [timing_figures] setup_before tns_before hold_before
 puts [format "functional mode before: setup %.3f ns, tns %.1f ns, hold %.3f ns" $setup_before $tns_before $hold_before]
 # On the extracted routes, single-strength gates drive nets of up to 0.16 pF with edges of 2 ns
 # (run R21), which the global-route estimate did not show.
+set_max_transition $max_data_slew [current_design]
 if {$eco_electrical} {
     repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 }

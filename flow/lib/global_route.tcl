@@ -21,6 +21,7 @@ global_route -congestion_iterations $congestion_iterations \
 # TIMING REPAIR
 # Only when the routed estimate misses a margin or a limit, because repair at this stage is slow.
 estimate_parasitics -global_routing
+set_max_transition $max_data_slew [current_design]
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]

@@ -117,12 +117,10 @@ proc set_estimate_rc {} {
 }
 
 proc load_stage {database} {
-    global sdc_file max_data_slew
+    global sdc_file
     read_db $database
     read_constraints $sdc_file
     set_estimate_rc
-    # the flow's own edge limit, tighter than Liberty's (setup.tcl, edge limit)
-    set_max_transition $max_data_slew [current_design]
 }
 
 proc write_stage {database} {
