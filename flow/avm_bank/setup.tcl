@@ -51,6 +51,7 @@ set pin_layer_vertical Metal2
 
 # SCAN
 set scan_enable_port scan_en
+set scan_mode_port scan_mode ;# held at 0 by the functional constraints
 set scan_flops {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2

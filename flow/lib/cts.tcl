@@ -386,14 +386,14 @@ foreach corner [dict keys $corner_libs] {
 }
 
 # TIMING REPAIR
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_both_modes -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set chain_buffers [rebuffer_chain_members]
 puts "rebuffer chain members: [llength $chain_buffers]"
 if {[llength $chain_buffers]} {
     remove_buffers {*}$chain_buffers
     estimate_parasitics -placement
-    repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+    repair_design_both_modes -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
     estimate_parasitics -placement
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 }

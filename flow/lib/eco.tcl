@@ -67,7 +67,7 @@ puts [format "functional mode before: setup %.3f ns, tns %.1f ns, hold %.3f ns" 
 # (run R21), which the global-route estimate did not show.
 set_max_transition $max_data_slew [current_design]
 if {$eco_electrical} {
-    repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+    repair_design_both_modes -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
 }
 if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal \

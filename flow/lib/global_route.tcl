@@ -29,7 +29,7 @@ puts [format "global route estimate: setup %.3f ns, hold %.3f ns, %d slew or cap
     $setup_slack $hold_slack $electrical]
 set repaired 0
 if {$electrical} {
-    repair_design -slew_margin 10 -cap_margin 10
+    repair_design_both_modes -slew_margin 10 -cap_margin 10
     set repaired 1
     # a slow net can hide the real setup slack until its slew is repaired
     estimate_parasitics -global_routing

@@ -116,6 +116,20 @@ proc set_estimate_rc {} {
     }
 }
 
+# ELECTRICAL REPAIR IN BOTH MODES
+# The functional constraints hold scan_mode low, and the repair leaves a net alone whose value
+# that fixes. Shift mode bypasses the reset synchronizers through gates that scan_mode selects: in
+# run R24 a nand2_1 of rst_n and scan_mode drove 60 pins with a 6.4 ns edge, unrepaired from
+# placement on, and shift-mode sign-off missed the rst_n bound by 3.77 ns. The repair therefore
+# runs with scan_mode free, and the case analysis is set again after it.
+proc repair_design_both_modes {args} {
+    global scan_mode_port
+    set port [get_ports $scan_mode_port]
+    unset_case_analysis $port
+    repair_design {*}$args
+    set_case_analysis 0 $port
+}
+
 proc load_stage {database} {
     global sdc_file
     read_db $database

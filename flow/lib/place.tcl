@@ -15,9 +15,9 @@ repair_tie_fanout -separation 2 [lindex $tie_high 0]/[lindex $tie_high 1]
 # pass's fanout buffers leave too slow, such as the SRAM address nets with their 0.6 ns slew limit.
 set_dont_use [get_lib_cells */sg13g2_buf_1]
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_both_modes -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design_both_modes -slew_margin 10 -cap_margin 10
 unset_dont_use [get_lib_cells */sg13g2_buf_1]
 report_design_area
 

@@ -18,7 +18,7 @@ if {[llength $chain_buffers]} {
     remove_buffers {*}$chain_buffers
     estimate_parasitics -placement
     # The chains stood on long wires too, which now get repeaters of a proper size.
-    repair_design -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+    repair_design_both_modes -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
     estimate_parasitics -placement
     repair_timing -setup -setup_margin 0.0 -repair_tns 50 -max_passes 200 -skip_buffering
     report_design_area
