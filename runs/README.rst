@@ -51,6 +51,9 @@ same survivors (5, 9, 15, 17 and control 92).
 S08 is ``make signoff`` on the routed database of run R23 without the routed
 repair, recorded; see the run record of R23.
 
+S09 is ``make signoff`` on the routed database of run R24 without the routed
+repair, in a copy of the clone; see the run record of R24.
+
 One row per run that decided something. Slack is at the slow corner
 (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty, ideal clocks before
 the tree), hold at the fast corner. Overflow and DRC are empty until global
@@ -369,6 +372,46 @@ and detailed routing run.
      - 0
      - 1,203,559
      - r23_apb_grant_register.rst
+   * - R24
+     - afe46c0, floorplan and grid of 83b98f4
+     - detailed route from a clean checkout (port B registers without the grant, wall flush west)
+     - -0.257 (extracted)
+     - -0.3
+     - -0.001
+     - 0
+     - 0 (router)
+     -
+     - r24_port_b_registers.rst
+   * - R25
+     - a097dc0
+     - global route (edge limit from placement, reverted)
+     - -0.567 (estimate)
+     - -9.4
+     - +0.051
+     - 0
+     -
+     -
+     - r24_port_b_registers.rst
+   * - S09
+     - afe46c0 with 83b98f4
+     - whole sign-off on R24 without the routed repair (make signoff, recorded in the clone)
+     - -0.257 func; -3.767 shift (rst_n bound)
+     - -0.29 func
+     - met
+     -
+     - 0
+     - 1,176,400
+     - r24_port_b_registers.rst
+   * - C09
+     - 6d2ae5d
+     - CI from a fresh clone with an empty HOME, after the floorplan, grid and repair changes
+     -
+     -
+     -
+     -
+     -
+     -
+     - 19 passed, 0 failed, 13 minutes
    * - C08
      - 6de07dc
      - CI from a fresh clone with an empty HOME, after S08 and the floorplan check fix
