@@ -76,7 +76,7 @@ finish: $(BUILD)/6_final.gds $(BUILD)/reports/final.png
 $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(LIB_DIR)/global_route.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
 	$(call STAGE,5_1_grt,$(OPENROAD) $(LIB_DIR)/global_route.tcl)
 
-$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(LIB_DIR)/route.tcl flow/$(BLOCK)/route.tcl $(SETUP)
+$(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(LIB_DIR)/route.tcl $(LIB_DIR)/markers.tcl flow/$(BLOCK)/route.tcl $(SETUP)
 	$(call STAGE,5_route,$(OPENROAD) $(LIB_DIR)/route.tcl)
 
 # ROUTED REPAIR
@@ -87,7 +87,7 @@ eco: $(BUILD)/5_2_eco.odb
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(LIB_DIR)/extract.tcl $(SETUP)
 	$(call STAGE,5_route_extract,env EXTRACT_DB=$< EXTRACT_STEM=$(BUILD)/5_route $(OPENROAD) $(LIB_DIR)/extract.tcl)
 
-$(BUILD)/5_2_eco.odb: $(BUILD)/5_route.spef $(LIB_DIR)/eco.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_route.spef $(LIB_DIR)/eco.tcl $(LIB_DIR)/markers.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
 	$(call STAGE,5_2_eco,$(OPENROAD) $(LIB_DIR)/eco.tcl)
 
 # FINAL DATABASE AND GDS
@@ -106,7 +106,7 @@ eco-revision: $(ECO_BUILD)/6_final.gds
 
 ECO_STAGE = $(subst $(LOGS),$(ECO_BUILD)/logs,$(call STAGE,$(1),$(2)))
 
-$(ECO_BUILD)/5_2_eco.odb: $(BUILD)/6_final.odb $(LIB_DIR)/eco.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
+$(ECO_BUILD)/5_2_eco.odb: $(BUILD)/6_final.odb $(LIB_DIR)/eco.tcl $(LIB_DIR)/markers.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
 	$(call ECO_STAGE,5_2_eco,env $(ECO_ENV) $(OPENROAD) $(LIB_DIR)/eco.tcl)
 
 $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/5_2_eco.odb $(LIB_DIR)/finish.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)

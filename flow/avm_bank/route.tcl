@@ -24,6 +24,7 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 20
 set antenna_rounds 2
+set marker_rounds 2 ;# rounds that route the nets of the last markers anew (flow/lib/markers.tcl)
 
 # FILL
 # Decap cells break M1.b next to some cells, so the rows are filled with plain spacers.

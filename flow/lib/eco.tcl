@@ -1,5 +1,6 @@
 source flow/lib/load.tcl
 source flow/lib/ports.tcl
+source flow/lib/markers.tcl
 source flow/$design/route.tcl
 source flow/$design/clock.tcl
 source flow/$design/eco.tcl
@@ -64,10 +65,12 @@ global_route -start_incremental
 lassign [timing_figures] setup_before tns_before hold_before
 puts [format "functional mode before: setup %.3f ns, tns %.1f ns, hold %.3f ns" $setup_before $tns_before $hold_before]
 # On the extracted routes, single-strength gates drive nets of up to 0.16 pF with edges of 2 ns
-# (run R21), which the global-route estimate did not show.
+# (run R21), which the global-route estimate did not show. The repair works on the extracted edges
+# and loads alone: with the wire length limit as well, R24's routed repair buffered 573 long
+# wires that met every limit (903 buffers), and so routed the whole block again.
 set_max_transition $max_data_slew [current_design]
 if {$eco_electrical} {
-    repair_design_both_modes -max_wire_length $max_wire_length -slew_margin 10 -cap_margin 10
+    repair_design_both_modes -slew_margin 10 -cap_margin 10
 }
 if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
@@ -202,15 +205,8 @@ while {[check_antennas -report_file $report_dir/eco_antennas.txt] && $round < $a
     detailed_route {*}$route_args
     incr round
 }
+set markers [reroute_marker_nets $drc_report $route_args $marker_rounds]
 set antennas [check_antennas -report_file $report_dir/eco_antennas.txt]
-set markers 0
-set fd [open $drc_report]
-foreach line [split [read $fd] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
-    }
-}
-close $fd
 set routed [design_is_routed -verbose]
 
 # REPORTS

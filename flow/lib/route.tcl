@@ -1,4 +1,5 @@
 source flow/lib/load.tcl
+source flow/lib/markers.tcl
 source flow/$design/route.tcl
 set ::clock_tree_built 1
 load_stage $build_dir/5_1_grt.odb
@@ -28,14 +29,7 @@ while {[check_antennas -report_file $report_dir/route_antennas.txt] && $round < 
 
 # CHECKS
 # The stage fails on any marker, open net or antenna left, and keeps the database for inspection.
-set markers 0
-set fd [open $drc_report]
-foreach line [split [read $fd] \n] {
-    if {[string match "violation type:*" [string trim $line]]} {
-        incr markers
-    }
-}
-close $fd
+set markers [reroute_marker_nets $drc_report $route_args $marker_rounds]
 set antennas [check_antennas -report_file $report_dir/route_antennas.txt]
 set routed [design_is_routed -verbose]
 puts "detailed route: $markers markers, $antennas antenna violations, routed $routed, $round antenna rounds"

@@ -23,40 +23,38 @@ bank: integration notes). Run records are in `runs/`.
 
 ## Status
 
-**Not signed off.** The last whole sign-off run, S08 (`make signoff` on run
-R23 from a clean checkout, commit a2198df, finished without the routed repair,
-recorded in `runs/signoff.csv`), ended SIGNOFF FAIL with 25 checks passed, clocks
-failed, and slack and electrical open. Setup at slow is -0.775 ns on 83 of
-17,069 endpoints (TNS -18.35 ns; S06: -2.112 ns), worst from
-`u_apb.u_core.request_addr[6]` through the in-flight compare to
-`u_state_0.b_din[31]`. Hold is -0.236 ns at slow and -0.138 ns at fast on the
-write data of `u_vin_alpha` (13 endpoints). One macro data input is over its
-slew limit, 11 macro outputs are over 64 fF, and 3 `pclk` flop clock pins read
-229 ps of slew at typ, where one flop lies 1,000 um from its leaf buffer. Port
-buffers, IR drop (0.10% VDD), DRC, LVS, equivalence, crossings, structure
-and every other check passed. Of the own checks, the floorplan check crashed
-on the routed database and passed after a fix (6de07dc); the others passed.
+**Not signed off.** The last whole sign-off run, S09 (`make signoff` on run
+R24 from a clean checkout of afe46c0 with the floorplan and grid of 83b98f4,
+finished without the routed repair), ended SIGNOFF FAIL with 25 checks passed,
+clocks failed only on a pending row that had nothing left to hold (removed),
+and slack and electrical open. Functional setup at slow is -0.257 ns on 2 of
+17,045 endpoints (TNS -0.29 ns; S08: -0.775 ns on 83), from `u_seq.phase[1]`
+to `u_apb.u_core.granted_q`, and hold is met in both modes at every corner. In
+shift mode `rst_n` misses its 8.0 ns bound by 3.77 ns (recovery 2.90 ns)
+behind a `sg13g2_nand2_1` of `rst_n` and `scan_mode` with 60 loads, which the
+functional-mode repairs left alone since the functional constraints fix its
+output; the same net gives most of the electrical misses (6.5 ns edges), with 7
+macro outputs over 64 fF. Clocks, IR drop (0.116% VDD, 0.136% VSS), DRC, LVS,
+equivalence, crossings, structure, gate-level simulation and every other
+check passed, and so did the own checks.
 
-The routed repair stage, which `make signoff` runs by default, repaired R23's
-extracted routes to -0.117 ns setup and +0.051 ns hold (estimate, 1,427 cells
-added), but its full re-route of the block converged too slowly for this run
-(79,379 violations after the first pass and 5,381 after the eighth, when it
-was stopped), so S08 finished the routed database without it
-(`FINISH_INPUT=build/avm_bank/5_route.odb`).
+Every electrical repair now runs with `scan_mode` free (6d2ae5d), and the
+routed repair of R24, which carries that change, is being routed; see the run
+record of R24 for its state. The 125 MHz revision has its ECO stage, sign-off
+configuration and make targets (a5938da) but has not been built.
 
-RTL freeze is declared at commit ef45ad5. Two changes followed it, each with
+RTL freeze is declared at commit ef45ad5. Three changes followed it, each with
 its reason in the specification (RTL freeze): the registered APB grant
-(65f5607) and an assertion on the APB read target that backs a multicycle
-constraint (66a7fe1). The 125 MHz revision has its ECO stage, sign-off configuration and
-make targets (a5938da) but has not been built, since it starts from the base's
-final database with the routed repair. Open items are in `signoff/pending`.
+(65f5607), an assertion on the APB read target that backs a multicycle
+constraint (66a7fe1), and port B registers of the two-port memories that load
+in every cycle (afe46c0). Open items are in `signoff/pending`.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | WNS -0.466 ns, TNS -7.0 ns, hold +0.034 ns (placement parasitics) | 65f5607, R23 | open |
-| core clock, setup and hold at sign-off (extracted) | WNS >= 0, hold >= 0 | setup -0.775 ns (83 endpoints, TNS -18.35 ns), hold -0.236 ns slow, -0.138 ns fast (S06: -2.112, -0.037 ns) | a2198df, R23 and S08 | open |
-| core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | -1.056 ns after repair, hold -0.056 ns; -0.221 ns on the same routes with the read-target exception | 65f5607 to 287638e, R23 | open |
-| core clock, setup and hold on the extracted routes before routed repair | WNS >= 0, hold >= 0 | setup -0.775 ns, TNS -18.4 ns, hold -0.236 ns; routed repair estimate -0.117 ns and +0.051 ns, its re-route not converged | a2198df, R23 | open |
+| core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | WNS +0.240 ns, TNS 0, hold +0.043 ns (placement parasitics; R23: -0.466 ns) | afe46c0, R24 | met |
+| core clock, setup and hold at sign-off (extracted) | WNS >= 0, hold >= 0 | func setup -0.257 ns (2 endpoints, TNS -0.29 ns), hold met at every corner; shift: rst_n bound missed by 3.77 ns (S08: -0.775 ns on 83, hold -0.236 ns) | afe46c0 with 83b98f4, R24 and S09, before the routed repair | open |
+| core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | +0.128 ns after repair, TNS 0, hold +0.020 ns (R23: -0.221 ns with the read-target exception) | afe46c0, R24 | met |
+| core clock, setup and hold on the extracted routes before routed repair | WNS >= 0, hold >= 0 | setup -0.257 ns, TNS -0.3 ns, hold -0.001 ns; routed repair estimate +0.096 ns and +0.051 ns (R23: -0.775, -18.4, -0.236 ns) | afe46c0, R24 | open |
 | trial placement WNS (first-pass target) | no worse than -0.42 ns | -0.310 ns after setup repair | d9df0e9, R18 and R19 | met |
 | hold at fast, after the tree | >= 0 | +0.050 ns (placement parasitics) | d9df0e9, R19 | met before routing |
 | channels per step at 120 MHz | >= 92 | 92 | a9d01db, S02 | met (RTL bench) |
@@ -65,36 +63,39 @@ final database with the routed repair. Open items are in `signoff/pending`.
 | 96 channels at 125 MHz | >= 96 in <= 625 cycles | 96 in 612 | a9d01db, S02 | met (RTL bench) |
 | coverage, lines and branches | >= 90% | pass | a9d01db, S02 | met |
 | mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 19 of 20 | 66a7fe1, S07 | met; survivors 5, 9, 15, 17 and control 92 change no port behaviour that the specification fixes (specification, Test), so they stay without a test |
-| size | about 33,000 instances (plan) | 50,194 synthesized logic cells, 5,482 flops, 741,460 um2 | d9df0e9, R19 | planned size corrected |
-| die aspect, utilization at floorplan | 1.5:1, 52% | 1.499 (2397.60 x 1598.94 um), 52.0% | d9df0e9, R19 | met |
-| clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | 2.300 ns, 0.421 ns slow; 1.154 ns, 0.292 ns fast (final database) | a2198df, R23 and S08 | met |
-| clock slew at typ (sign-off) | <= 150 ps | 229.4 ps on 3 `pclk` flop pins (S06: met) | a2198df, S08 | open |
-| port registers against mean arrival (own check) | <= 0.5 ns, aim 0.3 ns | clk 0.214 ns slow, 0.175 ns fast; pclk 0.227 and 0.195 ns | a2198df, R23 and S08 | met |
+| size | about 33,000 instances (plan) | 49,726 synthesized cells (sign-off count), cell area 736,536 um2 at synthesis | afe46c0, R24 and S09 | planned size corrected |
+| die aspect, utilization at floorplan | 1.5:1, 52% | 1.501 (2394.72 x 1595.16 um), 52.0% | afe46c0, R24 | met |
+| clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | clk 2.144 ns, 0.302 ns slow; 1.047 ns, 0.211 ns fast; pclk 1.191 ns, 0.220 ns slow (final database) | afe46c0 with 83b98f4, R24 and S09 | met |
+| clock slew at typ (sign-off) | <= 150 ps | 131.5 ps, 0 of 5,474 pins over (S08: 229.4 ps) | afe46c0 with 83b98f4, S09 | met |
+| port registers against mean arrival (own check) | <= 0.5 ns, aim 0.3 ns | clk 0.174 ns slow; pclk 0.175 ns slow, 0.142 ns fast | afe46c0 with 83b98f4, R24 and S09 | met |
 | scan chains | 8 (7 clk, 1 pclk) | 7 of 769 or 770 flops, 1 of 95 | d9df0e9, R18 | met |
-| static IR drop | <= 3% per rail | 0.10% VDD (S06: 0.09%, S04: 3.49%) | a2198df, R23 and S08 | met |
-| global route overflow | none | 0 after dropping the Metal4 reserve (first attempt: 4 gcells) | 287638e, R23 | met |
-| routing, DRC, LVS, GDS | clean | router 0 markers, 0 antenna violations, LVS pass, DRC deck 0 markers | a2198df, R23 and S08 | met |
+| static IR drop | <= 3% per rail | 0.116% VDD, 0.136% VSS (S08: 0.10%, S04: 3.49%) | afe46c0 with 83b98f4, S09 | met |
+| global route overflow | none | 0 after 13 extra iterations | afe46c0, R24 | met |
+| routing, DRC, LVS, GDS | clean | router 0 markers, 0 antenna violations, LVS pass, DRC deck 0 markers | afe46c0 with 83b98f4, R24 and S09 | met before the routed repair |
 | 125 MHz revision by ECO | sign-off within 4% | ECO stage and configuration written, not built | a5938da | open |
-| RTL freeze | declared | at ef45ad5, changes 65f5607 and 66a7fe1 with reasons | a16ad8b | met |
-| make signoff from a clean checkout | rebuilds all and runs every check | ran in the R23 clone with FINISH_INPUT set to the unrepaired routes and SIGNOFF_REVISION=0; own checks passed | a2198df, S08 | routed repair and revision not in that run |
-| setup endpoints below +0.323 ns (review R7) | count recorded | 435 before the routed repair (R22: 246) | a2198df, R23 | recorded |
-| electrical (slew, capacitance, port buffers) | none over | 1 slew, 11 capacitance pins (macro outputs); port buffers met | a2198df, S08 | open |
-| power on the workload | figure | 30.9 mW | a2198df, S08 | recorded |
+| RTL freeze | declared | at ef45ad5, changes 65f5607, 66a7fe1 and afe46c0 with reasons | a16ad8b | met |
+| make signoff from a clean checkout | rebuilds all and runs every check | ran in a copy of the R24 clone with FINISH_INPUT set to the unrepaired routes and SIGNOFF_REVISION=0; own checks passed | afe46c0 with 83b98f4, S09 | routed repair and revision not in that run |
+| setup endpoints below +0.323 ns (review R7) | count recorded | 33 before the routed repair (R23: 435) | afe46c0 with 83b98f4, S09 | recorded |
+| electrical (slew, capacitance, port buffers) | none over | 64 slew pins (loads of the shift-mode reset bypass net), its fanout of 60, 7 macro outputs over 64 fF; port buffers met | afe46c0 with 83b98f4, S09 | open |
+| power on the workload | figure | 30.33 mW | afe46c0 with 83b98f4, S09 | recorded |
 
 Known weaknesses: five mutants of the sign-off draw survive (specification,
 Test). Slack figures before routing rest on placement and global-route
-estimates, which read 0.5 ns better than the extraction on R23 even with the
-block's own wire values (run record R23). The routed repair's full re-route
-converges far more slowly than the first route, so `make signoff` with its
-default finish input did not end within two and a half hours of routing (run R23). In S08 one `pclk` flop lay
-1,000 um from its clock leaf buffer; the tree stage now moves such sinks to a
-nearer leaf (0ebc50a, tried on the tree stage only, not yet routed). The floorplan check's routing-layer item
-was rewritten for S08 and has not yet been seen to fail on a bad input. The SRAM fast views are at -55 C where the
+estimates; on R24 the extraction read 0.39 ns worse than the global-route
+estimate (-0.257 against +0.128 ns). The routed repair routes the whole block
+again once it touches more than 300 nets, which took R24 about two hours, and
+its antenna round then stayed on one Metal2 short for many passes; the stage
+now routes the nets of the last markers anew (flow/lib/markers.tcl), not yet
+run in full. Until 6d2ae5d every electrical repair left the shift-mode reset
+bypass net alone, since the functional constraints fix its value; other nets
+that only shift mode uses may have been missed the same way, and only the
+shift-mode sign-off shows them. The SRAM fast views are at -55 C where the
 fast corner is -40 C. The shift-mode paths between the two clocks' registers
 are bounded rather than hold-timed, with the reason in the shift constraints.
-The stages of R23 up to detailed routing were built before the read-target
-exception and the wire calibration were committed; the clone's stage outputs
-were then marked current, so a fresh `make` would rebuild them with both.
+The floorplan of R24 came from 83b98f4 pulled into the clone after its first
+floorplan failed, and its routed repair from 6d2ae5d with the stage outputs
+before it marked current, so a fresh `make` rebuilds every stage with the
+electrical repair in both modes.
 
 ## Layout
 
