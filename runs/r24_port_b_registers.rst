@@ -154,3 +154,38 @@ Every electrical repair now runs with ``scan_mode`` free and sets the case
 analysis again after it (6d2ae5d). The routed repair's first attempt, started
 before this was seen, was stopped in its detailed route, and the stage was
 run again with the change.
+
+Routed repair
+-------------
+
+The routed repair (flow of 6d2ae5d, pulled into the clone with the stage
+outputs before it marked current) read the extracted routes at -0.257 ns
+setup, TNS -0.3 ns and -0.001 ns hold. The electrical repair, now with
+``scan_mode`` free, found the reset bypass net (2 fanout violations, 122 edges,
+32 capacitance pins) and 573 wires over the length limit, and inserted 903
+buffers in 653 nets; setup repair took 27 endpoints and hold repair 52. The
+estimate after repair was +0.096 ns setup and +0.051 ns hold, with 1,159 new or
+resized cells (1,011 added, 29 port buffers) on 6,860 nets, so the block was
+routed again in full. With the legalizer free to move neighbours (83b98f4),
+3,759 cells moved, and the full route converged:
+
+::
+
+    violations after each pass: 52797 23449 22034 2487 775 428 213 154 115 47 26 26 3 3 1 1 0
+    antenna round 1 (26 violations): 1166 334 227 146 143 130 74 73 73 10 10 2 2, then 1 for 16 passes, 0
+    antenna round 2: 3 0
+    detailed route (full): 0 markers, 0 antenna violations after 2 antenna rounds, routed 1
+
+The first antenna round stayed on one Metal2 short between VSS and a signal net
+(``net15060`` at x 1,574.8 um, y 801.2 um) from its 14th to its 29th pass,
+clear after the 30th, and the stage took 8,002 s in all (R23's attempt: 5,381 violations after eight
+passes). Two changes to the stage followed (ba64285): its electrical repair no
+longer takes the wire length limit, which had buffered 573 wires that met every
+limit, and the nets of markers left at the end are routed anew, twice at most.
+
+A side trial in a copy of the clone ran the stage without the wire length
+limit and with the full-route threshold at 1,500 nets: 264 new or resized cells
+(148 added), the same estimate (+0.091 ns setup, +0.051 ns hold) and 1,494 nets,
+routed incrementally. Its first pass stood at 102 violations at 70% when it was
+stopped to leave the cores to the finish and sign-off of the full repair, so
+whether it converges is not known. The committed threshold stays at 300 nets.

@@ -1,8 +1,8 @@
 # MARKER ROUNDS
-# The detailed router can stay on a last short for dozens of passes: run R24's routed repair
-# ended its antenna round on one Metal2 short between VSS and a signal net, unchanged from the
-# 15th pass on. The signal nets of each marker then lose their wires and the router starts them
-# anew, with the rest of the block as it is.
+# The detailed router can stay on a last short for many passes: in run R24's routed repair the
+# first antenna round held one Metal2 short between VSS and a signal net for 16 passes before it
+# cleared. The signal nets of the markers left at the end lose their wires and the router starts
+# them anew, with the rest of the block as it is.
 proc count_markers {drc_report} {
     set markers 0
     set fd [open $drc_report]
