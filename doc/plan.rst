@@ -683,9 +683,11 @@ earlier when a strobe met the cycle in which the RUN write landed.
 ----------------
 
 The revision is a timing ECO on the base's final database. It reads the
-base's extracted routes at each corner, removes the fill, and repairs setup at
-8.0 ns to a margin of 0.05 ns with at most 3% of cells added as buffers, and
-hold with at most 1% more. Unchanged cells are locked while the new and
+base's extracted routes at each corner, removes the fill, routes the block
+globally anew (the diodes added on the detailed routes have no global route),
+repairs edges and loads over their limits, and repairs setup at 8.0 ns to a
+margin of 0.05 ns with at most 3% of cells added as buffers, and hold with at
+most 1% more. The detailed wires of unchanged nets stay. Unchanged cells are locked while the new and
 resized ones are legalized, so the clock tree, the macros and the pins stay in
 place. The changed nets are routed again, or the whole block when more than
 300 nets changed, and the block is filled and written to GDS as in the base.

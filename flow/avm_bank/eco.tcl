@@ -5,13 +5,14 @@ set eco_max_buffer_percent 4 ;# of all cells, the share that the 8.0 ns revision
 set eco_incremental_nets 300 ;# touched nets above which the routed repair routes the block anew
 if {[info exists ::env(CLK_PERIOD)]} {
     # 125 MHz REVISION
-    # It starts from the base's final database and its extracted routes, and repairs only setup
-    # and hold, within the share of cells that the revision may add or move.
+    # It starts from the base's final database and its extracted routes, and repairs edges, loads,
+    # setup and hold, within the share of cells that the revision may add or move.
     set clk_period $::env(CLK_PERIOD)
     set eco_input $::env(ECO_INPUT)
     set eco_spef_stem $::env(ECO_SPEF_STEM)
     set eco_setup_margin 0.05
-    set eco_electrical 0
+    # electrical repair too: the base's sign-off S10 left one macro output at 66.6 fF for 64
+    set eco_electrical 1
     set eco_setup_args [list -max_buffer_percent 3]
     set eco_hold_buffer_percent 1
     set eco_keep_placement 1 ;# the revision's changed cells count the moved ones

@@ -32,11 +32,18 @@ dict for {layer adjustment} $route_layer_adjustments {
 if {![grt::have_routes]} {
     error "$eco_input holds no global routes"
 }
+# A final database's diodes, added on the detailed routes, have no global route, and the repair
+# stops on their nets (R24's 125 MHz revision: RSZ-0074, route to 2 pins, expected 3). Such a
+# database is routed globally anew; the detailed wires stay as they are.
+if {$fill_count} {
+    global_route -congestion_iterations $congestion_iterations -allow_congestion \
+        -congestion_report_file $report_dir/eco_grt_congestion.rpt
+}
 
 # EXTRACTED TIMING
-# Global-route parasitics come first, so that nets changed by the repair get an estimate from
-# their new global routes. Every other net keeps its extracted parasitics at each corner.
-estimate_parasitics -global_routing
+# Placement parasitics come first, so that nets changed by the repair get an estimate. Every
+# other net keeps its extracted parasitics at each corner.
+estimate_parasitics -placement
 read_corner_spefs $eco_spef_stem
 proc timing_figures {} {
     list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
