@@ -13,6 +13,9 @@ proc buffer_bare_ports {master_name prefix} {
     }
     set core [$block getCoreArea]
     set added 0
+    # Names go on from the last one in use: the 125 MHz revision adds port buffers to a database
+    # whose routed repair already has some, and dbInst_create gives NULL for a name in use.
+    set index 0
     foreach bterm [$block getBTerms] {
         set net [$bterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -26,10 +29,13 @@ proc buffer_bare_ports {master_name prefix} {
         set box [$bterm getBBox]
         set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
         set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-        set inst [odb::dbInst_create $block $master ${prefix}_$added]
+        while {[$block findInst ${prefix}_$index] ne "NULL" || [$block findNet ${prefix}_net_$index] ne "NULL"} {
+            incr index
+        }
+        set inst [odb::dbInst_create $block $master ${prefix}_$index]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
-        set logic [odb::dbNet_create $block ${prefix}_net_$added]
+        set logic [odb::dbNet_create $block ${prefix}_net_$index]
         $logic setSigType SIGNAL
         foreach iterm [$net getITerms] {
             $iterm disconnect
