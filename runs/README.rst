@@ -54,6 +54,9 @@ repair, recorded; see the run record of R23.
 S09 is ``make signoff`` on the routed database of run R24 without the routed
 repair, in a copy of the clone; see the run record of R24.
 
+S10 is ``make signoff`` on run R24 with the routed repair, recorded; see the
+run record of R24.
+
 One row per run that decided something. Slack is at the slow corner
 (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty, ideal clocks before
 the tree), hold at the fast corner. Overflow and DRC are empty until global
@@ -401,6 +404,16 @@ and detailed routing run.
      -
      - 0
      - 1,176,400
+     - r24_port_b_registers.rst
+   * - S10
+     - afe46c0 with 83b98f4 and 6d2ae5d
+     - whole sign-off on R24 with the routed repair (make signoff, recorded)
+     - -0.175
+     - -0.43
+     - +0.005
+     -
+     - 0
+     - 1,196,900
      - r24_port_b_registers.rst
    * - C09
      - 6d2ae5d

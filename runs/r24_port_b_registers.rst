@@ -189,3 +189,32 @@ limit and with the full-route threshold at 1,500 nets: 264 new or resized cells
 routed incrementally. Its first pass stood at 102 violations at 70% when it was
 stopped to leave the cores to the finish and sign-off of the full repair, so
 whether it converges is not known. The committed threshold stays at 300 nets.
+
+Sign-off S10, with the routed repair
+------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record SIGNOFF_REVISION=0 THREADS=4`` in the
+clone finished the repaired database and ran the whole sign-off (8 jobs) and
+the own checks. It ran without pending rows, so its two misses read as
+failures:
+
+::
+
+    FAIL  electrical   17 of 19 items passed, 211 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_inj_beta.u_macro/A_DOUT[14] 66.55 fF (at most 64)
+            fail capacitance/shift/slow_1p08V_125C: 1 pins over; worst u_inj_beta.u_macro/A_DOUT[14] 66.55 fF (at most 64)
+    FAIL  slack        38 of 39 items passed, 212 s
+            fail setup/func/slow_1p08V_125C: -0.17467 ns (at least 0), u_seq.phase[1]$_DFF_PN0_/Q to u_apb.u_core.granted_q$_DFF_PN0_/D; 3 of 17045 endpoints miss, by 0.4319 ns in all
+    PASS  clocks       16 of 16 items passed, 296 s
+    PASS  drc          3 of 3 items passed, 2293 s
+    SIGNOFF FAIL avm_bank (not signed off): 26 passed; failed: slack, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The three setup endpoints are ``u_apb.u_core.granted_q`` (-0.175 ns) and
+``u_apb.u_core.ack_rdata[29]`` and ``[31]`` from ``u_state_1.rdata`` (-0.159 and
+-0.098 ns); 11 endpoints lie below +0.323 ns (review R7). The repair estimate
+had read +0.096 ns on its changed nets, and the flow's own extraction of the
+final database read -0.175 ns and +0.020 ns hold. Shift mode passes now, hold
+is +0.005 ns at its worst, IR drop 0.116% VDD and 0.141% VSS, power 30.40 mW,
+cell area 1,196,900 um2. The own checks passed: reset structure, floorplan
+(111 items), scan shift through all eight chains, four-state and clock tree.
+The pending rows now hold S10's two misses.

@@ -2,7 +2,10 @@
 # The base revision repairs its last misses on the routed database, before fill.
 set eco_output $build_dir/5_2_eco.odb
 set eco_max_buffer_percent 4 ;# of all cells, the share that the 8.0 ns revision may add or move
-set eco_incremental_nets 300 ;# touched nets above which the routed repair routes the block anew
+# Touched nets above which the routed repair routes the block anew. A side trial on R24's routes
+# routed 1,494 nets incrementally with 102 violations left at 70% of the first pass, where R24's
+# full route of 6,860 changed nets took 8,002 s.
+set eco_incremental_nets 1500
 if {[info exists ::env(CLK_PERIOD)]} {
     # 125 MHz REVISION
     # It starts from the base's final database and its extracted routes, and repairs edges, loads,

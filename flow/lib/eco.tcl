@@ -135,11 +135,17 @@ puts "eco: [llength $changed_cells] new or resized cells, [dict size $eco_nets] 
 # locked, R23's 1,427 new cells went into the sites left at 65% utilization, and the full route
 # did not converge (5,381 violations after eight passes, against none after nine at first).
 set lock_cells [expr {$route_mode eq "incremental" || $eco_keep_placement}]
+# A resized cell that stands FIRM, such as a macro read register in its channel, may move to
+# make room for its new width; it is FIRM again afterwards. In R24's 125 MHz revision five resized
+# read registers overlapped their locked neighbours and legalization stopped (DPL-0033).
 if {$lock_cells} {
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![dict exists $changed $name] && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
+        } elseif {[dict exists $changed $name] && [$inst getPlacementStatus] eq "FIRM"
+                && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus PLACED
         }
     }
 }

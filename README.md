@@ -10,11 +10,12 @@ in twelve IHP SG13G2 SRAM macros. The block is hardened flat in IHP SG13G2 for
 120 MHz, and a 125 MHz revision is planned as a timing ECO on the routed
 database.
 
-![routed database](runs/r23_final.png)
+![routed database](runs/r24_final.png)
 
-Run R23 (from a clean checkout, commits 65f5607 to a2198df), final database
-without the routed repair: the twelve macros in a wall along the north edge
-with their pin channels between facing pairs, and the logic below.
+Run R24 (from a clean checkout of afe46c0, with the floorplan of 83b98f4 and the
+routed repair of 6d2ae5d), final database: the twelve macros in a wall along
+the north edge, flush with the core's west edge, with their pin channels
+between facing pairs, and the logic below.
 
 The documents are in `doc/`: the specification (Converter model bank:
 specification), the port and register view (Converter model bank: interface),
@@ -23,25 +24,26 @@ bank: integration notes). Run records are in `runs/`.
 
 ## Status
 
-**Not signed off.** The last whole sign-off run, S09 (`make signoff` on run
-R24 from a clean checkout of afe46c0 with the floorplan and grid of 83b98f4,
-finished without the routed repair), ended SIGNOFF FAIL with 25 checks passed,
-clocks failed only on a pending row that had nothing left to hold (removed),
-and slack and electrical open. Functional setup at slow is -0.257 ns on 2 of
-17,045 endpoints (TNS -0.29 ns; S08: -0.775 ns on 83), from `u_seq.phase[1]`
-to `u_apb.u_core.granted_q`, and hold is met in both modes at every corner. In
-shift mode `rst_n` misses its 8.0 ns bound by 3.77 ns (recovery 2.90 ns)
-behind a `sg13g2_nand2_1` of `rst_n` and `scan_mode` with 60 loads, which the
-functional-mode repairs left alone since the functional constraints fix its
-output; the same net gives most of the electrical misses (6.5 ns edges), with 7
-macro outputs over 64 fF. Clocks, IR drop (0.116% VDD, 0.136% VSS), DRC, LVS,
-equivalence, crossings, structure, gate-level simulation and every other
-check passed, and so did the own checks.
+**Not signed off.** The last whole sign-off run, S10 (`make signoff` on run
+R24 with the routed repair, from a clean checkout of afe46c0 with the
+floorplan of 83b98f4 and the routed repair of 6d2ae5d, recorded in
+`runs/signoff.csv`), ended SIGNOFF FAIL with 26 checks passed and two failed,
+slack and electrical, which ran without pending rows. Functional setup at slow
+is -0.175 ns on 3 of 17,045 endpoints (TNS -0.43 ns): `u_seq.phase[1]` to
+`u_apb.u_core.granted_q`, and `u_state_1.rdata[29]` and `[31]` to
+`u_apb.u_core.ack_rdata` (-0.159 and -0.098 ns). One macro output,
+`u_inj_beta.u_macro/A_DOUT[14]`, carries 66.55 fF for 64 at slow. Shift mode,
+hold at every corner, clocks, IR drop (0.116% VDD, 0.141% VSS), DRC, LVS,
+equivalence, crossings, structure, gate-level simulation, power (30.40 mW),
+mutants, coverage and every other check passed, and so did all own checks
+(reset structure, floorplan, scan shift through all eight chains, four-state,
+clock tree). Both misses are in `signoff/pending`.
 
-Every electrical repair now runs with `scan_mode` free (6d2ae5d), and the
-routed repair of R24, which carries that change, is being routed; see the run
-record of R24 for its state. The 125 MHz revision has its ECO stage, sign-off
-configuration and make targets (a5938da) but has not been built.
+The routed repair of R24 took the extracted routes from -0.257 ns setup and
+-0.001 ns hold, and S09's shift-mode miss of 3.77 ns, to the figures above: it
+routed the whole block again (1,011 cells added, 8,002 s) and converged with no
+marker. The 125 MHz revision is being built from R24's final database; see the
+run record of R24 for its state.
 
 RTL freeze is declared at commit ef45ad5. Three changes followed it, each with
 its reason in the specification (RTL freeze): the registered APB grant
@@ -52,9 +54,9 @@ in every cycle (afe46c0). Open items are in `signoff/pending`.
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | WNS +0.240 ns, TNS 0, hold +0.043 ns (placement parasitics; R23: -0.466 ns) | afe46c0, R24 | met |
-| core clock, setup and hold at sign-off (extracted) | WNS >= 0, hold >= 0 | func setup -0.257 ns (2 endpoints, TNS -0.29 ns), hold met at every corner; shift: rst_n bound missed by 3.77 ns (S08: -0.775 ns on 83, hold -0.236 ns) | afe46c0 with 83b98f4, R24 and S09, before the routed repair | open |
+| core clock, setup and hold at sign-off (extracted) | WNS >= 0, hold >= 0 | func setup -0.175 ns (3 endpoints, TNS -0.43 ns), hold +0.005 ns; shift met (S09 before the routed repair: -0.257 ns, shift -3.77 ns; S08: -0.775 ns) | afe46c0 with 83b98f4 and 6d2ae5d, R24 and S10 | open |
 | core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | +0.128 ns after repair, TNS 0, hold +0.020 ns (R23: -0.221 ns with the read-target exception) | afe46c0, R24 | met |
-| core clock, setup and hold on the extracted routes before routed repair | WNS >= 0, hold >= 0 | setup -0.257 ns, TNS -0.3 ns, hold -0.001 ns; routed repair estimate +0.096 ns and +0.051 ns (R23: -0.775, -18.4, -0.236 ns) | afe46c0, R24 | open |
+| core clock, setup and hold on the extracted routes before routed repair | WNS >= 0, hold >= 0 | setup -0.257 ns, TNS -0.3 ns, hold -0.001 ns; routed repair estimate +0.096 ns and +0.051 ns, extracted after it -0.175 ns and +0.020 ns (R23: -0.775, -18.4, -0.236 ns) | afe46c0 and 6d2ae5d, R24 | open |
 | trial placement WNS (first-pass target) | no worse than -0.42 ns | -0.310 ns after setup repair | d9df0e9, R18 and R19 | met |
 | hold at fast, after the tree | >= 0 | +0.050 ns (placement parasitics) | d9df0e9, R19 | met before routing |
 | channels per step at 120 MHz | >= 92 | 92 | a9d01db, S02 | met (RTL bench) |
@@ -66,18 +68,18 @@ in every cycle (afe46c0). Open items are in `signoff/pending`.
 | size | about 33,000 instances (plan) | 49,726 synthesized cells (sign-off count), cell area 736,536 um2 at synthesis | afe46c0, R24 and S09 | planned size corrected |
 | die aspect, utilization at floorplan | 1.5:1, 52% | 1.501 (2394.72 x 1595.16 um), 52.0% | afe46c0, R24 | met |
 | clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | clk 2.144 ns, 0.302 ns slow; 1.047 ns, 0.211 ns fast; pclk 1.191 ns, 0.220 ns slow (final database) | afe46c0 with 83b98f4, R24 and S09 | met |
-| clock slew at typ (sign-off) | <= 150 ps | 131.5 ps, 0 of 5,474 pins over (S08: 229.4 ps) | afe46c0 with 83b98f4, S09 | met |
+| clock slew at typ (sign-off) | <= 150 ps | clocks check passed every item (S09: 131.5 ps; S08: 229.4 ps) | afe46c0 with 83b98f4 and 6d2ae5d, S10 | met |
 | port registers against mean arrival (own check) | <= 0.5 ns, aim 0.3 ns | clk 0.174 ns slow; pclk 0.175 ns slow, 0.142 ns fast | afe46c0 with 83b98f4, R24 and S09 | met |
 | scan chains | 8 (7 clk, 1 pclk) | 7 of 769 or 770 flops, 1 of 95 | d9df0e9, R18 | met |
-| static IR drop | <= 3% per rail | 0.116% VDD, 0.136% VSS (S08: 0.10%, S04: 3.49%) | afe46c0 with 83b98f4, S09 | met |
+| static IR drop | <= 3% per rail | 0.116% VDD, 0.141% VSS (S08: 0.10%, S04: 3.49%) | afe46c0 with 83b98f4 and 6d2ae5d, S10 | met |
 | global route overflow | none | 0 after 13 extra iterations | afe46c0, R24 | met |
-| routing, DRC, LVS, GDS | clean | router 0 markers, 0 antenna violations, LVS pass, DRC deck 0 markers | afe46c0 with 83b98f4, R24 and S09 | met before the routed repair |
+| routing, DRC, LVS, GDS | clean | router 0 markers, 0 antenna violations, LVS pass, DRC deck 0 markers | afe46c0 with 83b98f4 and 6d2ae5d, R24 and S10 | met |
 | 125 MHz revision by ECO | sign-off within 4% | ECO stage and configuration written, not built | a5938da | open |
 | RTL freeze | declared | at ef45ad5, changes 65f5607, 66a7fe1 and afe46c0 with reasons | a16ad8b | met |
-| make signoff from a clean checkout | rebuilds all and runs every check | ran in a copy of the R24 clone with FINISH_INPUT set to the unrepaired routes and SIGNOFF_REVISION=0; own checks passed | afe46c0 with 83b98f4, S09 | routed repair and revision not in that run |
-| setup endpoints below +0.323 ns (review R7) | count recorded | 33 before the routed repair (R23: 435) | afe46c0 with 83b98f4, S09 | recorded |
-| electrical (slew, capacitance, port buffers) | none over | 64 slew pins (loads of the shift-mode reset bypass net), its fanout of 60, 7 macro outputs over 64 fF; port buffers met | afe46c0 with 83b98f4, S09 | open |
-| power on the workload | figure | 30.33 mW | afe46c0 with 83b98f4, S09 | recorded |
+| make signoff from a clean checkout | rebuilds all and runs every check | ran in the R24 clone with the routed repair and SIGNOFF_REVISION=0; own checks passed | afe46c0 with 83b98f4 and 6d2ae5d, S10 | revision not in that run |
+| setup endpoints below +0.323 ns (review R7) | count recorded | 11 after the routed repair, 33 before (R23: 435) | afe46c0 with 83b98f4 and 6d2ae5d, S10 and S09 | recorded |
+| electrical (slew, capacitance, port buffers) | none over | 1 macro output at 66.55 fF for 64 (S09: 64 slew pins, a fanout of 60, 7 macro outputs); edges, fanout and port buffers met | afe46c0 with 83b98f4 and 6d2ae5d, S10 | open |
+| power on the workload | figure | 30.40 mW | afe46c0 with 83b98f4 and 6d2ae5d, S10 | recorded |
 
 Known weaknesses: five mutants of the sign-off draw survive (specification,
 Test). Slack figures before routing rest on placement and global-route
