@@ -73,8 +73,9 @@ cover marked *open* has not run yet.
      - medium
      - The base flow repairs setup to at least 0.33 ns at 8.333 ns.
      - Base routed run's count of endpoints below +0.323 ns: 291 in run R21,
-       246 in run R22 and 435 in run R23, each before the routed repair, whose
-       detailed route has not yet converged (*open*).
+       246 in run R22, 435 in run R23 and 33 in run R24 (S09), each before the
+       routed repair, and 11 in R24 after it (S10), with 3 endpoints below 0;
+       the revision's own count of changed cells is open (*open*).
    * - R8
      - The first wall left a corner empty and fitted only above a minimum
        logic area.
@@ -109,7 +110,8 @@ cover marked *open* has not run yet.
        sign-off clock slew check failed on 11 ``pclk`` leaf pins in S04 (R21)
        and passed in S06 (R22) after leaf buffers far from their sinks were
        moved to them; it failed again in S08 (R23) on 3 pins, where one
-       ``pclk`` flop lies 1,000 um from its leaf buffer (*open*).
+       ``pclk`` flop lay 1,000 um from its leaf buffer, and passed in S09 and
+       S10 (R24) after the tree stage moved such sinks to a nearer leaf.
    * - S1
      - Upstream flops cleared asynchronously change inside the window of
        macro-input flops without reset, so a write lands at a wrong address;
@@ -120,7 +122,8 @@ cover marked *open* has not run yet.
        release, so every flop sees its reset change only at its own clock
        edge and reset propagation is a timed path.
      - ``reset_core`` and ``reset_apb`` runs; timing of the reset paths at
-       sign-off (*open*).
+       sign-off: recovery and removal passed in both modes in S10 (R24),
+       after shift mode missed the ``rst_n`` bound in S09.
    * - S2
      - An APB state write to a channel in flight is overwritten by its
        write-back and lost, not delayed.
