@@ -218,3 +218,25 @@ is +0.005 ns at its worst, IR drop 0.116% VDD and 0.141% VSS, power 30.40 mW,
 cell area 1,196,900 um2. The own checks passed: reset structure, floorplan
 (111 items), scan shift through all eight chains, four-state and clock tree.
 The pending rows now hold S10's two misses.
+
+125 MHz revision
+----------------
+
+``make eco-revision THREADS=8`` in the clone starts from R24's final database
+and its extracted routes at 8.0 ns. Three attempts stopped before routing,
+each on a fault of the stage that this revision met first:
+
+- RSZ-0074 in setup repair (route to 2 pins, expected 3): the diodes added on
+  the detailed routes have no global route. A final database is now routed
+  globally anew before the repair, and changed nets are estimated from
+  placement (f6d4d31).
+- ``invalid command name "NULL"`` in the port buffers: the routed repair had
+  already made ``eco_port_buffer_0`` and on (15c7aff).
+- DPL-0033: five resized read registers, FIRM in their channels, overlapped
+  locked neighbours. A resized FIRM cell may now move (e36d86e).
+
+The fourth attempt read -0.508 ns setup (TNS -1.9 ns) and +0.020 ns hold at
+8.0 ns before repair, and +0.032 ns and +0.051 ns after it (estimate), with
+143 new or resized cells, 51 added, 70 moved, 1 port buffer and 385 nets to
+route, incrementally. Its first passes left 13,539, 4,711 and 3,580
+violations.
