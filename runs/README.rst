@@ -425,6 +425,16 @@ and detailed routing run.
      -
      -
      - 19 passed, 0 failed, 13 minutes
+   * - C10
+     - 47fbb9d
+     - CI from a fresh clone with an empty HOME, after S10
+     -
+     -
+     -
+     -
+     -
+     -
+     - 19 passed, 0 failed, 13 minutes
    * - C08
      - 6de07dc
      - CI from a fresh clone with an empty HOME, after S08 and the floorplan check fix
