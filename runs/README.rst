@@ -434,7 +434,7 @@ and detailed routing run.
      -
      -
      -
-     - 19 passed, 0 failed, 13 minutes
+     - 19 passed, 0 failed, 10 minutes
    * - C08
      - 6de07dc
      - CI from a fresh clone with an empty HOME, after S08 and the floorplan check fix
