@@ -238,5 +238,16 @@ each on a fault of the stage that this revision met first:
 The fourth attempt read -0.508 ns setup (TNS -1.9 ns) and +0.020 ns hold at
 8.0 ns before repair, and +0.032 ns and +0.051 ns after it (estimate), with
 143 new or resized cells, 51 added, 70 moved, 1 port buffer and 385 nets to
-route, incrementally. Its first passes left 13,539, 4,711 and 3,580
-violations.
+route, incrementally. The incremental route converged slowly:
+
+::
+
+    violations after each pass: 13539 4711 3580 2367 1827 1087 846 544 464
+
+(R24's first route: 35,537 after the first pass and none after the seventh).
+With about 70 minutes of sign-off still to follow its route, finish and
+antenna rounds, the stage was stopped after the ninth pass at the end of the
+session, so the revision has no final database and no sign-off run. Every
+unchanged cell stays locked in the revision, so its 51 new cells sit in the
+sites left between them; whether that or the incremental mode itself slows
+the router was not examined.

@@ -42,8 +42,11 @@ clock tree). Both misses are in `signoff/pending`.
 The routed repair of R24 took the extracted routes from -0.257 ns setup and
 -0.001 ns hold, and S09's shift-mode miss of 3.77 ns, to the figures above: it
 routed the whole block again (1,011 cells added, 8,002 s) and converged with no
-marker. The 125 MHz revision is being built from R24's final database; see the
-run record of R24 for its state.
+marker. The 125 MHz revision was built from R24's final database up to its
+detailed route: at 8.0 ns its repair read -0.508 ns before and +0.032 ns after
+(estimate), with 51 cells added and 70 moved, but the incremental route was at
+464 violations after nine passes when the session ended, so it has no final
+database and no sign-off run (run record of R24).
 
 RTL freeze is declared at commit ef45ad5. Three changes followed it, each with
 its reason in the specification (RTL freeze): the registered APB grant
@@ -74,7 +77,7 @@ in every cycle (afe46c0). Open items are in `signoff/pending`.
 | static IR drop | <= 3% per rail | 0.116% VDD, 0.141% VSS (S08: 0.10%, S04: 3.49%) | afe46c0 with 83b98f4 and 6d2ae5d, S10 | met |
 | global route overflow | none | 0 after 13 extra iterations | afe46c0, R24 | met |
 | routing, DRC, LVS, GDS | clean | router 0 markers, 0 antenna violations, LVS pass, DRC deck 0 markers | afe46c0 with 83b98f4 and 6d2ae5d, R24 and S10 | met |
-| 125 MHz revision by ECO | sign-off within 4% | ECO stage and configuration written, not built | a5938da | open |
+| 125 MHz revision by ECO | sign-off within 4% | repair at 8.0 ns: -0.508 ns to +0.032 ns (estimate), 51 cells added and 70 moved (0.15%); route not converged (464 violations after nine passes), not signed off | e36d86e, R24 | open |
 | RTL freeze | declared | at ef45ad5, changes 65f5607, 66a7fe1 and afe46c0 with reasons | a16ad8b | met |
 | make signoff from a clean checkout | rebuilds all and runs every check | ran in the R24 clone with the routed repair and SIGNOFF_REVISION=0; own checks passed | afe46c0 with 83b98f4 and 6d2ae5d, S10 | revision not in that run |
 | setup endpoints below +0.323 ns (review R7) | count recorded | 11 after the routed repair, 33 before (R23: 435) | afe46c0 with 83b98f4 and 6d2ae5d, S10 and S09 | recorded |
@@ -88,7 +91,10 @@ estimate (-0.257 against +0.128 ns). The routed repair routes the whole block
 again once it touches more than 300 nets, which took R24 about two hours, and
 its antenna round then stayed on one Metal2 short for many passes; the stage
 now routes the nets of the last markers anew (flow/lib/markers.tcl), not yet
-run in full. Until 6d2ae5d every electrical repair left the shift-mode reset
+run in full. The revision's incremental route with every unchanged cell locked
+fell by about a third a pass (13,539 to 464 in nine passes). The base still
+misses setup on three APB core endpoints and one macro output load after its
+routed repair, which repairs once only; a second round is not in the flow. Until 6d2ae5d every electrical repair left the shift-mode reset
 bypass net alone, since the functional constraints fix its value; other nets
 that only shift mode uses may have been missed the same way, and only the
 shift-mode sign-off shows them. The SRAM fast views are at -55 C where the
