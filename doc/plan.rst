@@ -682,15 +682,20 @@ earlier when a strobe met the cycle in which the RUN write landed.
 125 MHz revision
 ----------------
 
+The base itself ends with two rounds of routed repair. The first works on the
+extracted routes of the detailed route and may route the whole block again;
+the second works on the first round's extracted routes, with every unchanged
+cell locked, and routes only its changed nets.
+
 The revision is a timing ECO on the base's final database. It reads the
-base's extracted routes at each corner, removes the fill, routes the block
-globally anew (the diodes added on the detailed routes have no global route),
+base's extracted routes at each corner, removes the fill, keeps the global
+routes stored with the database, estimates changed nets from placement,
 repairs edges and loads over their limits, and repairs setup at 8.0 ns to a
 margin of 0.05 ns with at most 3% of cells added as buffers, and hold with at
 most 1% more. The detailed wires of unchanged nets stay. Unchanged cells are locked while the new and
 resized ones are legalized, so the clock tree, the macros and the pins stay in
 place. The changed nets are routed again, or the whole block when more than
-300 nets changed, and the block is filled and written to GDS as in the base.
+1,500 nets changed, and the block is filled and written to GDS as in the base.
 Its sign-off configuration includes the same limits, freezes ports, logic,
 clock tree, pins and outline against the base's final database, and adds the
 goals of the revision: a clock of at most 8.0 ns, 96 channels in at most 625

@@ -81,7 +81,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(LIB_DIR)/route.tcl $(LIB_DIR)/marke
 
 # ROUTED REPAIR
 .PHONY: eco
-eco: $(BUILD)/5_2_eco.odb
+eco: $(BUILD)/5_3_eco.odb
 
 # One extraction at nominal and a copy for each corner with its capacitance factor.
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(LIB_DIR)/extract.tcl $(SETUP)
@@ -90,9 +90,17 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(LIB_DIR)/extract.tcl $(SETUP)
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_route.spef $(LIB_DIR)/eco.tcl $(LIB_DIR)/markers.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
 	$(call STAGE,5_2_eco,$(OPENROAD) $(LIB_DIR)/eco.tcl)
 
+# A second round on the first one's extracted routes, with its few changed nets routed incrementally.
+$(BUILD)/5_2_eco.spef: $(BUILD)/5_2_eco.odb $(LIB_DIR)/extract.tcl $(SETUP)
+	$(call STAGE,5_2_eco_extract,env EXTRACT_DB=$< EXTRACT_STEM=$(BUILD)/5_2_eco $(OPENROAD) $(LIB_DIR)/extract.tcl)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/5_2_eco.spef $(LIB_DIR)/eco.tcl $(LIB_DIR)/markers.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
+	$(call STAGE,5_3_eco,env ECO_ROUND=2 $(OPENROAD) $(LIB_DIR)/eco.tcl)
+
 # FINAL DATABASE AND GDS
-# FINISH_INPUT=$(BUILD)/5_route.odb finishes without the routed repair, to judge a routed run alone.
-FINISH_INPUT ?= $(BUILD)/5_2_eco.odb
+# FINISH_INPUT=$(BUILD)/5_route.odb finishes without the routed repair, to judge a routed run alone;
+# FINISH_INPUT=$(BUILD)/5_2_eco.odb without its second round.
+FINISH_INPUT ?= $(BUILD)/5_3_eco.odb
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds: $(FINISH_INPUT) $(LIB_DIR)/finish.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
 	$(call STAGE,6_finish,env FINISH_DB=$(FINISH_INPUT) $(OPENROAD) $(LIB_DIR)/finish.tcl)
 

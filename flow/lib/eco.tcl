@@ -32,13 +32,14 @@ dict for {layer adjustment} $route_layer_adjustments {
 if {![grt::have_routes]} {
     error "$eco_input holds no global routes"
 }
-# A final database's diodes, added on the detailed routes, have no global route, and the repair
-# stops on their nets (R24's 125 MHz revision: RSZ-0074, route to 2 pins, expected 3). Such a
-# database is routed globally anew; the detailed wires stay as they are.
-if {$fill_count} {
-    global_route -congestion_iterations $congestion_iterations -allow_congestion \
-        -congestion_report_file $report_dir/eco_grt_congestion.rpt
-}
+# Reports carry the output's stage name, so that a second round keeps the first one's.
+set eco_name [file rootname [file tail $eco_output]]
+# A final database's diodes, added on the detailed routes, have no global route of their own.
+# The repair estimates changed nets from placement, so it never reads those routes, and an
+# unchanged net keeps its detailed wires. R24's 125 MHz revision routed the whole database
+# globally anew here instead: its incremental route of 385 nets then began with 13,539
+# violations after the first pass, where a side trial of 1,494 nets on the kept global routes
+# had 102 at 70% of it.
 
 # EXTRACTED TIMING
 # Placement parasitics come first, so that nets changed by the repair get an estimate. Every
@@ -195,7 +196,7 @@ foreach net [$block getNets] {
 set added [expr {[llength [$block getInsts]] - [dict size $before_cells]}]
 puts "eco: $added cells added, $moved cells moved, $touched routed nets lose their wires ($route_mode route)"
 set touched [dict size $eco_nets]
-global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt
 if {$route_mode eq "full"} {
     set cleared 0
     foreach net [$block getNets] {
@@ -208,22 +209,22 @@ if {$route_mode eq "full"} {
 }
 
 # DETAILED ROUTE
-set drc_report $report_dir/eco_drc.rpt
+set drc_report $report_dir/${eco_name}_drc.rpt
 set route_args [list -output_drc $drc_report -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 set round 0
-while {[check_antennas -report_file $report_dir/eco_antennas.txt] && $round < $antenna_rounds} {
+while {[check_antennas -report_file $report_dir/${eco_name}_antennas.txt] && $round < $antenna_rounds} {
     repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
     connect_supplies
     detailed_route {*}$route_args
     incr round
 }
 set markers [reroute_marker_nets $drc_report $route_args $marker_rounds]
-set antennas [check_antennas -report_file $report_dir/eco_antennas.txt]
+set antennas [check_antennas -report_file $report_dir/${eco_name}_antennas.txt]
 set routed [design_is_routed -verbose]
 
 # REPORTS
-set fd [open $report_dir/eco_timing.txt w]
+set fd [open $report_dir/${eco_name}_timing.txt w]
 puts $fd [format "functional mode before: setup %.3f ns, tns %.1f ns, hold %.3f ns" $setup_before $tns_before $hold_before]
 puts $fd [format "functional mode after repair, estimated on the changed nets: setup %.3f ns, tns %.1f ns, hold %.3f ns" \
     $setup_repaired $tns_repaired $hold_repaired]
@@ -231,7 +232,7 @@ puts $fd "[llength $changed_cells] new or resized cells, $added cells added, $po
 puts $fd "detailed route ($route_mode): $markers markers, $antennas antenna violations after $round antenna rounds, routed $routed"
 close $fd
 if {$markers || $antennas || !$routed} {
-    write_db $build_dir/5_2_eco_failed.odb
+    write_db $build_dir/${eco_name}_failed.odb
     error "eco route left $markers markers and $antennas antenna violations, routed $routed"
 }
 
