@@ -16,6 +16,10 @@ set grt_repair_window 1.5 ;# ns below the setup margin within which setup is rep
 set max_data_slew 0.75
 # Every digital port gets a buffer of this size at its pin, if the repairs left it bare.
 set port_buffer sg13g2_buf_4
+# The SRAM views limit every output to 0.064 pF. The routed repair buffers a macro output at its
+# pin once its extracted load comes within 10% of that (flow/lib/ports.tcl).
+set macro_output_limit 0.064
+set macro_output_buffer sg13g2_buf_4
 
 # ANTENNAS
 # Every repair after detailed routing reruns the router's first passes (6 to 12 minutes),

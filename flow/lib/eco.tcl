@@ -79,6 +79,8 @@ puts [format "functional mode before: setup %.3f ns, tns %.1f ns, hold %.3f ns" 
 set_max_transition $max_data_slew [current_design]
 if {$eco_electrical} {
     repair_design_both_modes -slew_margin 10 -cap_margin 10
+    set macro_output_nets [buffer_macro_outputs $macro_output_buffer $macro_output_limit 0.1 eco_macro_out]
+    puts "macro outputs buffered: [llength $macro_output_nets]"
 }
 if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal \

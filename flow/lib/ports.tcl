@@ -52,3 +52,46 @@ proc buffer_bare_ports {master_name prefix} {
     }
     return $added
 }
+
+# MACRO OUTPUT LOADS
+# The electrical repair leaves the nets that macro outputs drive as they are: in run R26 it
+# reported 28 capacitance violations in both rounds and left u_inj_beta's A_DOUT[14] at 66.5 fF
+# (63.9 fF of it wire, 230 um down the channel to its read register) for the 64 fF limit.
+# A macro output whose net reaches (1 - margin) of the limit gets a buffer at its pin, so that
+# the pin drives the buffer alone and the buffer drives the wire to the read register. The
+# caller legalizes the buffers and routes the changed nets. Returns the names of the nets.
+proc buffer_macro_outputs {buffer limit margin prefix} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set nets {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+            if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+            set name [$net getName]
+            # the largest load over the corners, in pF
+            set sta_net [get_nets -quiet [string map {\\ {}} $name]]
+            if {$sta_net eq ""} {
+                error "net $name not found in timing"
+            }
+            set high 0.0
+            foreach scene [sta::scenes] {
+                set cap [expr {[$sta_net capacitance [sta::find_scene $scene] max] * 1e12}]
+                set high [expr {max($high, $cap)}]
+            }
+            if {$high < $limit * (1.0 - $margin)} continue
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            # insert_buffer appends a number to each name
+            insert_buffer -buffer_cell $buffer -net $sta_net -location [list $x $y] \
+                -buffer_name $prefix -net_name ${prefix}_net
+            puts [format "macro output %s/%s: %.1f fF, buffered" [$inst getName] [[$iterm getMTerm] getName] \
+                [expr {$high * 1000.0}]]
+            lappend nets $name
+        }
+    }
+    return $nets
+}
