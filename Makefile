@@ -66,9 +66,11 @@ check-four-state-bad: $(BUILD)/1_synth.v scripts/four_state.py tb/four_state/fou
 # CLOCK TREE CHECKS
 .PHONY: check-clock-tree check-clock-tree-bad
 
-check-clock-tree: $(BUILD)/4_cts.odb scripts/check_clock_tree.tcl
+# CLOCK_DB picks the database: the tree stage's by default, the final one in make signoff.
+CLOCK_DB ?= $(BUILD)/4_cts.odb
+check-clock-tree: $(CLOCK_DB) scripts/check_clock_tree.tcl
 	mkdir -p $(LOGS)
-	CHECK_DB=$< $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
+	CHECK_DB=$(CLOCK_DB) $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
 
 # The clock-tree check must fail on a tree with delay cells on one leaf net.
 BAD_TREE_DB := $(BUILD)/bad_delay_leaf.odb
@@ -95,7 +97,8 @@ signoff: $(BUILD)/6_final.gds
 	failed=0; \
 	signoff run signoff/avm_bank.toml -j 8 --out build/signoff/avm_bank $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff.log || failed=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/6_final.odb SHIFT_DB=$(BUILD)/6_final.odb || failed=1; \
+	    $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/6_final.odb SHIFT_DB=$(BUILD)/6_final.odb \
+	        CLOCK_DB=$(BUILD)/6_final.odb || failed=1; \
 	done; \
 	if [ "$(SIGNOFF_REVISION)" = 1 ]; then $(MAKE) --no-print-directory signoff-revision || failed=1; fi; \
 	exit $$failed
