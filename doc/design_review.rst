@@ -75,7 +75,9 @@ cover marked *open* has not run yet.
      - Base routed run's count of endpoints below +0.323 ns: 291 in run R21,
        246 in run R22, 435 in run R23 and 33 in run R24 (S09), each before the
        routed repair, and 11 in R24 after it (S10), with 3 endpoints below 0;
-       the revision's own count of changed cells is open (*open*).
+       6 after the second routed-repair round (R26, the flow's own extraction),
+       with 1 below 0 (S11); the revision's own count of changed cells is open
+       (*open*).
    * - R8
      - The first wall left a corner empty and fitted only above a minimum
        logic area.
@@ -111,7 +113,11 @@ cover marked *open* has not run yet.
        and passed in S06 (R22) after leaf buffers far from their sinks were
        moved to them; it failed again in S08 (R23) on 3 pins, where one
        ``pclk`` flop lay 1,000 um from its leaf buffer, and passed in S09 and
-       S10 (R24) after the tree stage moved such sinks to a nearer leaf.
+       S10 (R24) after the tree stage moved such sinks to a nearer leaf; S11
+       (R26, a second routed-repair round) read 155.41 ps on one ``clk`` leaf
+       pin at typ, in a run whose route had left the trunk net
+       ``clk_trunk_4_net`` open; the cause of the slew was not examined
+       (*open*).
    * - S1
      - Upstream flops cleared asynchronously change inside the window of
        macro-input flops without reset, so a write lands at a wrong address;

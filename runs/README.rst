@@ -57,6 +57,9 @@ repair, in a copy of the clone; see the run record of R24.
 S10 is ``make signoff`` on run R24 with the routed repair, recorded; see the
 run record of R24.
 
+S11 is ``make signoff`` on run R26 (R24 with a second routed-repair round),
+recorded; see the run record of R26.
+
 One row per run that decided something. Slack is at the slow corner
 (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty, ideal clocks before
 the tree), hold at the fast corner. Overflow and DRC are empty until global
@@ -415,6 +418,26 @@ and detailed routing run.
      - 0
      - 1,196,900
      - r24_port_b_registers.rst
+   * - R26
+     - 0eaaf40 on R24's databases
+     - second routed-repair round, final database
+     - -0.138
+     - -0.138
+     - +0.052
+     -
+     - 0 (router); trunk net open
+     - 1,197,600
+     - r26_second_round.rst
+   * - S11
+     - 0eaaf40 on R24's databases
+     - whole sign-off on R26 (make signoff, recorded)
+     - -0.138
+     - -0.14
+     - +0.026
+     -
+     - 2 (M4.d on the open trunk net)
+     - 1,197,600
+     - r26_second_round.rst
    * - C09
      - 6d2ae5d
      - CI from a fresh clone with an empty HOME, after the floorplan, grid and repair changes

@@ -10,10 +10,11 @@ in twelve IHP SG13G2 SRAM macros. The block is hardened flat in IHP SG13G2 for
 120 MHz, and a 125 MHz revision is planned as a timing ECO on the routed
 database.
 
-![routed database](runs/r24_final.png)
+![routed database](runs/r26_final.png)
 
-Run R24 (from a clean checkout of afe46c0, with the floorplan of 83b98f4 and the
-routed repair of 6d2ae5d), final database: the twelve macros in a wall along
+Run R26 (R24's database from a clean checkout of afe46c0, with the floorplan of
+83b98f4, the routed repair of 6d2ae5d and the second round of 0eaaf40), final
+database: the twelve macros in a wall along
 the north edge, flush with the core's west edge, with their pin channels
 between facing pairs, and the logic below.
 
@@ -24,29 +25,39 @@ bank: integration notes). Run records are in `runs/`.
 
 ## Status
 
-**Not signed off.** The last whole sign-off run, S10 (`make signoff` on run
-R24 with the routed repair, from a clean checkout of afe46c0 with the
-floorplan of 83b98f4 and the routed repair of 6d2ae5d, recorded in
-`runs/signoff.csv`), ended SIGNOFF FAIL with 26 checks passed and two failed,
-slack and electrical, which ran without pending rows. Functional setup at slow
-is -0.175 ns on 3 of 17,045 endpoints (TNS -0.43 ns): `u_seq.phase[1]` to
-`u_apb.u_core.granted_q`, and `u_state_1.rdata[29]` and `[31]` to
-`u_apb.u_core.ack_rdata` (-0.159 and -0.098 ns). One macro output,
-`u_inj_beta.u_macro/A_DOUT[14]`, carries 66.55 fF for 64 at slow. Shift mode,
-hold at every corner, clocks, IR drop (0.116% VDD, 0.141% VSS), DRC, LVS,
-equivalence, crossings, structure, gate-level simulation, power (30.40 mW),
-mutants, coverage and every other check passed, and so did all own checks
-(reset structure, floorplan, scan shift through all eight chains, four-state,
-clock tree). Both misses are in `signoff/pending`.
+**Not signed off.** Two whole sign-off runs stand on the base at 120 MHz.
 
-The routed repair of R24 took the extracted routes from -0.257 ns setup and
--0.001 ns hold, and S09's shift-mode miss of 3.77 ns, to the figures above: it
-routed the whole block again (1,011 cells added, 8,002 s) and converged with no
-marker. The 125 MHz revision was built from R24's final database up to its
-detailed route: at 8.0 ns its repair read -0.508 ns before and +0.032 ns after
-(estimate), with 51 cells added and 70 moved, but the incremental route was at
-464 violations after nine passes when the session ended, so it has no final
-database and no sign-off run (run record of R24).
+S10 (`make signoff` on run R24 with one routed-repair round, from a clean
+checkout of afe46c0 with the floorplan of 83b98f4 and the routed repair of
+6d2ae5d) is the best so far: SIGNOFF FAIL with 26 checks passed and two
+failed, slack and electrical. Functional setup at slow is -0.175 ns on 3 of
+17,045 endpoints (TNS -0.43 ns): `u_seq.phase[1]` to
+`u_apb.u_core.granted_q`, and `u_state_1.rdata[29]` and `[31]` to
+`u_apb.u_core.ack_rdata`. One macro output, `u_inj_beta.u_macro/A_DOUT[14]`,
+carries 66.55 fF for 64 at slow. Shift mode, hold at every corner, clocks, IR
+drop (0.116% VDD, 0.141% VSS), DRC, LVS, equivalence, crossings, structure,
+gate-level simulation, power (30.40 mW), mutants, coverage and all own checks
+passed.
+
+S11 (`make signoff` on run R26, which adds a second routed-repair round to
+R24's database, flow of 0eaaf40, recorded in `runs/signoff.csv`) ended
+SIGNOFF FAIL with 21 checks passed. The second round took setup to -0.138 ns
+on one endpoint (`granted_q`), but its detailed route left the clock trunk net
+`clk_trunk_4_net` open (a Metal4 piece missing at x 990.24 um between y 644.28
+and 675.36 um, with two Metal4 minimum-area markers), which the router did not
+report in that stage: routing, LVS, DRC and parasitics failed on that net, and
+clocks on one leaf pin at 155.41 ps for 150 at typ. The macro output load of
+S10 stayed, since the electrical repair leaves macro output nets alone. The
+pending rows still hold S10's figures; S11's misses are listed here and in the
+run record of R26.
+
+The routed repair now buffers macro outputs whose load comes within 10% of the
+limit (99a9412: 27 outputs on R26's database, run up to the detailed route
+only). The 125 MHz revision has no final database: on R26's database its
+repair at 8.0 ns read -0.471 ns before and +0.051 ns after (estimate), and its
+detailed route stopped with DRT-0206 (checkConnectivity) on the same open
+trunk net. A fresh `make route` from the committed files was started and had
+not finished when this status was written.
 
 RTL freeze is declared at commit ef45ad5. Three changes followed it, each with
 its reason in the specification (RTL freeze): the registered APB grant
@@ -57,7 +68,7 @@ in every cycle (afe46c0). Open items are in `signoff/pending`.
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
 | core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | WNS +0.240 ns, TNS 0, hold +0.043 ns (placement parasitics; R23: -0.466 ns) | afe46c0, R24 | met |
-| core clock, setup and hold at sign-off (extracted) | WNS >= 0, hold >= 0 | func setup -0.175 ns (3 endpoints, TNS -0.43 ns), hold +0.005 ns; shift met (S09 before the routed repair: -0.257 ns, shift -3.77 ns; S08: -0.775 ns) | afe46c0 with 83b98f4 and 6d2ae5d, R24 and S10 | open |
+| core clock, setup and hold at sign-off (extracted) | WNS >= 0, hold >= 0 | S11: func setup -0.138 ns (1 endpoint, `granted_q`), hold +0.026 ns (shift, fast); S10: -0.175 ns (3 endpoints, TNS -0.43 ns), hold +0.005 ns; shift met in both (S09 before the routed repair: -0.257 ns, shift -3.77 ns) | afe46c0 with 83b98f4, 6d2ae5d and 0eaaf40, R26 and S11; R24 and S10 | open |
 | core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | +0.128 ns after repair, TNS 0, hold +0.020 ns (R23: -0.221 ns with the read-target exception) | afe46c0, R24 | met |
 | core clock, setup and hold on the extracted routes before routed repair | WNS >= 0, hold >= 0 | setup -0.257 ns, TNS -0.3 ns, hold -0.001 ns; routed repair estimate +0.096 ns and +0.051 ns, extracted after it -0.175 ns and +0.020 ns (R23: -0.775, -18.4, -0.236 ns) | afe46c0 and 6d2ae5d, R24 | open |
 | trial placement WNS (first-pass target) | no worse than -0.42 ns | -0.310 ns after setup repair | d9df0e9, R18 and R19 | met |
@@ -70,40 +81,47 @@ in every cycle (afe46c0). Open items are in `signoff/pending`.
 | mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 19 of 20 | 66a7fe1, S07 | met; survivors 5, 9, 15, 17 and control 92 change no port behaviour that the specification fixes (specification, Test), so they stay without a test |
 | size | about 33,000 instances (plan) | 49,726 synthesized cells (sign-off count), cell area 736,536 um2 at synthesis | afe46c0, R24 and S09 | planned size corrected |
 | die aspect, utilization at floorplan | 1.5:1, 52% | 1.501 (2394.72 x 1595.16 um), 52.0% | afe46c0, R24 | met |
-| clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | clk 2.144 ns, 0.302 ns slow; 1.047 ns, 0.211 ns fast; pclk 1.191 ns, 0.220 ns slow (final database) | afe46c0 with 83b98f4, R24 and S09 | met |
-| clock slew at typ (sign-off) | <= 150 ps | clocks check passed every item (S09: 131.5 ps; S08: 229.4 ps) | afe46c0 with 83b98f4 and 6d2ae5d, S10 | met |
+| clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | clk 2.144 ns, 0.302 ns slow; 1.047 ns, 0.211 ns fast; pclk 1.192 ns, 0.220 ns slow (R26's final database, estimated wires; S09 to S11 read the tree stage's database) | afe46c0 with 83b98f4, 6d2ae5d and 0eaaf40, R26 | met |
+| clock slew at typ (sign-off) | <= 150 ps | S11: 155.41 ps on one leaf pin (`u_state_3.b_din[30]`); S10 passed every item (S09: 131.5 ps) | afe46c0 with 83b98f4, 6d2ae5d and 0eaaf40, S11; S10 | met in S10, missed in S11 |
 | port registers against mean arrival (own check) | <= 0.5 ns, aim 0.3 ns | clk 0.174 ns slow; pclk 0.175 ns slow, 0.142 ns fast | afe46c0 with 83b98f4, R24 and S09 | met |
 | scan chains | 8 (7 clk, 1 pclk) | 7 of 769 or 770 flops, 1 of 95 | d9df0e9, R18 | met |
-| static IR drop | <= 3% per rail | 0.116% VDD, 0.141% VSS (S08: 0.10%, S04: 3.49%) | afe46c0 with 83b98f4 and 6d2ae5d, S10 | met |
+| static IR drop | <= 3% per rail | 0.116% VDD, 0.141% VSS in S10 and S11 (S08: 0.10%, S04: 3.49%) | afe46c0 with 83b98f4, 6d2ae5d and 0eaaf40, S11 | met |
 | global route overflow | none | 0 after 13 extra iterations | afe46c0, R24 | met |
-| routing, DRC, LVS, GDS | clean | router 0 markers, 0 antenna violations, LVS pass, DRC deck 0 markers | afe46c0 with 83b98f4 and 6d2ae5d, R24 and S10 | met |
-| 125 MHz revision by ECO | sign-off within 4% | repair at 8.0 ns: -0.508 ns to +0.032 ns (estimate), 51 cells added and 70 moved (0.15%); route not converged (464 violations after nine passes), not signed off | e36d86e, R24 | open |
+| routing, DRC, LVS, GDS | clean | S10: router 0 markers, LVS pass, DRC deck 0 markers; S11: clock trunk net `clk_trunk_4_net` open after the second round's route (routing, LVS, parasitics) and 2 Metal4 minimum-area markers on it (DRC) | afe46c0 with 83b98f4, 6d2ae5d and 0eaaf40, R24 and S10; R26 and S11 | met in S10, missed in S11 |
+| 125 MHz revision by ECO | sign-off within 4% | on R26's database: repair at 8.0 ns -0.471 ns to +0.051 ns (estimate), 44 cells added and 43 moved; detailed route stopped with DRT-0206 on the open trunk net; no final database, not signed off | 0eaaf40, R26 | open |
 | RTL freeze | declared | at ef45ad5, changes 65f5607, 66a7fe1 and afe46c0 with reasons | a16ad8b | met |
-| make signoff from a clean checkout | rebuilds all and runs every check | ran in the R24 clone with the routed repair and SIGNOFF_REVISION=0; own checks passed | afe46c0 with 83b98f4 and 6d2ae5d, S10 | revision not in that run |
-| setup endpoints below +0.323 ns (review R7) | count recorded | 11 after the routed repair, 33 before (R23: 435) | afe46c0 with 83b98f4 and 6d2ae5d, S10 and S09 | recorded |
-| electrical (slew, capacitance, port buffers) | none over | 1 macro output at 66.55 fF for 64 (S09: 64 slew pins, a fanout of 60, 7 macro outputs); edges, fanout and port buffers met | afe46c0 with 83b98f4 and 6d2ae5d, S10 | open |
-| power on the workload | figure | 30.40 mW | afe46c0 with 83b98f4 and 6d2ae5d, S10 | recorded |
+| make signoff from a clean checkout | rebuilds all and runs every check | ran in the R26 clone with SIGNOFF_REVISION=0 (S11) and in the R24 clone (S10); own checks passed in both | afe46c0 with 83b98f4, 6d2ae5d and 0eaaf40, S11 | revision not in those runs |
+| setup endpoints below +0.323 ns (review R7) | count recorded | 6 after the second round (flow's own extraction of R26), 11 after the first (S10), 33 before (S09; R23: 435) | afe46c0 with 83b98f4, 6d2ae5d and 0eaaf40, R26; S10 and S09 | recorded |
+| electrical (slew, capacitance, port buffers) | none over | S10 and S11: 1 macro output at 66.55 fF for 64 (S09: 64 slew pins, a fanout of 60, 7 macro outputs); edges, fanout and port buffers met; the routed repair buffers such outputs from 99a9412, not yet through a route | afe46c0 with 83b98f4, 6d2ae5d and 0eaaf40, S10 and S11 | open |
+| power on the workload | figure | 30.40 mW (S10 and S11) | afe46c0 with 83b98f4, 6d2ae5d and 0eaaf40, S11 | recorded |
 
 Known weaknesses: five mutants of the sign-off draw survive (specification,
 Test). Slack figures before routing rest on placement and global-route
 estimates; on R24 the extraction read 0.39 ns worse than the global-route
-estimate (-0.257 against +0.128 ns). The routed repair routes the whole block
-again once it touches more than 300 nets, which took R24 about two hours, and
-its antenna round then stayed on one Metal2 short for many passes; the stage
-now routes the nets of the last markers anew (flow/lib/markers.tcl), not yet
-run in full. The revision's incremental route with every unchanged cell locked
-fell by about a third a pass (13,539 to 464 in nine passes). The base still
-misses setup on three APB core endpoints and one macro output load after its
-routed repair, which repairs once only; a second round is not in the flow. Until 6d2ae5d every electrical repair left the shift-mode reset
-bypass net alone, since the functional constraints fix its value; other nets
-that only shift mode uses may have been missed the same way, and only the
-shift-mode sign-off shows them. The SRAM fast views are at -55 C where the
-fast corner is -40 C. The shift-mode paths between the two clocks' registers
-are bounded rather than hold-timed, with the reason in the shift constraints.
-The floorplan of R24 came from 83b98f4 pulled into the clone after its first
+estimate (-0.257 against +0.128 ns). The routed repair judges the nets that it
+routes again by a placement estimate: R24's first round read +0.096 ns and
+extracted -0.175 ns, R26's second round +0.166 ns and -0.138 ns, both on the
+path into `granted_q`, whose cone ORs the grants of all twelve memories
+across the die. The first round routes the whole block again once it touches
+more than 1,500 nets (R24: 8,002 s). The incremental route is slow here: R26's
+second round began with 10,851 violations for 267 rerouted nets, with every
+unchanged cell locked and the markers gathered below the macro wall where
+cells cover 91% of the area, and took 5,182 s. The router can leave an open on
+a net that it did not report in the same session: R26's second round left the
+clock trunk net `clk_trunk_4_net` open, found by sign-off S11 and by the next
+session's router (DRT-0206); the flow has no own check for opens after the
+routed repair yet. The electrical repair leaves macro output nets alone; the
+buffering that the routed repair now does for them has not been through a
+route. Until 6d2ae5d every electrical repair left the shift-mode reset bypass
+net alone, since the functional constraints fix its value; other nets that
+only shift mode uses may have been missed the same way, and only the
+shift-mode sign-off shows them. The SRAM fast views are at -55 C where the fast
+corner is -40 C. The shift-mode paths between the two clocks' registers are
+bounded rather than hold-timed, with the reason in the shift constraints. The
+floorplan of R24 came from 83b98f4 pulled into the clone after its first
 floorplan failed, and its routed repair from 6d2ae5d with the stage outputs
-before it marked current, so a fresh `make` rebuilds every stage with the
-electrical repair in both modes.
+before it marked current; R26 ran only the new stages on R24's databases. A
+fresh `make` of the committed flow to the final database has not been run.
 
 ## Layout
 
@@ -136,8 +154,9 @@ root; the other tools come with the machine.
 make synth floorplan place     # flow to detailed placement with scan chains, databases in build/avm_bank/
 make repair                    # setup repair on the placement (about 15 minutes)
 make cts                       # clock tree, setup and hold repair (about 17 minutes)
-make global-route route eco finish  # routing, routed repair, final database and GDS
-                               # (FINISH_INPUT=build/avm_bank/5_route.odb finishes without the repair)
+make global-route route eco finish  # routing, two routed-repair rounds, final database and GDS
+                               # (FINISH_INPUT=build/avm_bank/5_route.odb finishes without the repair,
+                               #  FINISH_INPUT=build/avm_bank/5_2_eco.odb without its second round)
 make eco-revision              # 125 MHz revision: timing ECO on the final database, in build/avm_bank_eco/
 make signoff-revision          # sign-off of the 125 MHz revision (signoff/avm_bank_eco.toml)
 make signoff                   # everything from the checkout, the sign-off command, the own checks and the revision
