@@ -47,9 +47,9 @@ on one endpoint (`granted_q`), but its detailed route left the clock trunk net
 and 675.36 um, with two Metal4 minimum-area markers), which the router did not
 report in that stage: routing, LVS, DRC and parasitics failed on that net, and
 clocks on one leaf pin at 155.41 ps for 150 at typ. The macro output load of
-S10 stayed, since the electrical repair leaves macro output nets alone. The
-pending rows still hold S10's figures; S11's misses are listed here and in the
-run record of R26.
+S10 stayed, since the electrical repair leaves macro output nets alone. `signoff/pending`
+holds S11's misses, each with its figure; the run record of R26 has the
+tool's lines.
 
 The routed repair now buffers macro outputs whose load comes within 10% of the
 limit (99a9412: 27 outputs on R26's database, run up to the detailed route
