@@ -81,13 +81,21 @@ check-clock-tree-bad: $(BUILD)/4_cts.odb scripts/check_clock_tree.tcl tests/case
 	    echo "check_clock_tree passed a delayed leaf"; exit 1; fi
 	grep "FAIL clk/skew" $(LOGS)/check_clock_tree_bad.log
 
+# OPEN NETS
+# Fails on a net of the final database that its extraction shows open. Seen to fail on run R26's
+# final database (clk_trunk_4_net) and to pass on R24's.
+.PHONY: check-opens
+check-opens: $(BUILD)/6_final.odb scripts/check_opens.tcl $(LIB_DIR)/opens.tcl
+	mkdir -p $(LOGS)
+	CHECK_DB=$< CHECK_SPEF=$(BUILD)/6_final $(OPENROAD) scripts/check_opens.tcl 2>&1 | tee $(LOGS)/check_opens.log
+
 # SIGN-OFF
 # Rebuilds every result from the checkout, then runs the sign-off command and the own checks.
 # Each step runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
 # SIGNOFF_REVISION=0 leaves out the 125 MHz revision, which signoff-revision then runs alone.
 .PHONY: signoff signoff-revision
-SIGNOFF_OWN_CHECKS := check-reset-structure check-floorplan check-scan-shift check-four-state check-clock-tree
+SIGNOFF_OWN_CHECKS := check-reset-structure check-floorplan check-scan-shift check-four-state check-clock-tree check-opens
 SIGNOFF_REVISION ?= 1
 
 signoff: $(BUILD)/6_final.gds

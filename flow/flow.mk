@@ -101,7 +101,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_eco.spef $(LIB_DIR)/eco.tcl $(LIB_DIR)/marker
 # FINISH_INPUT=$(BUILD)/5_route.odb finishes without the routed repair, to judge a routed run alone;
 # FINISH_INPUT=$(BUILD)/5_2_eco.odb without its second round.
 FINISH_INPUT ?= $(BUILD)/5_3_eco.odb
-$(BUILD)/6_final.odb $(BUILD)/6_final.gds: $(FINISH_INPUT) $(LIB_DIR)/finish.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
+$(BUILD)/6_final.odb $(BUILD)/6_final.gds: $(FINISH_INPUT) $(LIB_DIR)/finish.tcl $(LIB_DIR)/opens.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
 	$(call STAGE,6_finish,env FINISH_DB=$(FINISH_INPUT) $(OPENROAD) $(LIB_DIR)/finish.tcl)
 
 # 125 MHZ REVISION
@@ -117,7 +117,7 @@ ECO_STAGE = $(subst $(LOGS),$(ECO_BUILD)/logs,$(call STAGE,$(1),$(2)))
 $(ECO_BUILD)/5_2_eco.odb: $(BUILD)/6_final.odb $(LIB_DIR)/eco.tcl $(LIB_DIR)/markers.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
 	$(call ECO_STAGE,5_2_eco,env $(ECO_ENV) $(OPENROAD) $(LIB_DIR)/eco.tcl)
 
-$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/5_2_eco.odb $(LIB_DIR)/finish.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
+$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/5_2_eco.odb $(LIB_DIR)/finish.tcl $(LIB_DIR)/opens.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
 	$(call ECO_STAGE,6_finish,env $(ECO_ENV) FINISH_DB=$(ECO_BUILD)/5_2_eco.odb $(OPENROAD) $(LIB_DIR)/finish.tcl)
 
 $(BUILD)/reports/final.png: $(BUILD)/6_final.odb $(LIB_DIR)/image.tcl

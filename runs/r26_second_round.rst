@@ -139,8 +139,17 @@ routed design at the end of it. The revision's detailed route on this database s
     [INFO DRT-0180] Post processing.
     [ERROR DRT-0206] checkConnectivity error.
 
-naming ``clk_trunk_4_net``. No own check after the routed repair looks for
-opens; the flow's extraction in the finish stage did not flag the net either.
+naming ``clk_trunk_4_net``. Until then no own check looked for opens. The
+extraction shows such a net in pieces, so its driver is only partly annotated;
+``make check-opens`` (``scripts/check_opens.tcl``, one of the own checks of
+``make signoff``) and the finish stage now fail on any partly annotated
+driver. Run by hand with 2 threads, the check failed on R26's final database
+and passed on R24's:
+
+::
+
+    FAIL opens: 1 partly annotated drivers: clk_trunk_4/X
+    PASS opens: every driven net is annotated whole (77901 nets)
 
 Clock-tree check on the final database
 --------------------------------------
@@ -169,8 +178,8 @@ every revision of this base inherits the open, no further revision ran.
 Next steps
 ----------
 
-- Reroute ``clk_trunk_4_net`` (or rerun the second round) and add an own check
-  for opens on the routed-repair output.
+- Reroute ``clk_trunk_4_net`` (or rerun the second round); the finish stage
+  now stops on such an open.
 - Close ``granted_q``: its cone ORs the grants of all twelve memories across
   the die, and two routed rounds left it at -0.175 and -0.138 ns.
 - Route the macro-output buffering of 99a9412.

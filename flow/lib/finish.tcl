@@ -1,4 +1,5 @@
 source flow/lib/load.tcl
+source flow/lib/opens.tcl
 source flow/$design/route.tcl
 source flow/$design/eco.tcl
 set ::clock_tree_built 1
@@ -18,6 +19,11 @@ write_verilog -remove_cells $fill_cells $build_dir/6_final.v
 # EXTRACTED TIMING
 write_corner_spefs $build_dir/6_final
 read_corner_spefs $build_dir/6_final
+# The stage fails on a net that the extraction shows open (flow/lib/opens.tcl).
+set open_drivers [partly_annotated_drivers $report_dir/final_annotation.txt]
+if {[llength $open_drivers]} {
+    error "[llength $open_drivers] nets open after extraction, at drivers $open_drivers"
+}
 set timing_report $report_dir/final_timing.txt
 set fd [open $timing_report w]
 puts $fd "setup worst slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ns"

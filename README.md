@@ -109,8 +109,9 @@ unchanged cell locked and the markers gathered below the macro wall where
 cells cover 91% of the area, and took 5,182 s. The router can leave an open on
 a net that it did not report in the same session: R26's second round left the
 clock trunk net `clk_trunk_4_net` open, found by sign-off S11 and by the next
-session's router (DRT-0206); the flow has no own check for opens after the
-routed repair yet. The electrical repair leaves macro output nets alone; the
+session's router (DRT-0206); the finish stage and `make check-opens` now
+fail on a net that the extraction shows open (seen to fail on R26's final
+database and to pass on R24's, not yet run inside a finish stage). The electrical repair leaves macro output nets alone; the
 buffering that the routed repair now does for them has not been through a
 route. Until 6d2ae5d every electrical repair left the shift-mode reset bypass
 net alone, since the functional constraints fix its value; other nets that
@@ -161,6 +162,7 @@ make eco-revision              # 125 MHz revision: timing ECO on the final datab
 make signoff-revision          # sign-off of the 125 MHz revision (signoff/avm_bank_eco.toml)
 make signoff                   # everything from the checkout, the sign-off command, the own checks and the revision
 make check-clock-tree          # insertion, skew and port-register spread per corner
+make check-opens               # no net of the final database extracted in pieces
 make check-floorplan           # floorplan and scan targets on the placed database
 make check-reset-structure     # no macro input or output port driven by a flop with its reset in use
 make signoff-function          # signoff: lock, design, bench, coverage, mutants
