@@ -448,6 +448,16 @@ and detailed routing run.
      -
      -
      - 19 passed, 0 failed, 13 minutes
+   * - C11
+     - 92a6d5e
+     - CI from a fresh clone with an empty HOME, after S11
+     -
+     -
+     -
+     -
+     -
+     -
+     - 19 passed, 0 failed, 11 minutes
    * - C10
      - 47fbb9d
      - CI from a fresh clone with an empty HOME, after S10
