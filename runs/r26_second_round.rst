@@ -151,6 +151,20 @@ and passed on R24's:
     FAIL opens: 1 partly annotated drivers: clk_trunk_4/X
     PASS opens: every driven net is annotated whole (77901 nets)
 
+A side trial (a script outside the flow, 4 threads) loaded R26's
+``5_3_eco.odb``, took the wires off ``clk_trunk_4_net`` alone and ran the
+detailed router: 1 violation after the first pass and none after the second,
+0 markers, routed, 0 antenna violations, in about 12 minutes. Its extraction
+then passed the open-net check:
+
+::
+
+    PASS opens: every driven net of 77938 is annotated whole at every corner
+
+(The message of that copy of the check claimed every corner; the committed
+check names no corner, since the report it reads does not say which SPEF it
+covers.) That database was not finished or signed off.
+
 Clock-tree check on the final database
 --------------------------------------
 
@@ -178,8 +192,9 @@ every revision of this base inherits the open, no further revision ran.
 Next steps
 ----------
 
-- Reroute ``clk_trunk_4_net`` (or rerun the second round); the finish stage
-  now stops on such an open.
+- Reroute the nets that the open-net check names, as a scripted stage after
+  the routed repair (the side trial above cleared ``clk_trunk_4_net`` so in
+  about 12 minutes); the finish stage now stops on such an open.
 - Close ``granted_q``: its cone ORs the grants of all twelve memories across
   the die, and two routed rounds left it at -0.175 and -0.138 ns.
 - Route the macro-output buffering of 99a9412.
