@@ -448,6 +448,26 @@ and detailed routing run.
      -
      -
      - 19 passed, 0 failed, 13 minutes
+   * - R27
+     - 99a9412
+     - fresh make to global route (detailed route not finished in the session)
+     - -0.082
+     - -0.085
+     - +0.034
+     - 0
+     -
+     -
+     - r26_second_round.rst
+   * - C12
+     - 1713ba4
+     - CI from a fresh clone with an empty HOME, at the session's last flow change
+     -
+     -
+     -
+     -
+     -
+     -
+     - 19 passed, 0 failed, 11 minutes
    * - C11
      - 92a6d5e
      - CI from a fresh clone with an empty HOME, after S11

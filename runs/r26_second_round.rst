@@ -198,3 +198,17 @@ Next steps
 - Close ``granted_q``: its cone ORs the grants of all twelve memories across
   the die, and two routed rounds left it at -0.175 and -0.138 ns.
 - Route the macro-output buffering of 99a9412.
+
+R27: fresh make of the committed flow
+-------------------------------------
+
+``make route THREADS=8`` in the checkout at 99a9412 (the later commits of
+the session change no stage up to the detailed route), from an empty build
+folder: synthesis 41 s, floorplan 13 s, grid 23 s, global placement 19 s,
+scan 3 s, placement 104 s, repair 269 s, tree 309 s, global route 828 s. The
+tree stage read +0.240 ns setup and +0.043 ns hold, as R24 did; the global
+route, whose repair now works in both modes, read -1.692 ns before its repair
+and -0.082 ns (TNS -0.085 ns) and +0.034 ns hold after it, against R24's
++0.128 ns and +0.020 ns, with no overflow (Metal2 48.9%, Metal3 53.5%). The
+detailed route was still running when the session ended, so R27 has no
+routed database on record.

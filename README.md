@@ -56,8 +56,9 @@ limit (99a9412: 27 outputs on R26's database, run up to the detailed route
 only). The 125 MHz revision has no final database: on R26's database its
 repair at 8.0 ns read -0.471 ns before and +0.051 ns after (estimate), and its
 detailed route stopped with DRT-0206 (checkConnectivity) on the same open
-trunk net. A fresh `make route` from the committed files was started and had
-not finished when this status was written.
+trunk net. A fresh `make` of the committed flow (run R27, 99a9412) reached the
+global route with -0.082 ns setup and +0.034 ns hold after its repair and no
+overflow (R24: +0.128 ns); its detailed route did not finish in the session.
 
 RTL freeze is declared at commit ef45ad5. Three changes followed it, each with
 its reason in the specification (RTL freeze): the registered APB grant
@@ -69,7 +70,7 @@ in every cycle (afe46c0). Open items are in `signoff/pending`.
 |---|---|---|---|---|
 | core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | WNS +0.240 ns, TNS 0, hold +0.043 ns (placement parasitics; R23: -0.466 ns) | afe46c0, R24 | met |
 | core clock, setup and hold at sign-off (extracted) | WNS >= 0, hold >= 0 | S11: func setup -0.138 ns (1 endpoint, `granted_q`), hold +0.026 ns (shift, fast); S10: -0.175 ns (3 endpoints, TNS -0.43 ns), hold +0.005 ns; shift met in both (S09 before the routed repair: -0.257 ns, shift -3.77 ns) | afe46c0 with 83b98f4, 6d2ae5d and 0eaaf40, R26 and S11; R24 and S10 | open |
-| core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | +0.128 ns after repair, TNS 0, hold +0.020 ns (R23: -0.221 ns with the read-target exception) | afe46c0, R24 | met |
+| core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | R27 (fresh make): -0.082 ns after repair, TNS -0.085 ns, hold +0.034 ns; R24: +0.128 ns, hold +0.020 ns (R23: -0.221 ns) | 99a9412, R27; afe46c0, R24 | open in R27 |
 | core clock, setup and hold on the extracted routes before routed repair | WNS >= 0, hold >= 0 | setup -0.257 ns, TNS -0.3 ns, hold -0.001 ns; routed repair estimate +0.096 ns and +0.051 ns, extracted after it -0.175 ns and +0.020 ns (R23: -0.775, -18.4, -0.236 ns) | afe46c0 and 6d2ae5d, R24 | open |
 | trial placement WNS (first-pass target) | no worse than -0.42 ns | -0.310 ns after setup repair | d9df0e9, R18 and R19 | met |
 | hold at fast, after the tree | >= 0 | +0.050 ns (placement parasitics) | d9df0e9, R19 | met before routing |
