@@ -450,12 +450,12 @@ and detailed routing run.
      - 19 passed, 0 failed, 13 minutes
    * - R27
      - 99a9412
-     - fresh make to global route (detailed route not finished in the session)
+     - fresh make to detailed route; slack at global route after repair (extracted before routed repair: -0.421, -1.472, -0.013)
      - -0.082
      - -0.085
      - +0.034
      - 0
-     -
+     - 0
      -
      - r26_second_round.rst
    * - C12

@@ -209,6 +209,16 @@ scan 3 s, placement 104 s, repair 269 s, tree 309 s, global route 828 s. The
 tree stage read +0.240 ns setup and +0.043 ns hold, as R24 did; the global
 route, whose repair now works in both modes, read -1.692 ns before its repair
 and -0.082 ns (TNS -0.085 ns) and +0.034 ns hold after it, against R24's
-+0.128 ns and +0.020 ns, with no overflow (Metal2 48.9%, Metal3 53.5%). The
-detailed route was still running when the session ended, so R27 has no
-routed database on record.
++0.128 ns and +0.020 ns, with no overflow (Metal2 48.9%, Metal3 53.5%). The detailed route took
+2,491 s and ended with 0 markers and 0 antenna violations after one antenna
+round; violations after each pass:
+
+::
+
+    36444 16391 15360 358 24 2 2 0
+    antenna round: 630 93 73 0
+
+On its extraction (``make build/avm_bank/5_route.spef``, read by a short
+script outside the flow) R27 reads -0.421 ns setup, TNS -1.472 ns and
+-0.013 ns hold before the routed repair, against R24's -0.257 ns, -0.3 ns and
+-0.001 ns. The routed-repair rounds did not run in the session.

@@ -56,9 +56,12 @@ limit (99a9412: 27 outputs on R26's database, run up to the detailed route
 only). The 125 MHz revision has no final database: on R26's database its
 repair at 8.0 ns read -0.471 ns before and +0.051 ns after (estimate), and its
 detailed route stopped with DRT-0206 (checkConnectivity) on the same open
-trunk net. A fresh `make` of the committed flow (run R27, 99a9412) reached the
-global route with -0.082 ns setup and +0.034 ns hold after its repair and no
-overflow (R24: +0.128 ns); its detailed route did not finish in the session.
+trunk net. A fresh `make route` of the committed flow (run R27, 99a9412) read
+-0.082 ns setup and +0.034 ns hold at global route after its repair, with no
+overflow (R24: +0.128 ns), routed with 0 markers in 2,491 s, and reads
+-0.421 ns setup (TNS -1.47 ns) and -0.013 ns hold on its extracted routes
+before the routed repair (R24: -0.257 ns); the repair rounds, finish and
+sign-off of R27 did not run in the session.
 
 RTL freeze is declared at commit ef45ad5. Three changes followed it, each with
 its reason in the specification (RTL freeze): the registered APB grant
@@ -123,7 +126,8 @@ bounded rather than hold-timed, with the reason in the shift constraints. The
 floorplan of R24 came from 83b98f4 pulled into the clone after its first
 floorplan failed, and its routed repair from 6d2ae5d with the stage outputs
 before it marked current; R26 ran only the new stages on R24's databases. A
-fresh `make` of the committed flow to the final database has not been run.
+fresh `make` of the committed flow reached the detailed route (R27), not the
+final database.
 
 ## Layout
 
