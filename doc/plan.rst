@@ -685,7 +685,12 @@ earlier when a strobe met the cycle in which the RUN write landed.
 The base itself ends with two rounds of routed repair. The first works on the
 extracted routes of the detailed route and may route the whole block again;
 the second works on the first round's extracted routes, with every unchanged
-cell locked, and routes only its changed nets.
+cell locked, and routes only its changed nets. A last stage extracts the second
+round's routes, takes the wires off every net whose driver the extraction
+annotates only in part, and routes those nets again with the rest of the block
+as it is, since the incremental route can leave a net open without a marker
+(run R26: the clock trunk net ``clk_trunk_4_net``). The revision ends with the
+same stage after its own route.
 
 The revision is a timing ECO on the base's final database. It reads the
 base's extracted routes at each corner, removes the fill, keeps the global

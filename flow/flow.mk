@@ -97,10 +97,20 @@ $(BUILD)/5_2_eco.spef: $(BUILD)/5_2_eco.odb $(LIB_DIR)/extract.tcl $(SETUP)
 $(BUILD)/5_3_eco.odb: $(BUILD)/5_2_eco.spef $(LIB_DIR)/eco.tcl $(LIB_DIR)/markers.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
 	$(call STAGE,5_3_eco,env ECO_ROUND=2 $(OPENROAD) $(LIB_DIR)/eco.tcl)
 
+# OPEN NETS
+# Nets that the second round's extraction shows open lose their wires and are routed again
+# (flow/lib/reroute_opens.tcl).
+OPENS_PREREQS := $(LIB_DIR)/reroute_opens.tcl $(LIB_DIR)/opens.tcl $(LIB_DIR)/markers.tcl flow/$(BLOCK)/route.tcl $(SETUP) $(SDC)
+$(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb $(LIB_DIR)/extract.tcl $(SETUP)
+	$(call STAGE,5_3_eco_extract,env EXTRACT_DB=$< EXTRACT_STEM=$(BUILD)/5_3_eco $(OPENROAD) $(LIB_DIR)/extract.tcl)
+
+$(BUILD)/5_4_opens.odb: $(BUILD)/5_3_eco.spef $(OPENS_PREREQS)
+	$(call STAGE,5_4_opens,env OPENS_INPUT=$(BUILD)/5_3_eco.odb OPENS_SPEF_STEM=$(BUILD)/5_3_eco OPENS_OUTPUT=$@ $(OPENROAD) $(LIB_DIR)/reroute_opens.tcl)
+
 # FINAL DATABASE AND GDS
 # FINISH_INPUT=$(BUILD)/5_route.odb finishes without the routed repair, to judge a routed run alone;
 # FINISH_INPUT=$(BUILD)/5_2_eco.odb without its second round.
-FINISH_INPUT ?= $(BUILD)/5_3_eco.odb
+FINISH_INPUT ?= $(BUILD)/5_4_opens.odb
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds: $(FINISH_INPUT) $(LIB_DIR)/finish.tcl $(LIB_DIR)/opens.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
 	$(call STAGE,6_finish,env FINISH_DB=$(FINISH_INPUT) $(OPENROAD) $(LIB_DIR)/finish.tcl)
 
@@ -117,8 +127,14 @@ ECO_STAGE = $(subst $(LOGS),$(ECO_BUILD)/logs,$(call STAGE,$(1),$(2)))
 $(ECO_BUILD)/5_2_eco.odb: $(BUILD)/6_final.odb $(LIB_DIR)/eco.tcl $(LIB_DIR)/markers.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
 	$(call ECO_STAGE,5_2_eco,env $(ECO_ENV) $(OPENROAD) $(LIB_DIR)/eco.tcl)
 
-$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/5_2_eco.odb $(LIB_DIR)/finish.tcl $(LIB_DIR)/opens.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
-	$(call ECO_STAGE,6_finish,env $(ECO_ENV) FINISH_DB=$(ECO_BUILD)/5_2_eco.odb $(OPENROAD) $(LIB_DIR)/finish.tcl)
+$(ECO_BUILD)/5_2_eco.spef: $(ECO_BUILD)/5_2_eco.odb $(LIB_DIR)/extract.tcl $(SETUP)
+	$(call ECO_STAGE,5_2_eco_extract,env $(ECO_ENV) EXTRACT_DB=$< EXTRACT_STEM=$(ECO_BUILD)/5_2_eco $(OPENROAD) $(LIB_DIR)/extract.tcl)
+
+$(ECO_BUILD)/5_4_opens.odb: $(ECO_BUILD)/5_2_eco.spef $(OPENS_PREREQS)
+	$(call ECO_STAGE,5_4_opens,env $(ECO_ENV) OPENS_INPUT=$(ECO_BUILD)/5_2_eco.odb OPENS_SPEF_STEM=$(ECO_BUILD)/5_2_eco OPENS_OUTPUT=$@ $(OPENROAD) $(LIB_DIR)/reroute_opens.tcl)
+
+$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/5_4_opens.odb $(LIB_DIR)/finish.tcl $(LIB_DIR)/opens.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
+	$(call ECO_STAGE,6_finish,env $(ECO_ENV) FINISH_DB=$(ECO_BUILD)/5_4_opens.odb $(OPENROAD) $(LIB_DIR)/finish.tcl)
 
 $(BUILD)/reports/final.png: $(BUILD)/6_final.odb $(LIB_DIR)/image.tcl
 	rm -f $@

@@ -160,7 +160,8 @@ root; the other tools come with the machine.
 make synth floorplan place     # flow to detailed placement with scan chains, databases in build/avm_bank/
 make repair                    # setup repair on the placement (about 15 minutes)
 make cts                       # clock tree, setup and hold repair (about 17 minutes)
-make global-route route eco finish  # routing, two routed-repair rounds, final database and GDS
+make global-route route eco finish  # routing, two routed-repair rounds, a reroute of nets that the
+                               # extraction shows open, final database and GDS
                                # (FINISH_INPUT=build/avm_bank/5_route.odb finishes without the repair,
                                #  FINISH_INPUT=build/avm_bank/5_2_eco.odb without its second round)
 make eco-revision              # 125 MHz revision: timing ECO on the final database, in build/avm_bank_eco/
