@@ -76,8 +76,9 @@ cover marked *open* has not run yet.
        246 in run R22, 435 in run R23 and 33 in run R24 (S09), each before the
        routed repair, and 11 in R24 after it (S10), with 3 endpoints below 0;
        6 after the second routed-repair round (R26, the flow's own extraction),
-       with 1 below 0 (S11); the revision's own count of changed cells is open
-       (*open*).
+       with 1 below 0 (S11); in the fresh make R27, 93 after its second round
+       (1 below 0, S12) and 36 after its third, none below 0 (S13, sign-off
+       passed); the revision's own count of changed cells is open (*open*).
    * - R8
      - The first wall left a corner empty and fitted only above a minimum
        logic area.
@@ -116,8 +117,8 @@ cover marked *open* has not run yet.
        S10 (R24) after the tree stage moved such sinks to a nearer leaf; S11
        (R26, a second routed-repair round) read 155.41 ps on one ``clk`` leaf
        pin at typ, in a run whose route had left the trunk net
-       ``clk_trunk_4_net`` open; the cause of the slew was not examined
-       (*open*).
+       ``clk_trunk_4_net`` open; S13 (R27, trunk whole) read 109.42 ps on the
+       same pin and passed; S11's figure was not traced further.
    * - S1
      - Upstream flops cleared asynchronously change inside the window of
        macro-input flops without reset, so a write lands at a wrong address;

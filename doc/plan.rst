@@ -682,22 +682,29 @@ earlier when a strobe met the cycle in which the RUN write landed.
 125 MHz revision
 ----------------
 
-The base itself ends with two rounds of routed repair. The first works on the
-extracted routes of the detailed route and may route the whole block again;
-the second works on the first round's extracted routes, with every unchanged
-cell locked, and routes only its changed nets. A last stage extracts the second
-round's routes, takes the wires off every net whose driver the extraction
-annotates only in part, and routes those nets again with the rest of the block
-as it is, since the incremental route can leave a net open without a marker
-(run R26: the clock trunk net ``clk_trunk_4_net``). The revision ends with the
-same stage after its own route.
+The base itself ends with three rounds of routed repair. The first works on
+the extracted routes of the detailed route and may route the whole block
+again; the second works on the first round's extracted routes, with every
+unchanged cell locked, and routes only its changed nets. An open-net stage then
+extracts the second round's routes, takes the wires off every net whose driver
+the extraction annotates only in part, and routes those nets again with the
+rest of the block as it is, since the incremental route can leave a net open
+without a marker (run R26: the clock trunk net ``clk_trunk_4_net``). The third
+round resizes cells only, on that stage's extraction: a sizing move keeps the
+netlist, so the placement estimate errs only on the few nets of resized cells,
+and it needs no global route of a new net (run R27: -0.088 ns after the second
+round, +0.205 ns after the third). A second open-net stage follows it.
 
 The revision is a timing ECO on the base's final database. It reads the
 base's extracted routes at each corner, removes the fill, keeps the global
 routes stored with the database, estimates changed nets from placement,
 repairs edges and loads over their limits, and repairs setup at 8.0 ns to a
 margin of 0.05 ns with at most 3% of cells added as buffers, and hold with at
-most 1% more. The detailed wires of unchanged nets stay. Unchanged cells are locked while the new and
+most 1% more. Before that repair, the nets on every path that it works on are
+routed globally again, since the base's stored global routes miss pins of
+cells that its rounds moved. A second revision round resizes cells only on the
+first one's extracted routes, and each round is followed by an open-net stage
+as in the base. The detailed wires of unchanged nets stay. Unchanged cells are locked while the new and
 resized ones are legalized, so the clock tree, the macros and the pins stay in
 place. The changed nets are routed again, or the whole block when more than
 1,500 nets changed, and the block is filled and written to GDS as in the base.

@@ -81,7 +81,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(LIB_DIR)/route.tcl $(LIB_DIR)/marke
 
 # ROUTED REPAIR
 .PHONY: eco
-eco: $(BUILD)/5_3_eco.odb
+eco: $(BUILD)/5_6_opens.odb
 
 # One extraction at nominal and a copy for each corner with its capacitance factor.
 $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(LIB_DIR)/extract.tcl $(SETUP)
@@ -107,10 +107,24 @@ $(BUILD)/5_3_eco.spef: $(BUILD)/5_3_eco.odb $(LIB_DIR)/extract.tcl $(SETUP)
 $(BUILD)/5_4_opens.odb: $(BUILD)/5_3_eco.spef $(OPENS_PREREQS)
 	$(call STAGE,5_4_opens,env OPENS_INPUT=$(BUILD)/5_3_eco.odb OPENS_SPEF_STEM=$(BUILD)/5_3_eco OPENS_OUTPUT=$@ $(OPENROAD) $(LIB_DIR)/reroute_opens.tcl)
 
+# A third round sizes cells on the extracted routes of the second, and its open nets are routed
+# again in the same way.
+$(BUILD)/5_4_opens.spef: $(BUILD)/5_4_opens.odb $(LIB_DIR)/extract.tcl $(SETUP)
+	$(call STAGE,5_4_opens_extract,env EXTRACT_DB=$< EXTRACT_STEM=$(BUILD)/5_4_opens $(OPENROAD) $(LIB_DIR)/extract.tcl)
+
+$(BUILD)/5_5_eco.odb: $(BUILD)/5_4_opens.spef $(LIB_DIR)/eco.tcl $(LIB_DIR)/markers.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
+	$(call STAGE,5_5_eco,env ECO_ROUND=3 $(OPENROAD) $(LIB_DIR)/eco.tcl)
+
+$(BUILD)/5_5_eco.spef: $(BUILD)/5_5_eco.odb $(LIB_DIR)/extract.tcl $(SETUP)
+	$(call STAGE,5_5_eco_extract,env EXTRACT_DB=$< EXTRACT_STEM=$(BUILD)/5_5_eco $(OPENROAD) $(LIB_DIR)/extract.tcl)
+
+$(BUILD)/5_6_opens.odb: $(BUILD)/5_5_eco.spef $(OPENS_PREREQS)
+	$(call STAGE,5_6_opens,env OPENS_INPUT=$(BUILD)/5_5_eco.odb OPENS_SPEF_STEM=$(BUILD)/5_5_eco OPENS_OUTPUT=$@ $(OPENROAD) $(LIB_DIR)/reroute_opens.tcl)
+
 # FINAL DATABASE AND GDS
 # FINISH_INPUT=$(BUILD)/5_route.odb finishes without the routed repair, to judge a routed run alone;
-# FINISH_INPUT=$(BUILD)/5_2_eco.odb without its second round.
-FINISH_INPUT ?= $(BUILD)/5_4_opens.odb
+# FINISH_INPUT=$(BUILD)/5_2_eco.odb without its second round, $(BUILD)/5_4_opens.odb without its third.
+FINISH_INPUT ?= $(BUILD)/5_6_opens.odb
 $(BUILD)/6_final.odb $(BUILD)/6_final.gds: $(FINISH_INPUT) $(LIB_DIR)/finish.tcl $(LIB_DIR)/opens.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
 	$(call STAGE,6_finish,env FINISH_DB=$(FINISH_INPUT) $(OPENROAD) $(LIB_DIR)/finish.tcl)
 

@@ -60,6 +60,10 @@ run record of R24.
 S11 is ``make signoff`` on run R26 (R24 with a second routed-repair round),
 recorded; see the run record of R26.
 
+S12 and S13 are ``make signoff`` on run R27, a fresh ``make`` of the committed
+flow, after two and after three routed-repair rounds, both recorded; S13 is the
+first SIGNOFF PASS of the base. See the run record of R27.
+
 One row per run that decided something. Slack is at the slow corner
 (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty, ideal clocks before
 the tree), hold at the fast corner. Overflow and DRC are empty until global
@@ -458,6 +462,46 @@ and detailed routing run.
      - 0
      -
      - r26_second_round.rst
+   * - R27
+     - c3f92bd
+     - two routed-repair rounds, open-net stage, final database (flow's own extraction)
+     - -0.088
+     - -0.088
+     - +0.052
+     -
+     - 0 (router)
+     - 1,174,670
+     - r27_fresh_build.rst
+   * - S12
+     - c3f92bd
+     - whole sign-off on R27 after two rounds (make signoff, recorded): only slack open, the rest failed on pending rows with nothing to hold
+     - -0.088
+     - -0.09
+     - +0.047
+     -
+     - 0
+     - 1,174,670
+     - r27_fresh_build.rst
+   * - R27
+     - COMMIT_BASE
+     - third routed-repair round (sizing alone), second open-net stage, final database (flow's own extraction)
+     - +0.205
+     - 0
+     - +0.052
+     -
+     - 0 (router)
+     - 1,175,220
+     - r27_fresh_build.rst
+   * - S13
+     - COMMIT_BASE
+     - whole sign-off on R27 after three rounds (make signoff, recorded): SIGNOFF PASS, 29 passed
+     - +0.205
+     - 0
+     - +0.044
+     -
+     - 0
+     - 1,175,220
+     - r27_fresh_build.rst
    * - C12
      - 1713ba4
      - CI from a fresh clone with an empty HOME, at the session's last flow change
