@@ -147,8 +147,21 @@ $(ECO_BUILD)/5_2_eco.spef: $(ECO_BUILD)/5_2_eco.odb $(LIB_DIR)/extract.tcl $(SET
 $(ECO_BUILD)/5_4_opens.odb: $(ECO_BUILD)/5_2_eco.spef $(OPENS_PREREQS)
 	$(call ECO_STAGE,5_4_opens,env $(ECO_ENV) OPENS_INPUT=$(ECO_BUILD)/5_2_eco.odb OPENS_SPEF_STEM=$(ECO_BUILD)/5_2_eco OPENS_OUTPUT=$@ $(OPENROAD) $(LIB_DIR)/reroute_opens.tcl)
 
-$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/5_4_opens.odb $(LIB_DIR)/finish.tcl $(LIB_DIR)/opens.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
-	$(call ECO_STAGE,6_finish,env $(ECO_ENV) FINISH_DB=$(ECO_BUILD)/5_4_opens.odb $(OPENROAD) $(LIB_DIR)/finish.tcl)
+# A second revision round sizes cells on the first one's extracted routes.
+$(ECO_BUILD)/5_4_opens.spef: $(ECO_BUILD)/5_4_opens.odb $(LIB_DIR)/extract.tcl $(SETUP)
+	$(call ECO_STAGE,5_4_opens_extract,env $(ECO_ENV) EXTRACT_DB=$< EXTRACT_STEM=$(ECO_BUILD)/5_4_opens $(OPENROAD) $(LIB_DIR)/extract.tcl)
+
+$(ECO_BUILD)/5_5_eco.odb: $(ECO_BUILD)/5_4_opens.spef $(LIB_DIR)/eco.tcl $(LIB_DIR)/markers.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
+	$(call ECO_STAGE,5_5_eco,env $(ECO_ENV) ECO_ROUND=2 $(OPENROAD) $(LIB_DIR)/eco.tcl)
+
+$(ECO_BUILD)/5_5_eco.spef: $(ECO_BUILD)/5_5_eco.odb $(LIB_DIR)/extract.tcl $(SETUP)
+	$(call ECO_STAGE,5_5_eco_extract,env $(ECO_ENV) EXTRACT_DB=$< EXTRACT_STEM=$(ECO_BUILD)/5_5_eco $(OPENROAD) $(LIB_DIR)/extract.tcl)
+
+$(ECO_BUILD)/5_6_opens.odb: $(ECO_BUILD)/5_5_eco.spef $(OPENS_PREREQS)
+	$(call ECO_STAGE,5_6_opens,env $(ECO_ENV) OPENS_INPUT=$(ECO_BUILD)/5_5_eco.odb OPENS_SPEF_STEM=$(ECO_BUILD)/5_5_eco OPENS_OUTPUT=$@ $(OPENROAD) $(LIB_DIR)/reroute_opens.tcl)
+
+$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/5_6_opens.odb $(LIB_DIR)/finish.tcl $(LIB_DIR)/opens.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
+	$(call ECO_STAGE,6_finish,env $(ECO_ENV) FINISH_DB=$(ECO_BUILD)/5_6_opens.odb $(OPENROAD) $(LIB_DIR)/finish.tcl)
 
 $(BUILD)/reports/final.png: $(BUILD)/6_final.odb $(LIB_DIR)/image.tcl
 	rm -f $@

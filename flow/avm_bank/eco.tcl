@@ -11,14 +11,27 @@ if {[info exists ::env(CLK_PERIOD)]} {
     # It starts from the base's final database and its extracted routes, and repairs edges, loads,
     # setup and hold, within the share of cells that the revision may add or move.
     set clk_period $::env(CLK_PERIOD)
-    set eco_input $::env(ECO_INPUT)
-    set eco_spef_stem $::env(ECO_SPEF_STEM)
     set eco_setup_margin 0.05
     # electrical repair too: the base's sign-off S10 left one macro output at 66.6 fF for 64
     set eco_electrical 1
-    set eco_setup_args [list -max_buffer_percent 3]
     set eco_hold_buffer_percent 1
     set eco_keep_placement 1 ;# the revision's changed cells count the moved ones
+    if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 2} {
+        # Second revision round: sizing alone on the first round's extracted routes after its open
+        # nets are routed, as in the base's third round. A trial of the first round by sizing
+        # alone on R27's database read -0.006 ns by estimate and -0.200 ns extracted.
+        set eco_input $build_dir/5_4_opens.odb
+        set eco_spef_stem $build_dir/5_4_opens
+        set eco_output $build_dir/5_5_eco.odb
+        set eco_setup_args {-sequence sizeup}
+    } else {
+        set eco_input $::env(ECO_INPUT)
+        set eco_spef_stem $::env(ECO_SPEF_STEM)
+        set eco_setup_args [list -max_buffer_percent 3]
+        # The base's final database carries global routes that miss pins of cells that its rounds
+        # moved; on R27's, the revision's buffering stopped with RSZ-0074 (flow/lib/eco.tcl).
+        set eco_route_path_nets 1
+    }
 } elseif {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) == 3} {
     # THIRD ROUND
     # Sizing alone, on the extracted routes of the second round after its open nets are routed.

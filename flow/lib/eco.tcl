@@ -46,6 +46,46 @@ set eco_name [file rootname [file tail $eco_output]]
 # other net keeps its extracted parasitics at each corner.
 estimate_parasitics -placement
 read_corner_spefs $eco_spef_stem
+
+# GLOBAL ROUTES OF THE REPAIRED PATHS
+# A stored global route can miss a pin whose cell an earlier round moved: on R27's final
+# database the 125 MHz revision's buffering stopped with
+#   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout10391/X' and net
+#   'net10390' at grid (1832400, 766800): found route to 1 pins, expected 2
+# where the base's second round had moved the load _44613_ by 7.7 um. With eco_route_path_nets
+# set, every net on a setup path below the margin or a hold path below the hold margin is marked
+# changed for an incremental global route (a pin taken off and put back), routed globally again,
+# and the extracted parasitics are read once more for the timing that the repair starts from.
+if {[info exists eco_route_path_nets] && $eco_route_path_nets} {
+    set path_nets [dict create]
+    # Each search's paths are read before the next search, which frees them.
+    foreach {delay limit} [list max [expr {max($eco_setup_margin, 0.0)}] min $hold_margin] {
+        foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $limit] {
+            foreach point [get_property $path points] {
+                set net [get_nets -quiet -of_objects [get_property $point pin]]
+                if {[llength $net] == 1} {
+                    dict set path_nets [get_full_name $net] 1
+                }
+            }
+        }
+    }
+    set rerouted 0
+    global_route -start_incremental
+    foreach name [dict keys $path_nets] {
+        set net [[ord::get_db_block] findNet $name]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        set iterm [lindex [$net getITerms] end]
+        if {$iterm eq ""} continue
+        $iterm disconnect
+        $iterm connect $net
+        incr rerouted
+    }
+    global_route -end_incremental
+    puts "nets on the repaired paths routed globally again: $rerouted"
+    estimate_parasitics -placement
+    read_corner_spefs $eco_spef_stem
+}
 proc timing_figures {} {
     list [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
         [sta::time_sta_ui [sta::worst_slack_cmd min]]
