@@ -64,6 +64,9 @@ S12 and S13 are ``make signoff`` on run R27, a fresh ``make`` of the committed
 flow, after two and after three routed-repair rounds, both recorded; S13 is the
 first SIGNOFF PASS of the base. See the run record of R27.
 
+S14 is ``make signoff-revision`` on run R28, the 125 MHz revision of R27,
+recorded; see the run record of R28.
+
 One row per run that decided something. Slack is at the slow corner
 (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty, ideal clocks before
 the tree), hold at the fast corner. Overflow and DRC are empty until global
@@ -483,7 +486,7 @@ and detailed routing run.
      - 1,174,670
      - r27_fresh_build.rst
    * - R27
-     - COMMIT_BASE
+     - 9dcd822
      - third routed-repair round (sizing alone), second open-net stage, final database (flow's own extraction)
      - +0.205
      - 0
@@ -493,7 +496,7 @@ and detailed routing run.
      - 1,175,220
      - r27_fresh_build.rst
    * - S13
-     - COMMIT_BASE
+     - 9dcd822
      - whole sign-off on R27 after three rounds (make signoff, recorded): SIGNOFF PASS, 29 passed
      - +0.205
      - 0
@@ -522,6 +525,36 @@ and detailed routing run.
      -
      -
      - 19 passed, 0 failed, 11 minutes
+   * - R28
+     - 07a9426
+     - 125 MHz revision on R27's final database: two rounds, open-net stages, final database (flow's own extraction at 8.0 ns)
+     - -0.037
+     - -0.147
+     - +0.052
+     -
+     - 0 (router)
+     - 1,176,320
+     - r28_revision.rst
+   * - S14
+     - 07a9426
+     - sign-off of the revision on R28 (make signoff-revision, recorded): slack open, power and IR on the base's workload period
+     - -0.037
+     - -0.15
+     - +0.045
+     -
+     - 0
+     - 1,176,320
+     - r28_revision.rst
+   * - C13
+     - 9dcd822
+     - CI from a fresh clone with an empty HOME, after S13
+     -
+     -
+     -
+     -
+     -
+     -
+     - 19 passed, 0 failed, 12 minutes
    * - C10
      - 47fbb9d
      - CI from a fresh clone with an empty HOME, after S10

@@ -191,6 +191,6 @@ and the open-net check (76,784 nets).
 
 What S13 rests on: synthesis to the detailed route at 99a9412, rounds one and
 two and the first open-net stage at c3f92bd, and the third round, the second
-open-net stage and the finish with the third-round stage of the next commit,
+open-net stage and the finish with the third-round stage of 9dcd822,
 all by ``make`` in one build folder that began empty. The 125 MHz revision
 was left out of this run (``SIGNOFF_REVISION=0``); see run R28.

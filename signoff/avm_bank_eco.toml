@@ -39,3 +39,8 @@ max = 625
 figure = "eco_changed_pct"
 value = "(cells_added + cells_moved) * 100 / placed_cells"
 max = 4.0
+
+# The revision's power is taken on the 96-channel workload at its own period: the bench takes
+# the period from +period_ns, whose first value counts.
+[power]
+workload = "test=workload96 +period_ns=8.0"

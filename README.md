@@ -24,16 +24,15 @@ bank: integration notes). Run records are in `runs/`.
 
 ## Status
 
-**The base is signed off at 120 MHz; the 125 MHz revision is not.**
+**The base is signed off at 120 MHz (S13, SIGNOFF PASS); the 125 MHz revision is not.**
 
 S13 (`make signoff` on run R27, recorded in `runs/signoff.csv`) ended
 SIGNOFF PASS with 29 checks passed and none failed or open, and every own
 check passed. R27 is a fresh `make` of the committed flow in one build folder
 that began empty: synthesis to the detailed route at 99a9412, the first two
 routed-repair rounds at c3f92bd, and the third round (sizing alone), the
-open-net stages and the final database with the stages of COMMIT_BASE (the
-commit that adds them; its other change, for the revision, is read only by
-the revision's stages). Functional setup at slow is +0.205 ns
+open-net stages and the final database with the stages of 9dcd822, which
+adds them. Functional setup at slow is +0.205 ns
 (`u_seq.phase[1]` to `u_apb.u_core.step_count[1]`), hold +0.044 ns at its
 worst (shift, fast), clock slew 109.42 ps at typ, IR drop 0.123% VDD and
 0.140% VSS, power 30.32 mW on the workload, DRC, LVS, routing, parasitics
@@ -47,8 +46,16 @@ buffering had added; the third round resizes cells only and took it to
 a second round) are closed by the macro output buffering of 99a9412 and the
 open-net stage of c3f92bd.
 
-The 125 MHz revision (run R28, `make eco-revision` on R27's final database)
-is open: see its row below and `runs/r27_fresh_build.rst`.
+The 125 MHz revision is not signed off. Run R28 (`make eco-revision` on
+R27's final database, flow of 07a9426) reached a final database: setup at
+8.0 ns -0.037 ns on 7 of 17,045 endpoints (TNS -0.147 ns), worst from lane 6's
+control register `ctl_out_shift[2]` to lane 2's operand register `b_q[15]`
+through eleven wire buffers across the block; hold +0.045 ns; 0.109% of cells
+added or moved (limit 4%); ports, logic, clock tree, pins and outline frozen
+against the base. Its sign-off S14 failed slack, and power and IR because the
+revision ran the base's workload at 8.334 ns, which its configuration now
+corrects (the power check alone then passed: 29.89 mW). `signoff/pending`
+lists the revision's slack miss. See `runs/r28_revision.rst`.
 
 RTL freeze is declared at commit ef45ad5. Three changes followed it, each with
 its reason in the specification (RTL freeze): the registered APB grant
@@ -58,10 +65,10 @@ in every cycle (afe46c0). R27 and S13 needed no RTL change.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock, setup and hold at sign-off (extracted, both modes, three corners) | WNS >= 0, hold >= 0 | S13: func setup +0.205 ns at slow, shift +1.734 ns; hold +0.044 ns (shift, fast), func +0.052 ns (fast); S12 (two rounds): -0.088 ns on 1 endpoint; S11: -0.138 ns; S10: -0.175 ns | 99a9412, c3f92bd and COMMIT_BASE, R27 and S13; R27 and S12 | met |
+| core clock, setup and hold at sign-off (extracted, both modes, three corners) | WNS >= 0, hold >= 0 | S13: func setup +0.205 ns at slow, shift +1.734 ns; hold +0.044 ns (shift, fast), func +0.052 ns (fast); S12 (two rounds): -0.088 ns on 1 endpoint; S11: -0.138 ns; S10: -0.175 ns | 99a9412, c3f92bd and 9dcd822, R27 and S13; R27 and S12 | met |
 | core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | R27: +0.240 ns, hold +0.043 ns (placement parasitics) | 99a9412, R27 | met |
 | core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | R27: -0.082 ns after repair, TNS -0.085 ns, hold +0.034 ns (R24: +0.128 ns) | 99a9412, R27 | missed before routing, closed by the routed repair |
-| core clock, extracted before and after each routed-repair round | WNS >= 0 | R27: -0.421 ns before; -0.455 ns after round one (estimate +0.108 ns); -0.088 ns after round two (estimate +0.254 ns); +0.205 ns after round three (estimate +0.322 ns) | 99a9412, c3f92bd and COMMIT_BASE, R27 | met after round three |
+| core clock, extracted before and after each routed-repair round | WNS >= 0 | R27: -0.421 ns before; -0.455 ns after round one (estimate +0.108 ns); -0.088 ns after round two (estimate +0.254 ns); +0.205 ns after round three (estimate +0.322 ns) | 99a9412, c3f92bd and 9dcd822, R27 | met after round three |
 | trial placement WNS (first-pass target) | no worse than -0.42 ns | -0.310 ns after setup repair | d9df0e9, R18 and R19 | met |
 | channels per step at 120 MHz | >= 92 | 92 | a9d01db, S02; S13 | met (RTL bench) |
 | step length at 92 channels | <= 600 cycles | 588 | a9d01db, S02; S13 | met (RTL bench) |
@@ -80,9 +87,9 @@ in every cycle (afe46c0). R27 and S13 needed no RTL change.
 | routing, DRC, LVS, GDS | clean | router 0 markers in every round, open-net stages found none, sign-off routing, DRC deck and LVS passed | R27, S13 | met |
 | electrical (slew, capacitance, fanout, port buffers) | none over | none over; 34 macro outputs within 10% of 64 fF buffered in round one, 1 in round two | R27, S13 | met |
 | setup endpoints below +0.323 ns (review R7) | count recorded | 36 after round three (flow's own extraction of R27's final database); 93 after round two | R27 | recorded |
-| 125 MHz revision by ECO | sign-off within 4% | run R28 (see below) | COMMIT_BASE, R28 | open |
+| 125 MHz revision by ECO | sign-off within 4% | S14 on R28: setup -0.037 ns at 8.0 ns on 7 endpoints, hold +0.045 ns, 0.109% of cells changed, frozen items and goals passed; power and IR failed on the base's workload period, since corrected (power alone then passed, 29.89 mW) | 07a9426, R28 and S14 | open (slack) |
 | RTL freeze | declared | at ef45ad5, changes 65f5607, 66a7fe1 and afe46c0 with reasons | a16ad8b | met |
-| make signoff from a clean checkout | rebuilds all and runs every check | R27 began empty and `make` built every stage; S13 and the own checks passed; the revision was left out (SIGNOFF_REVISION=0) | R27, S13 | met for the base |
+| make signoff from a clean checkout | rebuilds all and runs every check | R27 began empty and `make` built every stage; S13 and the own checks passed; the revision ran as its own targets (`make eco-revision`, `make signoff-revision`: R28, S14) | R27, S13; R28, S14 | met for the base; the revision's sign-off is open |
 | power on the workload | figure | 30.32 mW | S13 | recorded |
 
 Known weaknesses: five mutants of the sign-off draw survive (specification,
@@ -172,6 +179,6 @@ with the scan chains stitched, the floorplan and scan-target check and its
 negative case, the scan stage's negative cases, the shift simulation through
 every chain and the four-state simulation, each with its negative case, and
 `signoff run --early` on the placed database. It closes with a line
-`ci: N passed, N failed`. From a fresh clone with an empty HOME it took 10
-minutes at commit 6de07dc (run C08, 19 passed, 0 failed); the commits after it
-change documents, run records and the clock-tree stage, which CI does not run.
+`ci: N passed, N failed`. From a fresh clone with an empty HOME it took 12
+minutes at commit 9dcd822 (run C13, 19 passed, 0 failed). CI does not run the
+stages from the clock tree on; `make signoff` does.
