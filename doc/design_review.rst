@@ -78,7 +78,8 @@ cover marked *open* has not run yet.
        6 after the second routed-repair round (R26, the flow's own extraction),
        with 1 below 0 (S11); in the fresh make R27, 93 after its second round
        (1 below 0, S12) and 36 after its third, none below 0 (S13, sign-off
-       passed); the revision's own count of changed cells is open (*open*).
+       passed); the revision R28 changed 0.109% of cells (S14, limit 4%)
+       and left 7 endpoints below 0 at 8.0 ns, worst -0.037 ns (*open*).
    * - R8
      - The first wall left a corner empty and fitted only above a minimum
        logic area.
