@@ -64,7 +64,8 @@ S12 and S13 are ``make signoff`` on run R27, a fresh ``make`` of the committed
 flow, after two and after three routed-repair rounds, both recorded; S13 is the
 first SIGNOFF PASS of the base. See the run record of R27.
 
-S14 is ``make signoff-revision`` on run R28, the 125 MHz revision of R27,
+S14 and S15 are ``make signoff-revision`` on run R28, the 125 MHz revision of
+R27, before and after the revision's workload period was corrected, both
 recorded; see the run record of R28.
 
 One row per run that decided something. Slack is at the slow corner
@@ -538,6 +539,16 @@ and detailed routing run.
    * - S14
      - 07a9426
      - sign-off of the revision on R28 (make signoff-revision, recorded): slack open, power and IR on the base's workload period
+     - -0.037
+     - -0.15
+     - +0.045
+     -
+     - 0
+     - 1,176,320
+     - r28_revision.rst
+   * - S15
+     - 17be848
+     - sign-off of the revision on R28 with its workload at 8.0 ns (make signoff-revision, recorded): SIGNOFF OPEN, 29 passed, slack open
      - -0.037
      - -0.15
      - +0.045

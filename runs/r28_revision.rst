@@ -124,3 +124,17 @@ The worst path's wire buffers cross the block from lane 6's control register to
 lane 2's operand register; sizing gates on it gains a few picoseconds per
 round, and the placement estimate of each resized cell's nets reads 0.05 to
 0.09 ns better than their extraction.
+
+S15
+---
+
+``make signoff-revision BUILD=build/avm_bank THREADS=8 SIGNOFF_ARGS=--record``
+on the same database as S14, with the revision's workload at 8.0 ns and the
+slack row in ``signoff/pending``. It ended::
+
+    SIGNOFF OPEN avm_bank_eco (not signed off): 29 passed; open: slack; not applicable: rebuilt, levels, faults, record
+
+Power 29.89 mW on ``test=workload96 +period_ns=8.0`` (100% of 240,099 pins
+annotated, clk at 8 ns), IR drop 0.128% VDD and 0.146% VSS; DRC 2,751 s. The
+one open item is the setup miss of S14, unchanged (-0.036732 ns on 7
+endpoints).

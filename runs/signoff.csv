@@ -35,6 +35,7 @@ avm_bank_eco,hold_slack_ns,0.045217
 avm_bank_eco,max_delays_ns,8
 avm_bank_eco,multicycles,5
 avm_bank_eco,period_ns,8
+avm_bank_eco,power_mw,29.8925
 avm_bank_eco,setup_slack_ns,-0.036732
 avm_bank_eco,synth_cells,49726
 avm_bank_eco,timed_endpoints,29760

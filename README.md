@@ -53,8 +53,9 @@ control register `ctl_out_shift[2]` to lane 2's operand register `b_q[15]`
 through eleven wire buffers across the block; hold +0.045 ns; 0.109% of cells
 added or moved (limit 4%); ports, logic, clock tree, pins and outline frozen
 against the base. Its sign-off S14 failed slack, and power and IR because the
-revision ran the base's workload at 8.334 ns, which its configuration now
-corrects (the power check alone then passed: 29.89 mW). `signoff/pending`
+revision ran the base's workload at 8.334 ns; with the revision's own
+workload at 8.0 ns, S15 ended SIGNOFF OPEN with 29 checks passed and only
+slack open (power 29.89 mW, IR 0.128% VDD and 0.146% VSS). `signoff/pending`
 lists the revision's slack miss. See `runs/r28_revision.rst`.
 
 RTL freeze is declared at commit ef45ad5. Three changes followed it, each with
@@ -87,9 +88,9 @@ in every cycle (afe46c0). R27 and S13 needed no RTL change.
 | routing, DRC, LVS, GDS | clean | router 0 markers in every round, open-net stages found none, sign-off routing, DRC deck and LVS passed | R27, S13 | met |
 | electrical (slew, capacitance, fanout, port buffers) | none over | none over; 34 macro outputs within 10% of 64 fF buffered in round one, 1 in round two | R27, S13 | met |
 | setup endpoints below +0.323 ns (review R7) | count recorded | 36 after round three (flow's own extraction of R27's final database); 93 after round two | R27 | recorded |
-| 125 MHz revision by ECO | sign-off within 4% | S14 on R28: setup -0.037 ns at 8.0 ns on 7 endpoints, hold +0.045 ns, 0.109% of cells changed, frozen items and goals passed; power and IR failed on the base's workload period, since corrected (power alone then passed, 29.89 mW) | 07a9426, R28 and S14 | open (slack) |
+| 125 MHz revision by ECO | sign-off within 4% | S15 on R28: SIGNOFF OPEN, 29 passed; setup -0.037 ns at 8.0 ns on 7 endpoints, hold +0.045 ns, 0.109% of cells changed, frozen items and goals passed, power 29.89 mW at 8.0 ns (S14 failed power and IR on the base's workload period) | 07a9426 and 17be848, R28, S14 and S15 | open (slack) |
 | RTL freeze | declared | at ef45ad5, changes 65f5607, 66a7fe1 and afe46c0 with reasons | a16ad8b | met |
-| make signoff from a clean checkout | rebuilds all and runs every check | R27 began empty and `make` built every stage; S13 and the own checks passed; the revision ran as its own targets (`make eco-revision`, `make signoff-revision`: R28, S14) | R27, S13; R28, S14 | met for the base; the revision's sign-off is open |
+| make signoff from a clean checkout | rebuilds all and runs every check | R27 began empty and `make` built every stage; S13 and the own checks passed; the revision ran as its own targets (`make eco-revision`, `make signoff-revision`: R28, S14, S15) | R27, S13; R28, S15 | met for the base; the revision's sign-off is open |
 | power on the workload | figure | 30.32 mW | S13 | recorded |
 
 Known weaknesses: five mutants of the sign-off draw survive (specification,
