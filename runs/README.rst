@@ -556,6 +556,16 @@ and detailed routing run.
      - 0
      - 1,176,320
      - r28_revision.rst
+   * - C14
+     - b51d1db
+     - CI from a fresh clone with an empty HOME, at the session's last change
+     -
+     -
+     -
+     -
+     -
+     -
+     - 19 passed, 0 failed, 12 minutes
    * - C13
      - 9dcd822
      - CI from a fresh clone with an empty HOME, after S13

@@ -181,5 +181,5 @@ negative case, the scan stage's negative cases, the shift simulation through
 every chain and the four-state simulation, each with its negative case, and
 `signoff run --early` on the placed database. It closes with a line
 `ci: N passed, N failed`. From a fresh clone with an empty HOME it took 12
-minutes at commit 9dcd822 (run C13, 19 passed, 0 failed). CI does not run the
+minutes at commits 9dcd822 and b51d1db (runs C13 and C14, 19 passed, 0 failed). CI does not run the
 stages from the clock tree on; `make signoff` does.
