@@ -41,6 +41,7 @@ step reset_structure_bad expect_fail python3 scripts/check_reset_structure.py --
 step synth make synth
 step reset_structure make check-reset-structure
 step floorplan make floorplan
+step stage_keys tests/stage_keys.sh
 step place make place
 step floorplan_targets make check-floorplan CHECK_DB=build/avm_bank/3_place.odb
 step floorplan_targets_negative make check-floorplan-bad

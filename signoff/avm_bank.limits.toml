@@ -95,3 +95,8 @@ max = 600
 [[goal]]
 figure = "bench_drain_cycles"
 max = 48
+
+# Outline at RTL freeze: 2394.72 x 1595.16 um, 1.5:1 at 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 3820000

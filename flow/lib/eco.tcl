@@ -4,6 +4,8 @@ source flow/lib/markers.tcl
 source flow/$design/route.tcl
 source flow/$design/clock.tcl
 source flow/$design/eco.tcl
+# The round's own settings (flow/<block>/eco_round*.tcl, eco_revision*.tcl), named by make.
+source $::env(ECO_SETTINGS)
 set ::clock_tree_built 1
 if {$eco_setup_margin eq ""} {
     set eco_setup_margin $setup_margin

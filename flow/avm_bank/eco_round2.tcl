@@ -1,0 +1,13 @@
+# SECOND ROUND (base)
+# The first round routes about 7,000 nets again and judges them by estimate; its extraction
+# then still showed misses (S10: -0.175 ns setup on three endpoints, one macro output at
+# 66.6 fF for 64). The second round repairs those on the first round's extracted routes,
+# with every unchanged cell locked, and routes its few changed nets incrementally.
+set eco_input $build_dir/5_2_eco.odb
+set eco_spef_stem $build_dir/5_2_eco
+set eco_output $build_dir/5_3_eco.odb
+set eco_setup_margin {} ;# the base flow's setup margin
+set eco_electrical 1
+set eco_setup_args {}
+set eco_hold_buffer_percent 1
+set eco_keep_placement 1
