@@ -81,6 +81,24 @@ check-clock-tree-bad: $(BUILD)/4_cts.odb scripts/check_clock_tree.tcl tests/case
 	    echo "check_clock_tree passed a delayed leaf"; exit 1; fi
 	grep "FAIL clk/skew" $(LOGS)/check_clock_tree_bad.log
 
+# FROZEN CLOCK TREE
+# The revision may resize clock buffers but adds, removes or moves none, and every clock net
+# keeps its driver and sinks (specification, ECO).
+.PHONY: check-frozen-tree check-frozen-tree-bad
+check-frozen-tree: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb scripts/check_frozen_tree.tcl
+	mkdir -p $(LOGS)
+	START_DB=$(BUILD)/6_final.odb CHECK_DB=$(ECO_BUILD)/6_final.odb $(OPENROAD) scripts/check_frozen_tree.tcl 2>&1 \
+	    | tee $(LOGS)/check_frozen_tree.log
+
+# The check must fail on a tree with a moved leaf buffer.
+check-frozen-tree-bad: $(BUILD)/6_final.odb scripts/check_frozen_tree.tcl tests/cases/clock_tree/moved_leaf.tcl
+	mkdir -p $(LOGS)
+	SOURCE_DB=$< BAD_DB=$(BUILD)/bad_moved_leaf.odb $(OPENROAD) tests/cases/clock_tree/moved_leaf.tcl > $(LOGS)/bad_moved_leaf.log 2>&1
+	if START_DB=$< CHECK_DB=$(BUILD)/bad_moved_leaf.odb $(OPENROAD) scripts/check_frozen_tree.tcl > $(LOGS)/check_frozen_tree_bad.log 2>&1; then \
+	    echo "check_frozen_tree passed a moved leaf buffer"; exit 1; fi
+	grep "FAIL clock cell clkbuf_leaf_.* moved" $(LOGS)/check_frozen_tree_bad.log
+	grep "^resized clkbuf_leaf_" $(LOGS)/check_frozen_tree_bad.log
+
 # OPEN NETS
 # Fails on a net of the final database that its extraction shows open. Seen to fail on run R26's
 # final database (clk_trunk_4_net) and to pass on R24's.
@@ -111,6 +129,24 @@ signoff: $(BUILD)/6_final.gds
 	if [ "$(SIGNOFF_REVISION)" = 1 ]; then $(MAKE) --no-print-directory signoff-revision || failed=1; fi; \
 	exit $$failed
 
+# The revision's own checks: its clock tree against the base's (frozen but for buffer sizes), the
+# tree's insertion, skew and port spread, and open nets.
+SIGNOFF_REVISION_CHECKS := check-frozen-tree check-clock-tree-revision check-opens-revision
 signoff-revision: $(ECO_BUILD)/6_final.gds
 	mkdir -p $(LOGS)
-	signoff run signoff/avm_bank_eco.toml -j 8 --out build/signoff/avm_bank_eco $(SIGNOFF_ARGS) 2>&1 | tee $(LOGS)/signoff_revision.log
+	failed=0; \
+	signoff run signoff/avm_bank_eco.toml -j 8 --out build/signoff/avm_bank_eco $(SIGNOFF_ARGS) 2>&1 \
+	    | tee $(LOGS)/signoff_revision.log || failed=1; \
+	for check in $(SIGNOFF_REVISION_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	exit $$failed
+
+.PHONY: check-clock-tree-revision check-opens-revision
+check-clock-tree-revision: $(ECO_BUILD)/6_final.odb scripts/check_clock_tree.tcl
+	mkdir -p $(ECO_BUILD)/logs
+	BUILD=$(ECO_BUILD) CHECK_DB=$< $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 \
+	    | tee $(ECO_BUILD)/logs/check_clock_tree.log
+
+check-opens-revision: $(ECO_BUILD)/6_final.odb scripts/check_opens.tcl $(LIB_DIR)/opens.tcl
+	mkdir -p $(ECO_BUILD)/logs
+	BUILD=$(ECO_BUILD) CHECK_DB=$< CHECK_SPEF=$(ECO_BUILD)/6_final $(OPENROAD) scripts/check_opens.tcl 2>&1 \
+	    | tee $(ECO_BUILD)/logs/check_opens.log

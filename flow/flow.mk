@@ -231,9 +231,28 @@ $(eval $(call ECO_KEY_RULE,5_6_opens,$(ECO_KEYS)/5_5_eco_extract.key,$(ECO_ENV),
 $(ECO_BUILD)/5_6_opens.odb: $(ECO_KEYS)/5_6_opens.key | $(ECO_BUILD)/5_5_eco.spef
 	$(call ECO_STAGE,5_6_opens,env $(ECO_ENV) OPENS_INPUT=$(ECO_BUILD)/5_5_eco.odb OPENS_SPEF_STEM=$(ECO_BUILD)/5_5_eco OPENS_OUTPUT=$@ $(OPENROAD) $(LIB_DIR)/reroute_opens.tcl)
 
-$(eval $(call ECO_KEY_RULE,6_finish,$(ECO_KEYS)/5_6_opens.key,$(ECO_ENV),$(FINISH_FILES)))
-$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds &: $(ECO_KEYS)/6_finish.key | $(ECO_BUILD)/5_6_opens.odb
-	$(call ECO_STAGE,6_finish,env $(ECO_ENV) FINISH_DB=$(ECO_BUILD)/5_6_opens.odb $(OPENROAD) $(LIB_DIR)/finish.tcl)
+# A third revision round gives the registers that capture the failing paths a later clock, by
+# making their leaf buffers smaller (flow/lib/eco_skew.tcl), and then sizes what is left.
+$(eval $(call ECO_KEY_RULE,5_6_opens_extract,$(ECO_KEYS)/5_6_opens.key,$(ECO_ENV),$(EXTRACT_FILES)))
+$(ECO_BUILD)/5_6_opens.spef: $(ECO_KEYS)/5_6_opens_extract.key | $(ECO_BUILD)/5_6_opens.odb
+	$(call ECO_STAGE,5_6_opens_extract,env $(ECO_ENV) EXTRACT_DB=$(ECO_BUILD)/5_6_opens.odb EXTRACT_STEM=$(ECO_BUILD)/5_6_opens $(OPENROAD) $(LIB_DIR)/extract.tcl)
+
+REVISION3_ENV := $(ECO_ENV) ECO_SETTINGS=flow/$(BLOCK)/eco_revision3.tcl
+$(eval $(call ECO_KEY_RULE,5_7_eco,$(ECO_KEYS)/5_6_opens_extract.key,$(REVISION3_ENV),$(ECO_FILES) flow/$(BLOCK)/eco_revision3.tcl $(LIB_DIR)/eco_skew.tcl))
+$(ECO_BUILD)/5_7_eco.odb: $(ECO_KEYS)/5_7_eco.key | $(ECO_BUILD)/5_6_opens.spef
+	$(call ECO_STAGE,5_7_eco,env $(REVISION3_ENV) $(OPENROAD) $(LIB_DIR)/eco.tcl)
+
+$(eval $(call ECO_KEY_RULE,5_7_eco_extract,$(ECO_KEYS)/5_7_eco.key,$(ECO_ENV),$(EXTRACT_FILES)))
+$(ECO_BUILD)/5_7_eco.spef: $(ECO_KEYS)/5_7_eco_extract.key | $(ECO_BUILD)/5_7_eco.odb
+	$(call ECO_STAGE,5_7_eco_extract,env $(ECO_ENV) EXTRACT_DB=$(ECO_BUILD)/5_7_eco.odb EXTRACT_STEM=$(ECO_BUILD)/5_7_eco $(OPENROAD) $(LIB_DIR)/extract.tcl)
+
+$(eval $(call ECO_KEY_RULE,5_8_opens,$(ECO_KEYS)/5_7_eco_extract.key,$(ECO_ENV),$(OPENS_FILES)))
+$(ECO_BUILD)/5_8_opens.odb: $(ECO_KEYS)/5_8_opens.key | $(ECO_BUILD)/5_7_eco.spef
+	$(call ECO_STAGE,5_8_opens,env $(ECO_ENV) OPENS_INPUT=$(ECO_BUILD)/5_7_eco.odb OPENS_SPEF_STEM=$(ECO_BUILD)/5_7_eco OPENS_OUTPUT=$@ $(OPENROAD) $(LIB_DIR)/reroute_opens.tcl)
+
+$(eval $(call ECO_KEY_RULE,6_finish,$(ECO_KEYS)/5_8_opens.key,$(ECO_ENV),$(FINISH_FILES)))
+$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds &: $(ECO_KEYS)/6_finish.key | $(ECO_BUILD)/5_8_opens.odb
+	$(call ECO_STAGE,6_finish,env $(ECO_ENV) FINISH_DB=$(ECO_BUILD)/5_8_opens.odb $(OPENROAD) $(LIB_DIR)/finish.tcl)
 
 # make stage-status lists, for every stage of both revisions, whether its output is current with
 # its key (the keys are written first, which redoes nothing by itself).
@@ -246,7 +265,8 @@ BASE_STAGES := 1_synth:1_synth.v 2_1_floorplan:2_1_floorplan.odb 2_2_pdn:2_floor
 	5_6_opens:5_6_opens.odb 6_finish:6_final.odb
 REVISION_STAGES := 5_2_eco:5_2_eco.odb 5_2_eco_extract:5_2_eco.spef 5_4_opens:5_4_opens.odb \
 	5_4_opens_extract:5_4_opens.spef 5_5_eco:5_5_eco.odb 5_5_eco_extract:5_5_eco.spef \
-	5_6_opens:5_6_opens.odb 6_finish:6_final.odb
+	5_6_opens:5_6_opens.odb 5_6_opens_extract:5_6_opens.spef 5_7_eco:5_7_eco.odb \
+	5_7_eco_extract:5_7_eco.spef 5_8_opens:5_8_opens.odb 6_finish:6_final.odb
 .PHONY: stage-status
 stage-status: $(foreach s,$(BASE_STAGES),$(KEYS)/$(firstword $(subst :, ,$(s))).key) \
 		$(foreach s,$(REVISION_STAGES),$(ECO_KEYS)/$(firstword $(subst :, ,$(s))).key)

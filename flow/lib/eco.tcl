@@ -114,6 +114,23 @@ global_route -start_incremental
 # and the scan ports, whose hold the functional hold repair covers with the same clock trees.
 lassign [timing_figures] setup_before tns_before hold_before
 puts [format "functional mode before: setup %.3f ns, tns %.1f ns, hold %.3f ns" $setup_before $tns_before $hold_before]
+# USEFUL SKEW AND CELL MOVES
+# A round may first delay the clock of registers that miss setup by making their leaf buffers
+# smaller (flow/lib/eco_skew.tcl), and move logic cells that stand far off the line of a failing
+# path (flow/lib/eco_move.tcl); both are off unless the round's settings turn them on.
+if {[info exists eco_useful_skew] && $eco_useful_skew} {
+    source flow/lib/eco_skew.tcl
+    eco_useful_skew $eco_setup_margin $hold_margin $eco_skew_sizes $eco_skew_max_slew
+    # replace_cell leaves the repair's parasitics state behind (EST-0104 in the repair that
+    # follows); the resized leaves keep their wires, so the extraction is read again whole.
+    estimate_parasitics -placement
+    read_corner_spefs $eco_spef_stem
+}
+set eco_moved {}
+if {[info exists eco_move_cells] && $eco_move_cells} {
+    source flow/lib/eco_move.tcl
+    set eco_moved [eco_move_cells $eco_setup_margin $eco_move_min_detour $eco_move_cost_per_um $eco_move_passes]
+}
 # On the extracted routes, single-strength gates drive nets of up to 0.16 pF with edges of 2 ns
 # (run R21), which the global-route estimate did not show. The repair works on the extracted edges
 # and loads alone: with the wire length limit as well, R24's routed repair buffered 573 long
@@ -153,6 +170,12 @@ set changed [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before_cells $name] || [lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} {
+        lappend changed_cells $name
+        dict set changed $name 1
+    }
+}
+foreach name $eco_moved {
+    if {![dict exists $changed $name] && [$block findInst $name] ne "NULL"} {
         lappend changed_cells $name
         dict set changed $name 1
     }
