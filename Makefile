@@ -110,7 +110,8 @@ check-opens: $(BUILD)/6_final.odb scripts/check_opens.tcl $(LIB_DIR)/opens.tcl
 # SIGN-OFF
 # Rebuilds every result from the checkout, then runs the sign-off command and the own checks.
 # Each step runs even when an earlier one fails, and the target fails if any did.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures;
+# SIGNOFF_REVISION_ARGS=--record renews the revision's figures alone.
 # SIGNOFF_REVISION=0 leaves out the 125 MHz revision, which signoff-revision then runs alone.
 .PHONY: signoff signoff-revision
 SIGNOFF_OWN_CHECKS := check-reset-structure check-floorplan check-scan-shift check-four-state check-clock-tree check-opens
@@ -135,7 +136,7 @@ SIGNOFF_REVISION_CHECKS := check-frozen-tree check-clock-tree-revision check-ope
 signoff-revision: $(ECO_BUILD)/6_final.gds
 	mkdir -p $(LOGS)
 	failed=0; \
-	signoff run signoff/avm_bank_eco.toml -j 8 --out build/signoff/avm_bank_eco $(SIGNOFF_ARGS) 2>&1 \
+	signoff run signoff/avm_bank_eco.toml -j 8 --out build/signoff/avm_bank_eco $(SIGNOFF_ARGS) $(SIGNOFF_REVISION_ARGS) 2>&1 \
 	    | tee $(LOGS)/signoff_revision.log || failed=1; \
 	for check in $(SIGNOFF_REVISION_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	exit $$failed

@@ -704,12 +704,26 @@ most 1% more. Before that repair, the nets on every path that it works on are
 routed globally again, since the base's stored global routes miss pins of
 cells that its rounds moved. A second revision round resizes cells only on the
 first one's extracted routes, and each round is followed by an open-net stage
-as in the base. The detailed wires of unchanged nets stay. Unchanged cells are locked while the new and
+as in the base.
+
+The lane readout path (Timing budgets) is the one that sizing cannot close at
+8.0 ns. A lane's result is an operand of another lane in the same cycle, and
+the operand select of the destination lane sits between its six phase sources,
+so the path can cross the block twice: in R28, 2.07 ns of lane 6 to lane 2's
+``b_q[15]`` was repeaters, and -0.037 ns was left on seven endpoints. A third
+revision round therefore uses the one freedom that the clock tree keeps in an
+ECO, the size of its buffers. The leaf buffer of each register that captures a
+failing path is made smaller where the register's launch paths, its hold (at
+least 0.05 ns) and its clock slew (at most 0.19 ns at the slow corner, against
+sign-off's 150 ps at typical) allow, which delays that leaf's clock by tens of
+picoseconds; data-path cells are then sized for what is left. No clock buffer
+is added, removed or moved. The detailed wires of unchanged nets stay. Unchanged cells are locked while the new and
 resized ones are legalized, so the clock tree, the macros and the pins stay in
 place. The changed nets are routed again, or the whole block when more than
 1,500 nets changed, and the block is filled and written to GDS as in the base.
 Its sign-off configuration includes the same limits, freezes ports, logic,
-clock tree, pins and outline against the base's final database, and adds the
+clock tree, pins and outline against the base's final database, with the
+resized clock buffers listed by name, and adds the
 goals of the revision: a clock of at most 8.0 ns, 96 channels in at most 625
 cycles, and at most 4% of cells added or moved.
 
