@@ -108,7 +108,8 @@ check-opens: $(BUILD)/6_final.odb scripts/check_opens.tcl $(LIB_DIR)/opens.tcl
 	CHECK_DB=$< CHECK_SPEF=$(BUILD)/6_final $(OPENROAD) scripts/check_opens.tcl 2>&1 | tee $(LOGS)/check_opens.log
 
 # SIGN-OFF
-# Rebuilds every result from the checkout, then runs the sign-off command and the own checks.
+# Rebuilds every result from the checkout, then runs the sign-off command and the own checks,
+# and writes the hand-off views of both revisions.
 # Each step runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures;
 # SIGNOFF_REVISION_ARGS=--record renews the revision's figures alone.
@@ -127,7 +128,10 @@ signoff: $(BUILD)/6_final.gds
 	    $(MAKE) --no-print-directory $$check CHECK_DB=$(BUILD)/6_final.odb SHIFT_DB=$(BUILD)/6_final.odb \
 	        CLOCK_DB=$(BUILD)/6_final.odb || failed=1; \
 	done; \
-	if [ "$(SIGNOFF_REVISION)" = 1 ]; then $(MAKE) --no-print-directory signoff-revision || failed=1; fi; \
+	if [ "$(SIGNOFF_REVISION)" = 1 ]; then \
+	    $(MAKE) --no-print-directory signoff-revision || failed=1; \
+	    $(MAKE) --no-print-directory handoff || failed=1; \
+	fi; \
 	exit $$failed
 
 # The revision's own checks: its clock tree against the base's (frozen but for buffer sizes), the
@@ -151,3 +155,49 @@ check-opens-revision: $(ECO_BUILD)/6_final.odb scripts/check_opens.tcl $(LIB_DIR
 	mkdir -p $(ECO_BUILD)/logs
 	BUILD=$(ECO_BUILD) CHECK_DB=$< CHECK_SPEF=$(ECO_BUILD)/6_final $(OPENROAD) scripts/check_opens.tcl 2>&1 \
 	    | tee $(ECO_BUILD)/logs/check_opens.log
+
+# HAND-OFF VIEWS
+# Every view of both revisions comes from its final database: GDS, abstract LEF with the pins'
+# antenna data, Liberty at the three corners, the netlist with and without fill, SPEF at the
+# three corners, the SDC of each mode with its variables resolved, and the pin order. Each
+# Liberty view is written in a session with its corner alone and then checked against the
+# block's own timing of the same port paths. Each SDC is read back and must time the block as
+# its source did. The revision is handed off at its own period.
+.PHONY: handoff pin-order
+PIN_ORDER := doc/$(BLOCK)_pins.csv
+HANDOFF_CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+
+# HANDOFF_STEP: folder, log, command. A failed step shows the end of its log.
+HANDOFF_STEP = if ! $(3) > $(1)/logs/$(2).log 2>&1; then tail -n 30 $(1)/logs/$(2).log; exit 1; fi
+
+# HANDOFF_VIEWS: final database folder, settings of its sessions.
+define HANDOFF_VIEWS
+	mkdir -p $(1)/handoff/check $(1)/logs
+	cp $(1)/6_final.gds $(1)/handoff/$(BLOCK).gds
+	$(call HANDOFF_STEP,$(1),handoff_abstract,env BUILD=$(1) $(2) $(OPENROAD) $(LIB_DIR)/handoff_abstract.tcl)
+	$(call HANDOFF_STEP,$(1),handoff_antenna,openroad -python -no_init -exit $(LIB_DIR)/abstract_antenna.py \
+	    --db $(1)/6_final.odb --lef $(1)/handoff/check/$(BLOCK)_abstract.lef \
+	    --ratios $(1)/handoff/check/antenna_ratios.txt --output $(1)/handoff/$(BLOCK).lef \
+	    --report $(1)/handoff/$(BLOCK)_antenna.txt)
+	for pair in $(HANDOFF_CORNER_NAMES); do \
+	    corner=$${pair%%:*}; name=$${pair#*:}; \
+	    $(call HANDOFF_STEP,$(1),handoff_timing_$$corner,env BUILD=$(1) $(2) HANDOFF_CORNERS=$$corner $(OPENROAD) $(LIB_DIR)/handoff_timing.tcl); \
+	    $(call HANDOFF_STEP,$(1),handoff_check_$$corner,env BUILD=$(1) $(2) HANDOFF_CORNERS=$$corner $(OPENROAD) $(LIB_DIR)/handoff_check.tcl); \
+	    spef=$(1)/6_final.$$corner.spef; [ $$corner = typ ] && spef=$(1)/6_final.spef; \
+	    cp $$spef $(1)/handoff/$(BLOCK)_$$name.spef; \
+	done
+	for mode in func shift; do \
+	    $(call HANDOFF_STEP,$(1),handoff_sdc_$$mode,env BUILD=$(1) $(2) HANDOFF_CORNERS="slow typ fast" HANDOFF_MODE=$$mode $(OPENROAD) $(LIB_DIR)/handoff_sdc.tcl); \
+	    $(call HANDOFF_STEP,$(1),handoff_sdc_$${mode}_reread,env BUILD=$(1) $(2) HANDOFF_CORNERS="slow typ fast" HANDOFF_MODE=$$mode HANDOFF_REREAD=1 $(OPENROAD) $(LIB_DIR)/handoff_sdc.tcl); \
+	done
+	$(call HANDOFF_STEP,$(1),handoff_pins,env BUILD=$(1) PIN_ORDER_OUTPUT=$(1)/handoff/$(BLOCK)_pins.csv $(OPENROAD) $(LIB_DIR)/pin_order.tcl)
+	cmp $(PIN_ORDER) $(1)/handoff/$(BLOCK)_pins.csv
+endef
+
+handoff: $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds
+	$(call HANDOFF_VIEWS,$(BUILD),)
+	$(call HANDOFF_VIEWS,$(ECO_BUILD),CLK_PERIOD=$(ECO_PERIOD))
+
+# Writes the committed pin order from the base's final database.
+pin-order: $(BUILD)/6_final.odb
+	env BUILD=$(BUILD) PIN_ORDER_OUTPUT=$(PIN_ORDER) $(OPENROAD) $(LIB_DIR)/pin_order.tcl

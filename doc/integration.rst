@@ -1,67 +1,476 @@
 Converter model bank: integration notes
 ========================================
 
-The bank is delivered as one hardened block, ``avm_bank``, with its GDS, LEF,
-Liberty views at the three corners, the routed netlist, SPEF and the SDC of
-each mode. These notes give what the chip level has to provide and what it can
-rely on.
+``avm_bank`` is hardened flat in IHP SG13G2 as one rectangular block of
+2394.72 x 1595.16 um, with its twelve SRAM macros in a wall along the north edge
+and 316 signal pins on the east, west and south edges. Two routed revisions are
+handed over, and the chip takes one of them:
 
-Placement and pins
-------------------
+.. list-table::
+   :header-rows: 1
 
-- The block is a rectangle of 1.5:1, wide east to west. Its macros fill the
-  north part of the block, so the chip's network solver should sit to the east,
-  where the two stream buses (112 pins) leave the block below the macros.
-- The probe bus (96 pins) leaves on the west edge towards the scope DACs.
-- Clocks, resets, the step strobe, APB and scan leave on the south edge.
-  ``clk`` is the westernmost south pin, next to the southwest corner where the
-  chip's clock pad should feed it.
-- Pins are on Metal2 to Metal5. The block routes no signal above Metal5.
+   * - revision
+     - clock
+     - final database
+     - sign-off
+   * - base
+     - 120 MHz (8.333 ns)
+     - run R27
+     - S13, SIGNOFF PASS, 29 checks passed
+   * - 125 MHz revision
+     - 125 MHz (8.0 ns)
+     - run R28, a timing ECO on R27
+     - S15, SIGNOFF OPEN, setup -0.037 ns on 7 of 17,045 endpoints
 
-Clocks and resets
------------------
-
-- ``clk`` must come from the chip's clock pad through the chip's own buffers,
-  with the slew that a ``sg13g2_buf_8`` gives. The block's tree is specified
-  to add at most 3.0 ns of insertion delay, with its port registers within
-  0.5 ns of the mean arrival, so that the chip can time the streams against
-  the mean clock arrival that the Liberty view gives. The tree does not meet
-  this yet.
-- ``pclk`` is asynchronous to ``clk`` and needs no phase relation.
-- ``rst_n`` and ``presetn`` may be asserted and released at any time, but each
-  must stay low for at least four ``clk`` cycles and three ``pclk`` cycles, with
-  both clocks running. A reset with a stopped clock takes effect only once the
-  clock runs.
-- ``scan_mode`` and ``scan_en`` must be tied to 0 in functional use.
-
-Streams and strobe
-------------------
-
-- The solver's voltage stream has no back-pressure and is taken in every cycle
-  with ``sv_valid`` high. Beats for the next step must be sent after the
-  strobe of the current step and before the next strobe.
-- The step strobe is a one-cycle pulse. The solver must wait for the drain
-  before it reads injections: channel 0 arrives 42 edges after the strobe is
-  sampled, and the last channel of N channels 6 (N - 1) edges later.
-- Injections arrive in channel order without gaps longer than six cycles.
-
-Power
------
-
-- Supplies ``VDD`` and ``VSS`` are on TopMetal1 straps. The chip's TopMetal2
-  straps cross them and feed the block through vias at each crossing. The
-  block assumes TopMetal2 straps of each rail at a 180 um pitch, and its
-  sign-off configuration will list their crossings under ``power.sources``.
-  The IR-drop analysis has not run yet.
-- The block's own static drop is held to 3% of the supply per rail. The chip's
-  grid down to the TopMetal2 crossings must stay within the rest of the chip's
-  budget, because the two drops add.
+The revision adds or moves 0.109% of the cells (31 added and 52 moved of
+76,428, with 68 resized, S14). Its ports, logic, pins, outline, macros and
+clock tree are the base's, which S14 checked against R27. Every view below
+exists for both revisions, and the two differ only where the ECO resized or
+buffered a data path. Note that the revision is not signed off. Its one open
+item is the setup miss on internal paths between lane registers, a macro input
+and the APB grant register, none of them at a port.
 
 Views
 -----
 
-The hand-off views are not built yet, because the block has not been routed.
-They will come from the final database: GDS and LEF, the routed netlist, SPEF,
-the SDC of each mode, and Liberty at the slow, typical and fast corners, each
-written in a timing session of its own corner from an SDC without driving
-cells, so that no corner's view carries another corner's clock-to-output.
+``make handoff`` writes the views of the base into ``build/avm_bank/handoff``
+and those of the revision into ``build/avm_bank_eco/handoff``, from each
+revision's final database. The figures in these notes come from the views of
+R27 and R28 and from the reports written beside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - content
+   * - layout
+     - ``avm_bank.gds``
+     - the final GDS of the flow, with the kit's cell and SRAM layouts and metal fill
+   * - abstract
+     - ``avm_bank.lef``
+     - outline, pins, supply pins on TopMetal1, obstructions, antenna data of every pin
+   * - timing
+     - ``avm_bank_<corner>.lib``
+     - functional mode at slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C, with
+       ``VDD`` and ``VSS`` as power and ground pins at the corner's voltage
+   * - netlist
+     - ``avm_bank.v``
+     - every cell but the fill, for STA, simulation and equivalence
+   * - physical netlist
+     - ``avm_bank_physical.v``
+     - every cell with its supply pins, for LVS
+   * - parasitics
+     - ``avm_bank_<corner>.spef``
+     - the nominal extraction for typ, and the same with 12% more (slow) or 12% less
+       (fast) capacitance in its unit line
+   * - constraints
+     - ``avm_bank.func.sdc``, ``avm_bank.shift.sdc``
+     - each mode's SDC written back by the timer, with every variable resolved
+   * - pin order
+     - ``avm_bank_pins.csv``
+     - edge, order, layer and centre of every pin
+   * - reports
+     - ``avm_bank_clock_insertion_<corner>.txt``, ``avm_bank_port_slack.<mode>.txt``,
+       ``avm_bank_antenna.txt``, ``avm_bank_scan_chains.txt``
+     - figures used below
+
+Each Liberty view is written by ``write_timing_model`` in a session that loads
+only its own corner, because with several corners loaded the fast view took the
+slow clock-to-output. The SDC is read for it without its driving cells, so that
+the view holds the block alone. The SRAMs have no -40 C view, so the fast view
+uses the kit's -55 C SRAM view, as the flow and sign-off do. A typical SRAM view
+exists and is used. The shift mode has no Liberty view and is timed from the
+netlist, the SPEF and the shift SDC.
+
+Fill cells are the only physical-only cells that the netlist leaves out. The
+antenna diodes (157 in R27, 160 in R28) have no function, but the SPEF
+annotates their pins, so they stay in ``avm_bank.v``. With them, the netlist
+and the SPEF read without a warning and with no partly annotated driver.
+Without them, the same reading gave 963 warnings. The tie cells drive constant
+nets and are logic.
+
+Outline, pins and layers
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+     - span (um)
+     - pitch (um)
+   * - east
+     - solver streams, 56 in and 56 out
+     - Metal3
+     - y 45.78 to 744.66
+     - 6.30
+   * - west
+     - ``probe_data``, 96
+     - Metal3
+     - y 46.20 to 744.24
+     - 7.14 or 7.56
+   * - south
+     - clocks, resets, strobe, APB and scan, 108
+     - Metal2
+     - x 26.88 to 1426.08
+     - 12.96 or 13.44
+
+All pins sit on the die edge below the macro wall. ``avm_bank_pins.csv`` gives
+every pin and is committed as ``doc/avm_bank_pins.csv``. Its generator takes the
+pin list from the floorplan script itself and fails if any pin of a final
+database lies elsewhere. The same view was checked against R27 and R28 (the
+revision froze the pins).
+
+- The block routes signals on Metal1 to Metal5 and its grid on Metal5 and
+  TopMetal1. The abstract obstructs Metal1 to Metal5 and TopMetal1 over the
+  whole outline, so the chip may cross the block on TopMetal2 only.
+- Chip wires reach the pins from outside the outline, on the pin's own layer.
+
+Clocks
+------
+
+``clk`` is the first pin of the south edge, 26.88 um from the southwest corner,
+and 35 um of wire lead it to the first trunk buffer. The chip's clock from its pad
+must enter there. ``pclk`` is the third south pin (52.80 um). It has no buffer
+at the pin: 2.06 mm of wire run to the root of its tree near the block's
+centre, which the chip's driver sees as 0.26 pF at slow.
+
+The insertion delay from each clock pin to the register and SRAM clock pins was
+measured on the extracted routes without derates, from an ideal edge at the
+pin, as the Liberty view carries it (``max_clock_tree_path`` and
+``min_clock_tree_path``). The mean is over the registers, which the port
+budgets refer to.
+
+.. list-table:: Insertion delay, ns (min / mean / max)
+   :header-rows: 1
+
+   * - clock, revision
+     - slow
+     - typ
+     - fast
+   * - ``clk``, R27
+     - 1.861 / 2.082 / 2.235
+     - 1.203 / 1.352 / 1.477
+     - 0.831 / 0.946 / 1.060
+   * - ``clk``, R28
+     - 1.861 / 2.082 / 2.234
+     - 1.203 / 1.352 / 1.477
+     - 0.831 / 0.946 / 1.060
+   * - ``pclk``, R27
+     - 0.869 / 0.944 / 1.183
+     - 0.614 / 0.669 / 0.851
+     - 0.459 / 0.502 / 0.644
+   * - ``pclk``, R28
+     - 0.862 / 0.941 / 1.186
+     - 0.609 / 0.668 / 0.853
+     - 0.456 / 0.500 / 0.646
+
+The clock pin capacitance in the views is 0.019 to 0.021 pF for ``clk`` and
+0.21 to 0.26 pF for ``pclk``. For balancing, the chip treats ``clk`` as a sink
+whose own delay is the mean above at each corner. The port registers lie within
+0.221 ns (``clk``) and 0.239 ns (``pclk``) of that mean at slow (S13).
+
+Time the block at chip level with propagated clocks. With ideal clocks OpenSTA
+takes the view's clock tree path off every clock-to-output arc (2.2 ns at slow)
+but keeps the setup and hold arcs, which include it, so the outputs read 2.2 ns
+early against the inputs.
+
+Port budgets
+------------
+
+Every budget is given in the specification (Targets) and is the time that the
+chip may use outside the block, counted from the block's mean register clock
+arrival. The SDC expresses this with ``-reference_pin`` on the register clock
+pin nearest that mean at every corner (``u_apb.u_regs.probe_sel[18]`` for
+``clk``, ``u_apb.u_port.apb_prdata[10]`` for ``pclk``). The minimum external
+delay is 0 everywhere.
+
+.. list-table:: Functional mode, worst slack inside the block over the three corners, ns
+   :header-rows: 1
+
+   * - ports
+     - budget
+     - R27 setup
+     - R27 hold
+     - R28 setup
+     - R28 hold
+   * - ``step_strobe``
+     - input 4.4
+     - 2.563
+     - 0.120
+     - 2.231
+     - 0.119
+   * - ``sv_*`` (56)
+     - input 3.6
+     - 2.595
+     - 0.076
+     - 2.262
+     - 0.076
+   * - ``inj_*`` (56)
+     - output 3.2
+     - 3.651
+     - 0.291
+     - 3.317
+     - 0.291
+   * - ``probe_data`` (96)
+     - output 3.6
+     - 2.518
+     - 0.420
+     - 2.190
+     - 0.419
+   * - APB inputs (51)
+     - input 8.0 of 20
+     - 6.889
+     - 0.059
+     - 6.891
+     - 0.058
+   * - APB outputs (34)
+     - output 8.0 of 20
+     - 9.708
+     - 0.439
+     - 9.715
+     - 0.435
+   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - a quarter of the period
+     - 0.359
+     - 0.057
+     - 0.443
+     - 0.058
+   * - ``scan_out``
+     - a quarter of the period
+     - 4.280
+     - 0.234
+     - 4.031
+     - 0.233
+   * - ``rst_n``, ``presetn``
+     - 8.0 ns to the synchronizers
+     - 6.275
+     - none
+     - 6.273
+     - none
+
+These figures come from the SDC of each revision with the three corners'
+parasitics and 5% OCV, as sign-off times them (``avm_bank_port_slack.func.txt``).
+Each written SDC was read back alone and gave the same worst slack, total
+negative slack and hold slack as its source. Its worst setup slack is +0.2054 ns
+in func and +1.7337 ns in shift on R27, and -0.0367 ns in func (TNS
+-0.1465 ns) and +1.7485 ns in shift on R28. The budgets rest on the SDC, which
+fixes them, and on the Liberty views, whose setup, hold and clock-to-output arcs
+are the block's side of the same paths.
+
+Liberty views against the block
+-------------------------------
+
+For three inputs and three outputs we compared each view with the block's own
+STA of the same paths at the same corner. The block side is the final database
+with that corner's SPEF and the SDC without driving cells. An input's figure is
+what the view's arc holds: the setup margin (data delay less clock delay plus
+setup time, the largest over the port's endpoints) and the hold margin. An
+output's figure is the arrival after the clock edge at the clock pin, with the
+SDC's 0.020 pF load. The view was read with the abstract under a one-instance
+top and timed from propagated clocks at its pins.
+
+.. list-table:: R27, ns (block without derates / view)
+   :header-rows: 1
+
+   * - port, figure
+     - slow
+     - typ
+     - fast
+     - slow, block as signed off
+   * - ``step_strobe`` setup
+     - -1.231 / -1.231
+     - -0.822 / -0.822
+     - -0.596 / -0.596
+     - -1.098
+   * - ``step_strobe`` hold
+     - 1.352 / 1.352
+     - 0.885 / 0.885
+     - 0.640 / 0.640
+     - 1.483
+   * - ``sv_valid`` setup
+     - -0.421 / -0.421
+     - -0.342 / -0.342
+     - -0.291 / -0.291
+     - -0.251
+   * - ``apb_psel`` setup
+     - 3.123 / 3.123
+     - 1.829 / 1.829
+     - 1.092 / 1.092
+     - 3.374
+   * - ``inj_valid`` latest
+     - 2.976 / 3.003
+     - 1.888 / 1.905
+     - 1.288 / 1.299
+     - 3.125
+   * - ``inj_valid`` earliest
+     - 2.890 / 2.913
+     - 1.834 / 1.848
+     - 1.257 / 1.267
+     - 2.745
+   * - ``probe_data[95]`` latest
+     - 3.525 / 3.537
+     - 2.226 / 2.234
+     - 1.514 / 1.519
+     - 3.701
+   * - ``apb_pready`` latest
+     - 2.343 / 2.355
+     - 1.521 / 1.529
+     - 1.047 / 1.052
+     - 2.460
+
+- The input arcs match the block to the picosecond at every corner, for setup
+  and for hold (``sv_valid`` and ``apb_psel`` hold agree in the same way).
+- The clock-to-output arcs read 5 to 27 ps late. The view indexes its output
+  tables by the total load, the wire inside the block included, where the
+  block's STA sees that wire's resistance.
+- A view carries no derate. The last column is the block with the SDC's 5% OCV,
+  as signed off, so the chip applies its own derates to the views.
+- The view holds one clock-to-output table per output. Its earliest arrival is
+  the other edge of the latest path, 5 to 24 ps later than the block's
+  earliest path, so a chip hold check on these outputs is that much optimistic.
+- R28's views gave the same differences to 1 ps. Its figures differ from R27's
+  by at most 8 ps at these ports (``apb_psel`` hold and ``apb_pready``).
+
+``make handoff`` repeats this check for both revisions at every corner and fails
+when a view is more than 5 ps optimistic or 50 ps pessimistic on a setup, hold
+or latest figure. We did not compare the other 310 ports, input slew
+dependence (the setup and hold arcs are scalars), the shift mode, or any
+combinational arc (the views have none).
+
+``rst_n`` and ``presetn`` enter two-flop synchronizers in both domains, and the
+SDC bounds them to 8.0 ns without clock latency and no hold. The views turn
+this into setup arcs to ``clk`` and ``pclk``. The chip treats both as
+asynchronous inputs with the same bound.
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, 2.2 um wide, vertical, over
+the whole core height (y 22.46 to 1572.70 um), 70 of each net at a pitch of
+33.6 um, with ``VDD`` and ``VSS`` alternating every 16.8 um. They pass over the
+macros and reach every SRAM supply bar.
+
+The chip's TopMetal2 straps must cross them east to west, one net every 90 um:
+``VDD`` at y = 32.58 + 180 k um and ``VSS`` at y = 122.58 + 180 k um (k = 0 to 8),
+with vias at every crossing of their own net. This is a requirement on the
+chip's grid, because the IR analysis of sign-off fed the block at exactly those
+630 crossings per net and at nothing else.
+
+.. list-table:: Static IR drop of the block, from the crossings down
+   :header-rows: 1
+
+   * - run
+     - VDD
+     - VSS
+     - power on the workload
+   * - S13 (R27, 8.333 ns)
+     - 0.123%
+     - 0.140%
+     - 30.32 mW
+   * - S15 (R28, 8.0 ns)
+     - 0.128%
+     - 0.146%
+     - 29.89 mW
+
+The specification's limit is 3% per rail. The block's drop and the chip's drop
+down to the crossings add, so the chip grid may use what the block leaves of it
+(2.87% of VDD and 2.85% of VSS on the revision's figures). A coarser TopMetal2
+pitch or fewer vias raise the block's drop beyond these figures, which then no
+longer apply.
+
+Antennas at the block edge
+--------------------------
+
+``write_abstract_lef`` writes no antenna data. The hand-off adds it to every
+pin from the final database: ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` summed
+from the LEF data of the cell pins on the pin's net, and
+``ANTENNAPARTIALMETALAREA`` and ``ANTENNAPARTIALCUTAREA`` per layer from the
+net's routed shapes and the pin. Shapes that overlap at bends count twice,
+which errs on the safe side. The abstract gives no ``ANTENNAMAXAREACAR``,
+because the partial areas already cover every layer of the net inside the
+block.
+
+- Every output is driven by a buffer (0.71 to 2.83 um2 of diffusion), which
+  protects the chip's wire.
+- ``pclk`` carries an antenna diode inside.
+- The other 119 inputs drive one buffer gate each (0.3146 um2, 1.4508 um2 on
+  ``clk``) with no diode, through up to 72 um2 of metal inside the block. The
+  antenna checker on the final database puts their worst cumulative ratio
+  at up to 162 of the 200 allowed (``apb_paddr[6]``, Metal3). 26 pins are above
+  100 and 7 above 150.
+- ``apb_paddr[1:0]`` connect to nothing inside.
+
+The chip must run its antenna check with these partial areas. Where its checker
+does not read them, or a chip wire to one of these inputs would pass the limit,
+the chip places an antenna diode (``sg13g2_antennanp``) on its own net next to
+the pin. ``avm_bank_antenna.txt`` lists every pin with its areas and its worst
+ratio inside the block.
+
+Resets
+------
+
+Both resets enter two-flop synchronizers in the ``clk`` and the ``pclk``
+domain, for assertion and release alike (*Converter model bank: interface*,
+Resets). Each must stay low for at least four ``clk`` cycles and three ``pclk``
+cycles, with both clocks running. A reset with a stopped clock takes effect
+only once that clock runs. Either reset may be asserted and released at any
+time, and the SDC bounds each one from its pin to the synchronizers (8.0 ns, no
+hold), so no phase relation to either clock is needed.
+
+- ``rst_n`` alone stops the engine, abandons the step in progress and returns
+  the registers to their reset values. Every APB transfer that is in progress or
+  starts while the core is in reset ends with ``apb_pslverr``. After release,
+  the first transfer and the first strobe are served normally.
+- ``presetn`` alone returns the APB side and both ends of the handshake to
+  idle, while the engine keeps stepping. After release, the first transfer is
+  served normally.
+- Neither reset touches the memories.
+
+Scan
+----
+
+``scan_mode`` and ``scan_en`` must be 0 in functional use. Shift runs at
+25 MHz (40 ns) on both clocks, at the same period and phase. The chains were
+traced on each final database from ``scan_in`` to ``scan_out`` and are the same
+in both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops per chain
+   * - 0, 1, 3, 5
+     - ``clk``
+     - 768
+   * - 2, 4, 6
+     - ``clk``
+     - 769
+   * - 7
+     - ``pclk``
+     - 95
+
+The scan ports have a quarter of the period as their budget in both modes. In
+shift they keep at least 26.5 ns of setup slack and 0.057 ns of hold slack
+(``scan_in``) in both revisions. S13 ran the shift simulation through all eight
+chains on R27.
+
+Known weaknesses
+----------------
+
+- The 125 MHz revision is not signed off (S15: setup -0.037 ns on 7 endpoints
+  inside the block).
+- The fast views use the SRAMs' -55 C view, not -40 C.
+- Hold margins at the fast corner are small: +0.044 ns in shift at
+  ``scan_out[7]`` and +0.052 ns in func at a macro data input (S13).
+- The Liberty views carry no OCV, no dependence on input slew in their setup and
+  hold arcs, and only the latest clock-to-output per output.
+- ``pclk`` has 0.26 pF and 2.06 mm of wire behind its pin and needs a strong
+  driver, since the views do not model the slew there.
+- 119 inputs have no diode inside, and several already use most of their
+  antenna ratio within the block.
+- Shift-mode paths between the registers of the two clocks are bounded rather
+  than hold-timed, with the reason in the shift constraints.

@@ -312,17 +312,3 @@ check-floorplan-bad: $(BUILD)/3_1_global_place.odb scripts/check_floorplan.tcl t
 .PHONY: power-sources
 power-sources: $(BUILD)/2_floorplan.odb $(LIB_DIR)/power_sources.tcl flow/$(BLOCK)/route.tcl
 	FEED_DB=$< $(OPENROAD) $(LIB_DIR)/power_sources.tcl
-
-# HAND-OFF VIEWS
-# Each timing view is written in a session with only its corner loaded.
-.PHONY: handoff
-HANDOFF := $(BUILD)/handoff
-handoff: $(BUILD)/6_final.gds $(LIB_DIR)/handoff.tcl $(SETUP)
-	mkdir -p $(HANDOFF) $(LOGS)
-	CORNERS=slow ABSTRACT=1 $(OPENROAD) $(LIB_DIR)/handoff.tcl > $(LOGS)/handoff_slow.log 2>&1
-	CORNERS=fast $(OPENROAD) $(LIB_DIR)/handoff.tcl > $(LOGS)/handoff_fast.log 2>&1
-	cp $(BUILD)/6_final.gds $(HANDOFF)/$(BLOCK).gds
-	cp $(BUILD)/6_final.v $(HANDOFF)/$(BLOCK).v
-	cp $(BUILD)/6_final.spef $(HANDOFF)/$(BLOCK).spef
-	cp constraints/$(BLOCK).func.sdc constraints/$(BLOCK).shift.sdc $(HANDOFF)/
-	test -s $(HANDOFF)/$(BLOCK).lef -a -s $(HANDOFF)/$(BLOCK)_slow.lib -a -s $(HANDOFF)/$(BLOCK)_fast.lib

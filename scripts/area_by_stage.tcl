@@ -28,7 +28,7 @@ proc cell_kind {inst} {
 
 set kinds {logic register repeater hold clock tie diode tap fill}
 set out [open $::env(AREA_OUT) w]
-puts $out "stage,[join [lmap k $kinds { string cat ${k}_cells,${k}_um2 }] ,],standard_cells,standard_um2,core_um2"
+puts $out "stage,[join [lmap k $kinds { string cat ${k}_cells,${k}_um2 }] ,],standard_cells,standard_um2,macro_um2,core_um2,utilization_pct"
 foreach stage $::env(AREA_STAGES) {
     set db_file $::env(AREA_BUILD)/$stage.odb
     if {![file exists $db_file]} {
@@ -39,10 +39,14 @@ foreach stage $::env(AREA_STAGES) {
     set block [[$db getChip] getBlock]
     set dbu [$block getDbUnitsPerMicron]
     foreach k $kinds { set count($k) 0; set area($k) 0.0 }
+    set macro_area 0.0
     foreach inst [$block getInsts] {
         set k [cell_kind $inst]
-        if {$k eq "macro"} continue
         set master [$inst getMaster]
+        if {$k eq "macro"} {
+            set macro_area [expr {$macro_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+            continue
+        }
         incr count($k)
         set area($k) [expr {$area($k) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     }
@@ -52,8 +56,9 @@ foreach stage $::env(AREA_STAGES) {
         incr std_count $count($k)
         set std_area [expr {$std_area + $area($k)}]
     }
-    set core [[$block getCoreArea] area]
-    puts $out "$stage,[join [lmap k $kinds { format %d,%.0f $count($k) $area($k) }] ,],$std_count,[format %.0f $std_area],[format %.0f [expr {double($core) / $dbu / $dbu}]]"
+    # utilization: standard cells and macros over the core
+    set core [expr {double([[$block getCoreArea] area]) / $dbu / $dbu}]
+    puts $out "$stage,[join [lmap k $kinds { format %d,%.0f $count($k) $area($k) }] ,],$std_count,[format %.0f $std_area],[format %.0f $macro_area],[format %.0f $core],[format %.1f [expr {100.0 * ($std_area + $macro_area) / $core}]]"
     flush $out
     odb::dbDatabase_destroy $db
 }
