@@ -194,8 +194,13 @@ define HANDOFF_VIEWS
 	cmp $(PIN_ORDER) $(1)/handoff/$(BLOCK)_pins.csv
 endef
 
-handoff: $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds
+.PHONY: handoff-base handoff-revision
+handoff: handoff-base handoff-revision
+
+handoff-base: $(BUILD)/6_final.gds
 	$(call HANDOFF_VIEWS,$(BUILD),)
+
+handoff-revision: $(ECO_BUILD)/6_final.gds
 	$(call HANDOFF_VIEWS,$(ECO_BUILD),CLK_PERIOD=$(ECO_PERIOD))
 
 # Writes the committed pin order from the base's final database.
