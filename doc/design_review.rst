@@ -79,7 +79,10 @@ cover marked *open* has not run yet.
        with 1 below 0 (S11); in the fresh make R27, 93 after its second round
        (1 below 0, S12) and 36 after its third, none below 0 (S13, sign-off
        passed); the revision R28 changed 0.109% of cells (S14, limit 4%)
-       and left 7 endpoints below 0 at 8.0 ns, worst -0.037 ns (*open*).
+       and left 7 endpoints below 0 at 8.0 ns, worst -0.037 ns; the clean
+       run R30 reproduced the base (36, S16) and closed the revision with a
+       third, useful-skew round: +0.047 ns at 8.0 ns with 0.114% of cells
+       changed (S17, sign-off passed).
    * - R8
      - The first wall left a corner empty and fitted only above a minimum
        logic area.
@@ -119,7 +122,9 @@ cover marked *open* has not run yet.
        (R26, a second routed-repair round) read 155.41 ps on one ``clk`` leaf
        pin at typ, in a run whose route had left the trunk net
        ``clk_trunk_4_net`` open; S13 (R27, trunk whole) read 109.42 ps on the
-       same pin and passed; S11's figure was not traced further.
+       same pin and passed; S11's figure was not traced further; the
+       revision's resized leaf buffers read 118.15 ps at most in S17 (R30)
+       and passed.
    * - S1
      - Upstream flops cleared asynchronously change inside the window of
        macro-input flops without reset, so a write lands at a wrong address;

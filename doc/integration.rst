@@ -15,20 +15,19 @@ handed over, and the chip takes one of them:
      - sign-off
    * - base
      - 120 MHz (8.333 ns)
-     - run R27
-     - S13, SIGNOFF PASS, 29 checks passed
+     - run R30 (bit-identical to R27)
+     - S16, SIGNOFF PASS, 29 checks passed
    * - 125 MHz revision
      - 125 MHz (8.0 ns)
-     - run R28, a timing ECO on R27
-     - S15, SIGNOFF OPEN, setup -0.037 ns on 7 of 17,045 endpoints
+     - run R30, a timing ECO on the base in three rounds
+     - S17, SIGNOFF PASS, 29 checks passed
 
-The revision adds or moves 0.109% of the cells (31 added and 52 moved of
-76,428, with 68 resized, S14). Its ports, logic, pins, outline, macros and
-clock tree are the base's, which S14 checked against R27. Every view below
-exists for both revisions, and the two differ only where the ECO resized or
-buffered a data path. Note that the revision is not signed off. Its one open
-item is the setup miss on internal paths between lane registers, a macro input
-and the APB grant register, none of them at a port.
+The revision adds or moves 0.114% of the cells (32 added and 55 moved, with
+92 resized, S17). Its ports, logic, pins, outline and macros are the base's,
+and so is its clock tree but for 21 leaf buffers made smaller for useful skew,
+which S17's frozen table lists and the own frozen-tree check confines to a
+change of size. Every view below exists for both revisions, and the two differ
+only where the ECO resized or buffered a data path or resized those buffers.
 
 Views
 -----
@@ -36,7 +35,9 @@ Views
 ``make handoff`` writes the views of the base into ``build/avm_bank/handoff``
 and those of the revision into ``build/avm_bank_eco/handoff``, from each
 revision's final database. The figures in these notes come from the views of
-R27 and R28 and from the reports written beside them.
+R27 and R28 and from the reports written beside them; R30's base is
+bit-identical to R27, and the views of R30's revision were built again, with
+the changes noted below.
 
 .. list-table::
    :header-rows: 1
@@ -120,7 +121,7 @@ Outline, pins and layers
 All pins sit on the die edge below the macro wall. ``avm_bank_pins.csv`` gives
 every pin and is committed as ``doc/avm_bank_pins.csv``. Its generator takes the
 pin list from the floorplan script itself and fails if any pin of a final
-database lies elsewhere. The same view was checked against R27 and R28 (the
+database lies elsewhere. The same view was checked against R27, R28 and R30's revision (the
 revision froze the pins).
 
 - The block routes signals on Metal1 to Metal5 and its grid on Metal5 and
@@ -154,15 +155,15 @@ budgets refer to.
      - 1.861 / 2.082 / 2.235
      - 1.203 / 1.352 / 1.477
      - 0.831 / 0.946 / 1.060
-   * - ``clk``, R28
-     - 1.861 / 2.082 / 2.234
-     - 1.203 / 1.352 / 1.477
+   * - ``clk``, R30 revision
+     - 1.861 / 2.083 / 2.261
+     - 1.203 / 1.353 / 1.477
      - 0.831 / 0.946 / 1.060
    * - ``pclk``, R27
      - 0.869 / 0.944 / 1.183
      - 0.614 / 0.669 / 0.851
      - 0.459 / 0.502 / 0.644
-   * - ``pclk``, R28
+   * - ``pclk``, R30 revision
      - 0.862 / 0.941 / 1.186
      - 0.609 / 0.668 / 0.853
      - 0.456 / 0.500 / 0.646
@@ -194,19 +195,19 @@ delay is 0 everywhere.
      - budget
      - R27 setup
      - R27 hold
-     - R28 setup
-     - R28 hold
+     - revision setup
+     - revision hold
    * - ``step_strobe``
      - input 4.4
      - 2.563
      - 0.120
-     - 2.231
-     - 0.119
+     - 2.223
+     - 0.124
    * - ``sv_*`` (56)
      - input 3.6
      - 2.595
      - 0.076
-     - 2.262
+     - 2.256
      - 0.076
    * - ``inj_*`` (56)
      - output 3.2
@@ -255,10 +256,34 @@ These figures come from the SDC of each revision with the three corners'
 parasitics and 5% OCV, as sign-off times them (``avm_bank_port_slack.func.txt``).
 Each written SDC was read back alone and gave the same worst slack, total
 negative slack and hold slack as its source. Its worst setup slack is +0.2054 ns
-in func and +1.7337 ns in shift on R27, and -0.0367 ns in func (TNS
--0.1465 ns) and +1.7485 ns in shift on R28. The budgets rest on the SDC, which
+in func and +1.7337 ns in shift on R27, and +0.0465 ns in func and
++1.7475 ns in shift on R30's revision. The budgets rest on the SDC, which
 fixes them, and on the Liberty views, whose setup, hold and clock-to-output arcs
 are the block's side of the same paths.
+
+Hold at the ports
+~~~~~~~~~~~~~~~~~
+
+The block's input hold figures above assume that the chip's data reaches an
+input pin no earlier than the block's mean register clock arrival (minimum
+external delay 0 against that reference), at each corner. The thinnest are the
+APB inputs (+0.059 ns), ``scan_in`` and the scan controls (+0.057 ns) and the
+``sv_*`` stream (+0.076 ns), the worst over the three corners (R27). A
+chip-level hold margin at these ports therefore rests on:
+
+- the chip's own clock skew between its launching registers and the block's
+  ``clk`` or ``pclk`` pin, balanced to the mean insertion delay given above;
+- the block's port registers staying near that mean (within 0.122 ns for
+  ``clk`` and 0.142 ns for ``pclk`` at the fast corner, own clock-tree check);
+- the fast corner's cell views, with the SRAMs at their -55 C view, which
+  stands in for -40 C (it affects the macro inputs inside the block, not the
+  port registers);
+- the Liberty hold arcs, which are scalars without OCV, so the chip applies its
+  own derates.
+
+On the outputs the chip's hold rests on the block's earliest clock-to-output,
+which the views give 5 to 24 ps late (see below), so the chip keeps that much
+more hold margin at its capturing registers than the views show.
 
 Liberty views against the block
 -------------------------------
@@ -331,7 +356,8 @@ top and timed from propagated clocks at its pins.
 - The view holds one clock-to-output table per output. Its earliest arrival is
   the other edge of the latest path, 5 to 24 ps later than the block's
   earliest path, so a chip hold check on these outputs is that much optimistic.
-- R28's views gave the same differences to 1 ps. Its figures differ from R27's
+- The views of R28 and of R30's revision gave the same differences to 1 ps.
+  The revision's figures differ from R27's
   by at most 8 ps at these ports (``apb_psel`` hold and ``apb_pready``).
 
 ``make handoff`` repeats this check for both revisions at every corner and fails
@@ -370,10 +396,10 @@ chip's grid, because the IR analysis of sign-off fed the block at exactly those
      - 0.123%
      - 0.140%
      - 30.32 mW
-   * - S15 (R28, 8.0 ns)
+   * - S17 (R30 revision, 8.0 ns)
      - 0.128%
      - 0.146%
-     - 29.89 mW
+     - 29.69 mW
 
 The specification's limit is 3% per rail. The block's drop and the chip's drop
 down to the crossings add, so the chip grid may use what the block leaves of it
@@ -461,8 +487,8 @@ chains on R27.
 Known weaknesses
 ----------------
 
-- The 125 MHz revision is not signed off (S15: setup -0.037 ns on 7 endpoints
-  inside the block).
+- The 125 MHz revision's 21 resized leaf buffers raise its worst clock-pin
+  slew to 118.15 ps at typical (S17, limit 150 ps; base 109.42 ps).
 - The fast views use the SRAMs' -55 C view, not -40 C.
 - Hold margins at the fast corner are small: +0.044 ns in shift at
   ``scan_out[7]`` and +0.052 ns in func at a macro data input (S13).

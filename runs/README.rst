@@ -68,6 +68,12 @@ S14 and S15 are ``make signoff-revision`` on run R28, the 125 MHz revision of
 R27, before and after the revision's workload period was corrected, both
 recorded; see the run record of R28.
 
+S16 and S17 are the two sign-off runs of ``make signoff`` in run R30, a clean
+build of both revisions at commit 618d1d2 from an empty build folder: S16 on
+the base (held to S13's recorded figures), S17 on the 125 MHz revision with its
+third, useful-skew round (recorded anew); see the run records of R30 and of
+the R30 revision.
+
 One row per run that decided something. Slack is at the slow corner
 (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty, ideal clocks before
 the tree), hold at the fast corner. Overflow and DRC are empty until global
@@ -566,6 +572,76 @@ and detailed routing run.
      -
      -
      - 19 passed, 0 failed, 12 minutes
+   * - T30
+     - 90fde3c less the slew bound
+     - trial of the revision's useful-skew round on R28's final database (4 threads, own extraction at 8.0 ns)
+     - +0.047
+     - 0
+     - +0.052
+     -
+     - 0 (router)
+     -
+     - r30_revision_useful_skew.rst
+   * - R29
+     - 9dbb420
+     - make signoff from an empty folder, stopped in the detailed route for the revision's third round
+     -
+     -
+     -
+     -
+     -
+     -
+     - r30_clean_signoff.rst
+   * - R30
+     - 618d1d2
+     - make signoff from an empty folder: base final database (flow's own extraction), bit-identical to R27's
+     - +0.205
+     - 0
+     - +0.052
+     - 0
+     - 0 (router)
+     - 1,175,225
+     - r30_clean_signoff.rst
+   * - S16
+     - 618d1d2
+     - sign-off of the base in R30 (held to S13's figures): SIGNOFF PASS, 29 passed; all own checks passed
+     - +0.205
+     - 0
+     - +0.044
+     -
+     - 0
+     - 1,175,225
+     - r30_clean_signoff.rst
+   * - R30
+     - 618d1d2
+     - 125 MHz revision in R30: three rounds, the third by useful skew (21 leaf buffers resized), final database at 8.0 ns (flow's own extraction)
+     - +0.047
+     - 0
+     - +0.052
+     -
+     - 0 (router)
+     - 1,175,639
+     - r30_revision_useful_skew.rst, r30_clean_signoff.rst
+   * - S17
+     - 618d1d2
+     - sign-off of the revision in R30 (recorded anew): SIGNOFF PASS, 29 passed; 0.114% of cells changed; all own checks passed
+     - +0.047
+     - 0
+     - +0.045
+     -
+     - 0
+     - 1,175,639
+     - r30_clean_signoff.rst
+   * - C15
+     - fd5ab73
+     - CI from a fresh clone with an empty HOME, with the stage-key step
+     -
+     -
+     -
+     -
+     -
+     -
+     - 20 passed, 0 failed, 12 minutes
    * - C13
      - 9dcd822
      - CI from a fresh clone with an empty HOME, after S13
@@ -626,3 +702,113 @@ and detailed routing run.
      - 0
      -
      - r22_clean_checkout.rst
+
+Area by stage
+-------------
+
+Standard cells of each stage's database in run R30, counted by kind with
+``scripts/area_by_stage.tcl`` (antenna diodes included, fill left out, as in
+the sign-off cell area). The synthesized netlist, before scan flops replace the
+plain ones in the floorplan stage, is 49,726 cells and 736,536 um2, at which the
+floorplan puts the core at 52.0% with the macros. The columns give cells and
+um2; see the run record of R30 for what each stage added.
+
+.. list-table:: R30, standard cells by stage (um2; utilization counts the macros, 1,162,257 um2, over the 3,648,849 um2 core)
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - area
+     - repeaters
+     - clock
+     - hold
+     - ties
+     - utilization
+   * - floorplan (synthesized cells, scan flops in)
+     - 49,726
+     - 815,992
+     - 0 / 0
+     - 2 / 62
+     - 0 / 0
+     - 2 / 15
+     - 54.2%
+   * - scan chains stitched
+     - 49,734
+     - 816,065
+     - 8 / 73
+     - 2 / 62
+     - 0 / 0
+     - 2 / 15
+     - 54.2%
+   * - placement (electrical repair, tie cells)
+     - 66,987
+     - 985,203
+     - 8,375 / 104,421
+     - 2 / 62
+     - 0 / 0
+     - 8,888 / 64,506
+     - 58.9%
+   * - setup repair at placement
+     - 70,828
+     - 1,066,796
+     - 12,216 / 184,617
+     - 2 / 62
+     - 0 / 0
+     - 8,888 / 64,506
+     - 61.1%
+   * - clock tree, setup and hold repair
+     - 73,941
+     - 1,147,191
+     - 13,430 / 202,926
+     - 1,332 / 51,963
+     - 569 / 9,292
+     - 8,888 / 64,506
+     - 63.3%
+   * - repair at global route
+     - 76,088
+     - 1,170,239
+     - 15,410 / 223,400
+     - 1,332 / 51,963
+     - 611 / 9,669
+     - 8,888 / 64,506
+     - 63.9%
+   * - detailed route (antenna diodes)
+     - 76,119
+     - 1,170,408
+     - 15,410 / 223,400
+     - 1,332 / 51,963
+     - 611 / 9,669
+     - 8,888 / 64,506
+     - 63.9%
+   * - routed repair, round one
+     - 76,360
+     - 1,173,857
+     - 15,600 / 225,802
+     - 1,332 / 51,963
+     - 661 / 10,462
+     - 8,888 / 64,506
+     - 64.0%
+   * - round two
+     - 76,394
+     - 1,174,673
+     - 15,632 / 226,499
+     - 1,332 / 51,963
+     - 663 / 10,494
+     - 8,888 / 64,506
+     - 64.0%
+   * - round three (sizing)
+     - 76,394
+     - 1,175,225
+     - 15,632 / 227,030
+     - 1,332 / 51,963
+     - 663 / 10,494
+     - 8,888 / 64,506
+     - 64.1%
+   * - final (fill not counted)
+     - 76,394
+     - 1,175,225
+     - 15,632 / 227,030
+     - 1,332 / 51,963
+     - 663 / 10,494
+     - 8,888 / 64,506
+     - 64.1%

@@ -194,3 +194,13 @@ two and the first open-net stage at c3f92bd, and the third round, the second
 open-net stage and the finish with the third-round stage of 9dcd822,
 all by ``make`` in one build folder that began empty. The 125 MHz revision
 was left out of this run (``SIGNOFF_REVISION=0``); see run R28.
+
+Later note
+----------
+
+The date handling described above is gone: since 9dbb420 every stage is redone
+when the content of what it reads changes (stage keys, ``flow/flow.mk``), and no
+file date is set by hand. Run R30, a ``make signoff`` at 618d1d2 in a build
+folder that began empty, rebuilt every stage of this run at one commit; its
+databases up to the detailed route are bit-identical to R27's, and its figures
+replace these (run record of R30).

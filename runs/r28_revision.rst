@@ -138,3 +138,13 @@ Power 29.89 mW on ``test=workload96 +period_ns=8.0`` (100% of 240,099 pins
 annotated, clk at 8 ns), IR drop 0.128% VDD and 0.146% VSS; DRC 2,751 s. The
 one open item is the setup miss of S14, unchanged (-0.036732 ns on 7
 endpoints).
+
+Later note
+----------
+
+The date handling described above is gone: since 9dbb420 every stage is redone
+when the content of what it reads changes (stage keys, ``flow/flow.mk``), and no
+file date is set by hand. The revision now has a third round by useful skew
+(run record "R30 revision"), and run R30 at 618d1d2 rebuilt the base and the
+revision at one commit from an empty build folder; its figures replace these
+(run record of R30).

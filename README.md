@@ -7,15 +7,14 @@ their injected currents back to the network solver. Eight MAC lanes run a
 48-term program per channel under a generated static issue table, one channel
 every six cycles, with the states, coefficients, sine table and stream buffers
 in twelve IHP SG13G2 SRAM macros. The block is hardened flat in IHP SG13G2 for
-120 MHz, and a 125 MHz revision is planned as a timing ECO on the routed
+120 MHz, and a 125 MHz revision is made from it by a timing ECO on the routed
 database.
 
 ![routed database](runs/r27_final.png)
 
-Run R27 (a fresh `make` of the committed flow in one build folder, routed
-repair in three rounds), final database: the twelve macros in a wall along the
-north edge, flush with the core's west edge, with their pin channels between
-facing pairs, and the logic below.
+Final database of the base (run R27; R30 rebuilt it bit for bit): the twelve
+macros in a wall along the north edge, flush with the core's west edge, with
+their pin channels between facing pairs, and the logic below.
 
 The documents are in `doc/`: the specification (Converter model bank:
 specification), the port and register view (Converter model bank: interface),
@@ -24,100 +23,131 @@ bank: integration notes). Run records are in `runs/`.
 
 ## Status
 
-**The base is signed off at 120 MHz (S13, SIGNOFF PASS); the 125 MHz revision is not.**
+**Both revisions are signed off: the 120 MHz base (S16) and the 125 MHz
+revision (S17), each SIGNOFF PASS from one clean `make signoff` (R30).**
 
-S13 (`make signoff` on run R27, recorded in `runs/signoff.csv`) ended
-SIGNOFF PASS with 29 checks passed and none failed or open, and every own
-check passed. R27 is a fresh `make` of the committed flow in one build folder
-that began empty: synthesis to the detailed route at 99a9412, the first two
-routed-repair rounds at c3f92bd, and the third round (sizing alone), the
-open-net stages and the final database with the stages of 9dcd822, which
-adds them. Functional setup at slow is +0.205 ns
-(`u_seq.phase[1]` to `u_apb.u_core.step_count[1]`), hold +0.044 ns at its
-worst (shift, fast), clock slew 109.42 ps at typ, IR drop 0.123% VDD and
-0.140% VSS, power 30.32 mW on the workload, DRC, LVS, routing, parasitics
-and electrical clean. `signoff/pending` is empty.
+R30 is `make signoff THREADS=8` at commit 618d1d2 in a build folder that
+began empty. It built every stage of the base and of the revision, ran the
+sign-off command on both and every own check, and ended with exit 0 after 4 h
+1 min. S16 (base) passed 29 checks with setup +0.205 ns at 8.333 ns, hold
++0.044 ns, clock slew 109.42 ps, IR drop 0.123% VDD and 0.140% VSS and power
+30.32 mW, every recorded figure equal to S13's; its databases are
+bit-identical to run R27's. S17 (revision) passed 29 checks with setup
++0.047 ns at 8.0 ns, hold +0.045 ns, clock slew 118.15 ps, IR drop 0.128% VDD
+and 0.146% VSS, power 29.69 mW and 0.114% of cells added or moved (limit 4%).
+The own checks passed on both: reset structure, floorplan and scan targets,
+scan shift through all eight chains, four-state, clock tree, open nets, and
+for the revision the frozen clock tree. `signoff/pending` is empty. See
+`runs/r30_clean_signoff.rst`.
 
-The run before the third round, S12, failed only setup, by -0.088 ns on one
-endpoint, on a chain of nine single-strength buffers that the second round's
-buffering had added; the third round resizes cells only and took it to
-+0.205 ns. S10 and S11, on R24's databases, are kept as records: their misses
-(the `granted_q` path, a macro output load, and an open clock trunk net after
-a second round) are closed by the macro output buffering of 99a9412 and the
-open-net stage of c3f92bd.
+The revision closes by a third ECO round that uses the one freedom the frozen
+clock tree keeps, the size of its buffers: 21 leaf buffers of registers that
+capture failing paths are made smaller, which delays their clock where their
+launch paths, hold and clock slew leave room. Its worst path before that round
+was a lane readout to another lane's operand register that crossed the block
+twice (2.07 ns in repeaters), which sizing (R28, -0.037 ns) and cell moves
+(held back by the select gates' other inputs) could not reach. See
+`runs/r30_revision_useful_skew.rst`.
 
-The 125 MHz revision is not signed off. Run R28 (`make eco-revision` on
-R27's final database, flow of 07a9426) reached a final database: setup at
-8.0 ns -0.037 ns on 7 of 17,045 endpoints (TNS -0.147 ns), worst from lane 6's
-control register `ctl_out_shift[2]` to lane 2's operand register `b_q[15]`
-through eleven wire buffers across the block; hold +0.045 ns; 0.109% of cells
-added or moved (limit 4%); ports, logic, clock tree, pins and outline frozen
-against the base. Its sign-off S14 failed slack, and power and IR because the
-revision ran the base's workload at 8.334 ns; with the revision's own
-workload at 8.0 ns, S15 ended SIGNOFF OPEN with 29 checks passed and only
-slack open (power 29.89 mW, IR 0.128% VDD and 0.146% VSS). `signoff/pending`
-lists the revision's slack miss. See `runs/r28_revision.rst`.
+Stages are redone by the content of what they read, never by file dates
+(stage keys, `flow/flow.mk`): a checkout laid anew over R30's folder redid
+nothing, and a one-line change to the third round's settings redid that round
+and the stages after it alone.
+
+Not yet done: release 1.0. The hand-off views (`make handoff`) were built on
+R30's databases from a later commit (fd5ab73 and 31206f2); R30's commit
+predates them, so the views are not yet part of a recorded `make signoff`, and
+no release is tagged.
 
 RTL freeze is declared at commit ef45ad5. Three changes followed it, each with
 its reason in the specification (RTL freeze): the registered APB grant
 (65f5607), an assertion on the APB read target that backs a multicycle
 constraint (66a7fe1), and port B registers of the two-port memories that load
-in every cycle (afe46c0). R27 and S13 needed no RTL change.
+in every cycle (afe46c0). Neither revision has changed RTL since.
+
+Every figure below comes from R30 (`make signoff` at 618d1d2 from an empty
+build folder) and its sign-offs S16 (base) and S17 (revision), unless the row
+names another run.
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock, setup and hold at sign-off (extracted, both modes, three corners) | WNS >= 0, hold >= 0 | S13: func setup +0.205 ns at slow, shift +1.734 ns; hold +0.044 ns (shift, fast), func +0.052 ns (fast); S12 (two rounds): -0.088 ns on 1 endpoint; S11: -0.138 ns; S10: -0.175 ns | 99a9412, c3f92bd and 9dcd822, R27 and S13; R27 and S12 | met |
-| core clock, setup at slow with OCV, after the tree | 8.333 ns, WNS >= 0 | R27: +0.240 ns, hold +0.043 ns (placement parasitics) | 99a9412, R27 | met |
-| core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | R27: -0.082 ns after repair, TNS -0.085 ns, hold +0.034 ns (R24: +0.128 ns) | 99a9412, R27 | missed before routing, closed by the routed repair |
-| core clock, extracted before and after each routed-repair round | WNS >= 0 | R27: -0.421 ns before; -0.455 ns after round one (estimate +0.108 ns); -0.088 ns after round two (estimate +0.254 ns); +0.205 ns after round three (estimate +0.322 ns) | 99a9412, c3f92bd and 9dcd822, R27 | met after round three |
-| trial placement WNS (first-pass target) | no worse than -0.42 ns | -0.310 ns after setup repair | d9df0e9, R18 and R19 | met |
-| channels per step at 120 MHz | >= 92 | 92 | a9d01db, S02; S13 | met (RTL bench) |
-| step length at 92 channels | <= 600 cycles | 588 | a9d01db, S02; S13 | met (RTL bench) |
-| drain, strobe to channel 0 | <= 48 cycles | 42 | a9d01db, S02; S13 | met (RTL bench) |
-| 96 channels at 125 MHz | >= 96 in <= 625 cycles | 96 in 612 | a9d01db, S02; S13 | met (RTL bench) |
-| coverage, lines and branches | >= 90% | pass | S13 | met |
-| mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 19 of 20 (S13: mutants passed) | 66a7fe1, S07; S13 | met; survivors 5, 9, 15, 17 and control 92 change no port behaviour that the specification fixes (specification, Test), so they stay without a test |
-| size | about 33,000 instances (plan) | 49,726 synthesized cells (sign-off count), cell area 1,175,220 um2 in the final database | S13 | planned size corrected |
-| die aspect, utilization at floorplan | 1.5:1, 52% | 1.501 (2394.72 x 1595.16 um), 52.0% | afe46c0, R24 | met |
-| clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | clk 2.144 ns, 0.302 ns slow; 1.049 ns, 0.212 ns fast; pclk 1.192 ns, 0.220 ns slow (R27's final database, estimated wires) | R27, S13 | met |
-| clock slew at typ (sign-off) | <= 150 ps | S13: 109.42 ps (`u_state_3.b_din[30]`); S11 read 155.41 ps on the same pin with the trunk open | S13 | met |
-| port registers against mean arrival (sign-off and own check) | <= 0.5 ns, aim 0.3 ns | sign-off clk 0.221 ns, pclk 0.239 ns at slow; own check clk 0.174 ns, pclk 0.174 ns | S13 | met |
-| scan chains | 8 (7 clk, 1 pclk) | 7 of 768 or 769 flops, 1 of 95; shift simulation through all eight on the final database | R27, S13 | met |
-| static IR drop | <= 3% per rail | 0.123% VDD, 0.140% VSS | S13 | met |
-| global route overflow | none | 0 | 99a9412, R27 | met |
-| routing, DRC, LVS, GDS | clean | router 0 markers in every round, open-net stages found none, sign-off routing, DRC deck and LVS passed | R27, S13 | met |
-| electrical (slew, capacitance, fanout, port buffers) | none over | none over; 34 macro outputs within 10% of 64 fF buffered in round one, 1 in round two | R27, S13 | met |
-| setup endpoints below +0.323 ns (review R7) | count recorded | 36 after round three (flow's own extraction of R27's final database); 93 after round two | R27 | recorded |
-| 125 MHz revision by ECO | sign-off within 4% | S15 on R28: SIGNOFF OPEN, 29 passed; setup -0.037 ns at 8.0 ns on 7 endpoints, hold +0.045 ns, 0.109% of cells changed, frozen items and goals passed, power 29.89 mW at 8.0 ns (S14 failed power and IR on the base's workload period) | 07a9426 and 17be848, R28, S14 and S15 | open (slack) |
+| core clock, setup and hold at sign-off (extracted, both modes, three corners), base | WNS >= 0, hold >= 0 | S16: func setup +0.205 ns at slow, shift +1.734 ns; hold +0.044 ns (shift, fast), func +0.052 ns (fast); equal to S13 | 618d1d2, R30, S16 | met |
+| core clock at 8.0 ns, 125 MHz revision by ECO | WNS >= 0, hold >= 0, within 4% of cells | S17: setup +0.047 ns at 8.0 ns (func, slow), TNS 0; hold +0.045 ns (shift, fast), +0.052 ns func; 0.114% of cells added or moved (32 added, 55 moved, 92 resized); R28 before the useful-skew round: -0.037 ns on 7 endpoints | 618d1d2, R30, S17 | met |
+| revision, frozen items | RTL, pins, macro placement, clock-tree structure (buffers may be resized) | S17 frozen: ports, logic, clock tree (21 leaf buffers resized, listed), pins, pin order, outline; own check: no clock cell added, removed or moved | 618d1d2, R30, S17 | met |
+| core clock, extracted before and after each routed-repair round | WNS >= 0 | -0.421 ns before; -0.455 ns after round one (estimate +0.108 ns); -0.088 ns after round two (estimate +0.254 ns); +0.205 ns after round three (estimate +0.322 ns); revision at 8.0 ns: -0.128 ns before, +0.040 ns by estimate and -0.202 ns extracted after round one, +0.055 and -0.037 ns after round two, +0.051 and +0.047 ns after round three (useful skew) | 618d1d2, R30 | met after round three |
+| core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | -0.082 ns after repair, TNS -0.085 ns, hold +0.034 ns | 618d1d2, R30 (as R27) | missed before routing, closed by the routed repair |
+| channels per step at 120 MHz | >= 92 | 92 | S16 | met (RTL bench) |
+| step length at 92 channels | <= 600 cycles | 588 | S16 | met (RTL bench) |
+| drain, strobe to channel 0 | <= 48 cycles | 42 | S16 | met (RTL bench) |
+| 96 channels at 125 MHz | >= 96 in <= 625 cycles | 96 in 612 | S16, S17 | met (RTL bench) |
+| coverage, lines and branches | >= 90% | pass | S16 | met |
+| mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 19 of 20 (S07); mutants passed in S16 | 66a7fe1, S07; S16 | met; survivors 5, 9, 15, 17 and control 92 change no port behaviour that the specification fixes (specification, Test) |
+| size | about 33,000 instances (plan) | 49,726 synthesized cells (sign-off count); 76,394 standard cells and 1,175,225 um2 in the final database (area by stage below) | S16, R30 | planned size corrected |
+| outline (goal at RTL freeze) | die area <= 3,820,000 um2 | 3,819,962 um2 (2394.72 x 1595.16 um, 1.501:1), 52.0% at floorplan | S16 goals | met |
+| clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | base clk 2.144 ns, 0.302 ns slow; 1.049 ns, 0.212 ns fast; pclk 1.192 ns, 0.220 ns slow; revision clk 2.146 ns, 0.303 ns slow | R30 | met |
+| clock slew at typ (sign-off) | <= 150 ps | base 109.42 ps (S16); revision 118.15 ps (S17) | S16, S17 | met |
+| port registers against mean arrival (sign-off and own check) | <= 0.5 ns, aim 0.3 ns | base sign-off port skew 0.239 ns; own check clk 0.174 ns, pclk 0.174 ns at slow; revision sign-off 0.245 ns, own check clk 0.175 ns at slow | S16, S17, R30 | met |
+| scan chains | 8 (7 clk, 1 pclk) | 768 or 769 flops in each clk chain, 95 in pclk; shift simulation through all eight on the final database | R30 | met |
+| static IR drop | <= 3% per rail | base 0.123% VDD, 0.140% VSS; revision 0.128% VDD, 0.146% VSS | S16, S17 | met |
+| power on the workload | figure | base 30.32 mW at 8.333 ns; revision 29.69 mW at 8.0 ns | S16, S17 | recorded |
+| global route overflow | none | 0 | R30 | met |
+| routing, DRC, LVS, GDS | clean | router 0 markers in every round, open-net stages found none; sign-off routing, DRC and LVS passed for both revisions | R30, S16, S17 | met |
+| electrical (slew, capacitance, fanout, port buffers) | none over | none over | S16, S17 | met |
+| setup endpoints below +0.323 ns (review R7) | count recorded | 36 on the base's final database | R30 | recorded |
+| make signoff from a clean checkout | rebuilds all and runs every check | R30: one commit, empty build folder, every stage of both revisions, both sign-offs and every own check; stage keys redo a stage only when its inputs' content changes | 618d1d2, R30 | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order of both revisions | `make handoff` (fd5ab73 on); built on copies of R27 and R28 and on R30's base; `make signoff` builds them from 31206f2 on | fd5ab73, 31206f2 | built; not yet part of a recorded make signoff |
 | RTL freeze | declared | at ef45ad5, changes 65f5607, 66a7fe1 and afe46c0 with reasons | a16ad8b | met |
-| make signoff from a clean checkout | rebuilds all and runs every check | R27 began empty and `make` built every stage; S13 and the own checks passed; the revision ran as its own targets (`make eco-revision`, `make signoff-revision`: R28, S14, S15) | R27, S13; R28, S15 | met for the base; the revision's sign-off is open |
-| power on the workload | figure | 30.32 mW | S13 | recorded |
 
-Known weaknesses: five mutants of the sign-off draw survive (specification,
-Test). Slack figures before routing rest on placement and global-route
-estimates, and the routed repair judges the nets that it routes again by a
-placement estimate, which read 0.34 to 0.56 ns better than the extraction
-after R27's first two rounds; the third round, by sizing alone, read +0.322 ns
-and extracted +0.205 ns. The buffering of the second round put nine
-single-strength buffers in series on one path (S12). The flow makes `make`
-decide by file dates: for R27 the date of the block's ECO settings was set
-back after the third-round branch was added to them, so that rounds one and
-two, which do not read that branch, were not run again. The stored global
-routes of a routed database miss pins of cells that a round moved (13 nets
-after R27's first round, 28 after its second, by a check of guides against pin
-boxes), which stops buffering with RSZ-0074 in a later round; the base's third
-round sizes only, and the revision routes the nets of its repaired paths
-globally again first. The router can leave an open on a net without a marker
-(R26's clock trunk net); the open-net stages route such nets again (tried on
-R26's database: 1 net, 0 markers) and the finish stage and `make check-opens`
-fail on one. Until 6d2ae5d every electrical repair left the shift-mode reset
-bypass net alone, since the functional constraints fix its value; other nets
-that only shift mode uses may have been missed the same way, and only the
-shift-mode sign-off shows them. The SRAM fast views are at -55 C where the
-fast corner is -40 C. The shift-mode paths between the two clocks' registers
-are bounded rather than hold-timed, with the reason in the shift constraints.
-The hold margin at the fast corner is small (+0.044 ns in shift, +0.052 ns in
-func at a macro data input).
+Standard-cell area by stage (R30; `runs/README.rst` has the table): 736,536 um2
+synthesized, 815,992 with scan flops, 985,203 after placement, 1,066,796 after
+its setup repair, 1,147,191 after the clock tree, 1,170,239 after global route,
+1,175,225 final, 64.1% of the core with the macros. Of the 59.6% added,
+repeaters on long nets and setup paths are 30.8% of the synthesized area,
+scan flops 10.8%, tie cells 8.8%, the clock tree 7.0% and hold buffers 1.4%
+(run record of R30).
+
+Known weaknesses:
+
+- Five mutants of the sign-off draw survive (specification, Test).
+- Slack figures before routing rest on placement and global-route estimates.
+  The routed repair judges the nets that it changes by a placement estimate,
+  which read 0.12 to 0.56 ns better than the extraction in the three rounds.
+  Most of it (0.42 ns in round one, 0.18 ns in round two) is the setup repair
+  stacking chains of `sg13g2_buf_1` at one spot, which legalization then
+  spreads; the rest is the estimate's lack of via resistance (about 20 ohm a
+  via in the extraction) and of via and coupling capacitance (run record of
+  R30). The estimate's RC settings are not corrected for this.
+- Ties are 8,888 cells and 64,506 um2 (5.5% of the standard-cell area): one
+  `sg13g2_tiehi` per register without reset, because the kit's scan flop has a
+  reset pin (5,095), and one per constant SRAM test or mask pin and logic
+  constant.
+- The revision's useful skew leaves 21 leaf clock buffers at `sg13g2_buf_2` to
+  `buf_8`; their clock-pin slew reads up to 188.6 ps (trial on R28) and 118.15 ps at typical in S17 at the slow corner, within the
+  round's 0.19 ns bound, which rests on the slow-to-typical ratio of one pin.
+- The SRAM fast views are at -55 C where the fast corner is -40 C.
+- Hold margins at the fast corner are small: +0.044 ns in shift at
+  `scan_out[7]` and +0.052 ns in func at a macro data input.
+- The shift-mode paths between the two clocks' registers are bounded rather
+  than hold-timed, with the reason in the shift constraints.
+- Until 6d2ae5d every electrical repair left the shift-mode reset bypass net
+  alone, since the functional constraints fix its value; other nets that only
+  shift mode uses may have been missed the same way, and only the shift-mode
+  sign-off shows them.
+- The router can leave an open on a net without a marker (R26's clock trunk
+  net); the open-net stages route such nets again and the finish stage and
+  `make check-opens` fail on one.
+- The stored global routes of a routed database miss pins of cells that a round
+  moved, which stops buffering with RSZ-0074 in a later round; the base's third
+  round sizes only, and the revision routes the nets of its repaired paths
+  globally again first.
+- Hand-off views: the Liberty views carry no OCV, scalar setup and hold arcs
+  and one clock-to-output table per output (chip hold on outputs 5 to 24 ps
+  optimistic); `pclk` has no buffer at its pin (0.26 pF at slow); 119 inputs
+  have no diode inside, and the worst already reaches a cumulative antenna
+  ratio of 162 of 200 (`apb_paddr[6]`). See the integration notes.
+- `make handoff` was not part of R30, whose commit predates it; the views were
+  built from R30's databases by `make handoff-base` and `make
+  handoff-revision` at 31206f2.
 
 ## Layout
 
@@ -126,13 +156,13 @@ rtl/          SystemVerilog, one module per file (avm_issue_pkg.sv is generated)
 tools/        issue-table generator and its report
 model/        bit-exact reference model and the case generator
 tb/           self-checking testbench
-tests/cases/  inputs and expected results written by model/gen_cases.py, and check inputs
+tests/        check inputs (cases/) and the stage-key test
 constraints/  SDC per mode (func, shift)
-flow/         Tcl flow library (lib/) and this block's settings (avm_bank/)
-scripts/      own checks (floorplan targets, reset structure) and the CI steps
+flow/         Tcl flow library (lib/), this block's settings (avm_bank/) and flow.mk
+scripts/      own checks and the CI steps
 signoff/      sign-off configuration, locked limits and the pending list
 runs/         run table, run records and pictures
-doc/          specification, interface, review table, integration notes
+doc/          specification, interface, review table, integration notes, pin order
 ```
 
 ## Tools
@@ -148,17 +178,19 @@ root; the other tools come with the machine.
 
 ```
 make synth floorplan place     # flow to detailed placement with scan chains, databases in build/avm_bank/
-make repair                    # setup repair on the placement (about 15 minutes)
-make cts                       # clock tree, setup and hold repair (about 17 minutes)
+make repair cts                # setup repair on the placement, clock tree with setup and hold repair
 make global-route route eco finish  # routing, three routed-repair rounds (the third by sizing alone),
                                # each of the last two followed by a reroute of nets that the
                                # extraction shows open, final database and GDS
-                               # (FINISH_INPUT=build/avm_bank/5_route.odb finishes without the repair,
-                               #  FINISH_INPUT=build/avm_bank/5_4_opens.odb without its third round)
-make eco-revision              # 125 MHz revision: timing ECO on the final database, in build/avm_bank_eco/
-make signoff-revision          # sign-off of the 125 MHz revision (signoff/avm_bank_eco.toml)
-make signoff                   # everything from the checkout, the sign-off command, the own checks and the revision
+make eco-revision              # 125 MHz revision on the base's final database, in build/avm_bank_eco/:
+                               # two repair rounds and a useful-skew round, each with an open-net stage
+make signoff                   # everything from the checkout: sign-off and own checks of both
+                               # revisions, then the hand-off views
+make signoff-revision          # sign-off and own checks of the 125 MHz revision alone
+make handoff                   # GDS, LEF, Liberty (3 corners), netlists, SPEF, SDC, pin order of both
+make stage-status              # which stages of both revisions are current with their keys
 make check-clock-tree          # insertion, skew and port-register spread per corner
+make check-frozen-tree         # the revision's clock tree against the base's: only buffer sizes differ
 make check-opens               # no net of the final database extracted in pieces
 make check-floorplan           # floorplan and scan targets on the placed database
 make check-reset-structure     # no macro input or output port driven by a flop with its reset in use
@@ -167,7 +199,12 @@ python3 tools/gen_issue_table.py    # regenerate rtl/avm_issue_pkg.sv and tools/
 python3 model/gen_cases.py          # regenerate tests/cases
 ```
 
-`build/` is a plain folder (or a link to a cache) and is never committed.
+Each stage is redone when the content of what it reads changes (its scripts,
+its round's settings, constraints, RTL and the key of the stage before it),
+never because of a file date: the keys are in `build/<folder>/keys/` and
+`flow/flow.mk` says how each is formed. Results repeat exactly at a fixed
+thread count; every recorded run used `THREADS=8`. `build/` is a plain folder
+(or a link to a cache) and is never committed.
 
 ## Test
 
@@ -176,10 +213,11 @@ The test command, which CI runs, is `bash .ci/run`. It runs the steps of
 self-check, the committed cases against the model, `signoff run --only
 lock,design,bench,coverage,mutants`, the reset-structure check on its good and
 bad inputs and on the synthesized netlist, the flow through detailed placement
-with the scan chains stitched, the floorplan and scan-target check and its
-negative case, the scan stage's negative cases, the shift simulation through
-every chain and the four-state simulation, each with its negative case, and
-`signoff run --early` on the placed database. It closes with a line
+with the scan chains stitched, the stage-key test (renewed dates redo nothing,
+a changed script redoes its stage alone), the floorplan and scan-target check
+and its negative case, the scan stage's negative cases, the shift simulation
+through every chain and the four-state simulation, each with its negative
+case, and `signoff run --early` on the placed database. It closes with a line
 `ci: N passed, N failed`. From a fresh clone with an empty HOME it took 12
-minutes at commits 9dcd822 and b51d1db (runs C13 and C14, 19 passed, 0 failed). CI does not run the
-stages from the clock tree on; `make signoff` does.
+minutes at fd5ab73 (run C15, 20 passed, 0 failed). CI does not run the stages
+from the clock tree on; `make signoff` does, in about four hours at 8 threads.
