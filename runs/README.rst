@@ -632,6 +632,16 @@ and detailed routing run.
      - 0
      - 1,175,639
      - r30_clean_signoff.rst
+   * - C16
+     - f73d8b4
+     - CI from a fresh clone with an empty HOME, after R30's records
+     -
+     -
+     -
+     -
+     -
+     -
+     - 20 passed, 0 failed, 11 minutes
    * - C15
      - fd5ab73
      - CI from a fresh clone with an empty HOME, with the stage-key step

@@ -219,5 +219,5 @@ and its negative case, the scan stage's negative cases, the shift simulation
 through every chain and the four-state simulation, each with its negative
 case, and `signoff run --early` on the placed database. It closes with a line
 `ci: N passed, N failed`. From a fresh clone with an empty HOME it took 12
-minutes at fd5ab73 (run C15, 20 passed, 0 failed). CI does not run the stages
+minutes at fd5ab73 and f73d8b4 (runs C15 and C16, 20 passed, 0 failed). CI does not run the stages
 from the clock tree on; `make signoff` does, in about four hours at 8 threads.
