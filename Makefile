@@ -107,6 +107,26 @@ check-opens: $(BUILD)/6_final.odb scripts/check_opens.tcl $(LIB_DIR)/opens.tcl
 	mkdir -p $(LOGS)
 	CHECK_DB=$< CHECK_SPEF=$(BUILD)/6_final $(OPENROAD) scripts/check_opens.tcl 2>&1 | tee $(LOGS)/check_opens.log
 
+# STRICT ANTENNA READING
+# The kit's antenna deck with a driver's diffusion given no credit (scripts/antenna_strict.sh),
+# on each revision's final GDS; about 20 minutes each at two threads. A listed miss: it fails on
+# both revisions of run R30 at two SRAM data inputs (ratios 202.1 and 206.0 of 200), which the
+# kit's deck and sign-off pass. It is not part of make signoff. antenna-strict-good runs it on
+# one kit cell, where it passes.
+.PHONY: antenna-strict antenna-strict-good
+antenna-strict: $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds scripts/antenna_strict.sh
+	failed=0; \
+	for b in $(BUILD) $(ECO_BUILD); do \
+	    mkdir -p $$b/logs; \
+	    bash scripts/antenna_strict.sh $$b/6_final.gds $(BLOCK) $$b/antenna_strict 2 2>&1 \
+	        | tee $$b/logs/antenna_strict.log; \
+	    [ $${PIPESTATUS[0]} = 0 ] || failed=1; \
+	done; exit $$failed
+
+antenna-strict-good: scripts/antenna_strict.sh
+	bash scripts/antenna_strict.sh $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	    sg13g2_inv_1 build/antenna_strict_good 1
+
 # SIGN-OFF
 # Rebuilds every result from the checkout, then runs the sign-off command and the own checks,
 # and writes the hand-off views of both revisions.

@@ -163,4 +163,5 @@ cover marked *open* has not run yet.
      - medium
      - A sustained 96-channel run with a strobe every 625 cycles, and goals of
        its own in the 125 MHz configuration.
-     - ``workload96`` run; 125 MHz configuration goals (*open*).
+     - ``workload96`` run; 125 MHz configuration goals passed in S17 (R30):
+       96 channels in 612 cycles, period 8.0 ns, 0.114% of cells changed.

@@ -435,6 +435,19 @@ the chip places an antenna diode (``sg13g2_antennanp``) on its own net next to
 the pin. ``avm_bank_antenna.txt`` lists every pin with its areas and its worst
 ratio inside the block.
 
+Inside the block, a stricter reading of the kit's antenna deck was run on
+R30's final GDS of both revisions (``make antenna-strict``). The kit's deck
+credits a net with any diffusion on it, a driver's output too, even where only
+a higher metal joins that diffusion; the stricter copy credits only a diode of
+more than 0.16 um2, so that every gate counts the cumulative metal of its net
+against the limit. It flags the same two nets in both revisions, each a
+repeater (``sg13g2_buf_8``) driving one SRAM data input, whose input gates
+inside the macro (0.2 um2) reach cumulative ratios of 202.1
+(``u_inj_alpha.u_macro``, ``B_DIN[9]``) and 206.0 (``u_state_3.u_macro``,
+``B_DIN[1]``) of the 200 allowed, from Metal4 up. The kit's deck, which
+sign-off runs, passes both, and so does the router's antenna check of the
+final route (0 net violations). The block carries no diode on them.
+
 Resets
 ------
 
@@ -498,5 +511,8 @@ Known weaknesses
   driver, since the views do not model the slew there.
 - 119 inputs have no diode inside, and several already use most of their
   antenna ratio within the block.
+- Two SRAM data inputs read cumulative antenna ratios of 202.1 and 206.0 of
+  200 under the stricter reading of the kit's deck (Antennas at the block
+  edge); the kit's deck passes them.
 - Shift-mode paths between the registers of the two clocks are bounded rather
   than hold-timed, with the reason in the shift constraints.

@@ -145,6 +145,14 @@ Known weaknesses:
   optimistic); `pclk` has no buffer at its pin (0.26 pF at slow); 119 inputs
   have no diode inside, and the worst already reaches a cumulative antenna
   ratio of 162 of 200 (`apb_paddr[6]`). See the integration notes.
+- Listed miss: a stricter reading of the kit's antenna deck, which gives a
+  driver's diffusion no credit (`make antenna-strict`,
+  `scripts/antenna_strict.sh`), fails on R30's final GDS of both revisions at two
+  SRAM data inputs, each driven by one repeater: cumulative ratios of 202.1
+  (`u_inj_alpha.u_macro`, `B_DIN[9]`) and 206.0 (`u_state_3.u_macro`,
+  `B_DIN[1]`) of the 200 allowed, from Metal4 up. The kit's deck, which
+  sign-off runs, and the flow's antenna check pass them. It is not part of
+  `make signoff`; `make antenna-strict-good` shows it passing on a kit cell.
 - `make handoff` was not part of R30, whose commit predates it; the views were
   built from R30's databases by `make handoff-base` and `make
   handoff-revision` at 31206f2.
