@@ -107,25 +107,30 @@ check-opens: $(BUILD)/6_final.odb scripts/check_opens.tcl $(LIB_DIR)/opens.tcl
 	mkdir -p $(LOGS)
 	CHECK_DB=$< CHECK_SPEF=$(BUILD)/6_final $(OPENROAD) scripts/check_opens.tcl 2>&1 | tee $(LOGS)/check_opens.log
 
-# STRICT ANTENNA READING
-# The kit's antenna deck with a driver's diffusion given no credit (scripts/antenna_strict.sh),
-# on each revision's final GDS; about 20 minutes each at two threads. A listed miss: it fails on
-# both revisions of run R30 at two SRAM data inputs (ratios 202.1 and 206.0 of 200), which the
-# kit's deck and sign-off pass. It is not part of make signoff. antenna-strict-good runs it on
-# one kit cell, where it passes.
-.PHONY: antenna-strict antenna-strict-good
-antenna-strict: $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds scripts/antenna_strict.sh
+# THE KIT'S DECKS OUTSIDE SIGN-OFF (scripts/kit_deck.sh), on each revision's final GDS.
+# antenna-strict: the kit's antenna deck with a driver's diffusion given no credit; about 20
+# minutes a revision at two threads. density: the kit's density deck, which sign-off's
+# configuration leaves out; about 7 minutes a revision. Both are listed misses, not part of
+# make signoff: antenna-strict fails on both revisions of runs R30 and R31 at two SRAM data
+# inputs (ratios 202.1 and 206.0 of 200), which the kit's deck and sign-off pass; density fails
+# on both revisions of R31 (Metal2 to Metal4 under their global and windowed minima, and no
+# TopMetal2). kit-deck-cases runs both on one kit cell: antenna-strict must pass there and
+# density must fail (no metal above Metal1).
+KIT_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+.PHONY: antenna-strict density kit-deck-cases
+antenna-strict density: %: $(BUILD)/6_final.gds $(ECO_BUILD)/6_final.gds scripts/kit_deck.sh
 	failed=0; \
 	for b in $(BUILD) $(ECO_BUILD); do \
 	    mkdir -p $$b/logs; \
-	    bash scripts/antenna_strict.sh $$b/6_final.gds $(BLOCK) $$b/antenna_strict 2 2>&1 \
-	        | tee $$b/logs/antenna_strict.log; \
+	    bash scripts/kit_deck.sh $@ $$b/6_final.gds $(BLOCK) $$b/$@ 2 2>&1 | tee $$b/logs/$@.log; \
 	    [ $${PIPESTATUS[0]} = 0 ] || failed=1; \
 	done; exit $$failed
 
-antenna-strict-good: scripts/antenna_strict.sh
-	bash scripts/antenna_strict.sh $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-	    sg13g2_inv_1 build/antenna_strict_good 1
+kit-deck-cases: scripts/kit_deck.sh
+	bash scripts/kit_deck.sh antenna-strict $(KIT_CELL_GDS) sg13g2_inv_1 build/kit_deck_cases/antenna 1
+	rc=0; bash scripts/kit_deck.sh density $(KIT_CELL_GDS) sg13g2_inv_1 build/kit_deck_cases/density 1 || rc=$$?; \
+	if [ $$rc = 1 ]; then echo "kit-deck-cases: density failed on the kit cell, as it must"; \
+	else echo "kit-deck-cases: FAIL, density gave exit $$rc on the kit cell (expected 1)"; exit 1; fi
 
 # SIGN-OFF
 # Rebuilds every result from the checkout, then runs the sign-off command and the own checks,

@@ -15,17 +15,17 @@ handed over, and the chip takes one of them:
      - sign-off
    * - base
      - 120 MHz (8.333 ns)
-     - run R30 (bit-identical to R27)
-     - S16, SIGNOFF PASS, 29 checks passed
+     - run R31, release 1.0 at ae98687 (bit-identical to R30 and R27)
+     - S20 and, at release, S22: SIGNOFF PASS, 30 checks passed
    * - 125 MHz revision
      - 125 MHz (8.0 ns)
-     - run R30, a timing ECO on the base in three rounds
-     - S17, SIGNOFF PASS, 29 checks passed
+     - run R31, a timing ECO on the base in three rounds (bit-identical to R30)
+     - S21 and, at release, S23: SIGNOFF PASS, 31 checks passed
 
 The revision adds or moves 0.114% of the cells (32 added and 55 moved, with
-92 resized, S17). Its ports, logic, pins, outline and macros are the base's,
+92 resized, S21). Its ports, logic, pins, outline and macros are the base's,
 and so is its clock tree but for 21 leaf buffers made smaller for useful skew,
-which S17's frozen table lists and the own frozen-tree check confines to a
+which the revision's frozen table lists and the own frozen-tree check confines to a
 change of size. Every view below exists for both revisions, and the two differ
 only where the ECO resized or buffered a data path or resized those buffers.
 
@@ -34,10 +34,11 @@ Views
 
 ``make handoff`` writes the views of the base into ``build/avm_bank/handoff``
 and those of the revision into ``build/avm_bank_eco/handoff``, from each
-revision's final database. The figures in these notes come from the views of
-R27 and R28 and from the reports written beside them; R30's base is
-bit-identical to R27, and the views of R30's revision were built again, with
-the changes noted below.
+revision's final database; ``make signoff`` writes them too, and R31 (release
+1.0) built every view of both revisions that way. The figures in these notes
+come from the views of R27 and R28 and from the reports written beside them,
+and from the views of R30's revision where noted; R31's databases are
+bit-identical to R30's, and R30's base to R27's.
 
 .. list-table::
    :header-rows: 1
@@ -436,7 +437,7 @@ the pin. ``avm_bank_antenna.txt`` lists every pin with its areas and its worst
 ratio inside the block.
 
 Inside the block, a stricter reading of the kit's antenna deck was run on
-R30's final GDS of both revisions (``make antenna-strict``). The kit's deck
+R30's and R31's final GDS of both revisions (``make antenna-strict``). The kit's deck
 credits a net with any diffusion on it, a driver's output too, even where only
 a higher metal joins that diffusion; the stricter copy credits only a diode of
 more than 0.16 um2, so that every gate counts the cumulative metal of its net
@@ -447,6 +448,66 @@ inside the macro (0.2 um2) reach cumulative ratios of 202.1
 ``B_DIN[1]``) of the 200 allowed, from Metal4 up. The kit's deck, which
 sign-off runs, passes both, and so does the router's antenna check of the
 final route (0 net violations). The block carries no diode on them.
+
+Metal density
+-------------
+
+The GDS carries the block's own fill on every layer from Activ to TopMetal1,
+kept 1 um from every wire and 1.1 um from every cell's layout
+(``flow/lib/gds.py``). The kit's density deck, which sign-off's configuration
+does not run, was run on R31's final GDS of both revisions (``make density``)
+and gives the same figures for both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global density
+     - kit's range
+     - markers of the windowed rules (800 um windows for the metals)
+   * - Activ
+     - 36.2%
+     - 35 to 55%
+     - none
+   * - GatPoly
+     - 21.2%
+     - at least 15%
+     - none
+   * - Metal1
+     - 35.1%
+     - 35 to 60%
+     - none
+   * - Metal2
+     - 26.8%
+     - 35 to 60%
+     - 5 (under 25%), along the south half
+   * - Metal3
+     - 30.7%
+     - 35 to 60%
+     - 3
+   * - Metal4
+     - 33.2%
+     - 35 to 60%
+     - 2
+   * - Metal5
+     - 36.2%
+     - 35 to 60%
+     - none
+   * - TopMetal1
+     - 47.1%
+     - 25 to 70%
+     - none
+   * - TopMetal2
+     - 0%
+     - 25 to 70%
+     - no shapes drawn
+
+Metal2 to Metal4 miss the kit's minima, globally and in the windows over the
+logic, and the block draws no TopMetal2, the layer of the chip's grid. The chip
+cannot add fill inside the block's outline on Metal2 to Metal4, so these
+layers fail the chip's density check over the block unless the block's fill
+comes closer to its wires, which the next block build must do and judge on its
+extraction.
 
 Resets
 ------
@@ -514,5 +575,6 @@ Known weaknesses
 - Two SRAM data inputs read cumulative antenna ratios of 202.1 and 206.0 of
   200 under the stricter reading of the kit's deck (Antennas at the block
   edge); the kit's deck passes them.
+- Metal2 to Metal4 are under the kit's density minima (Metal density).
 - Shift-mode paths between the registers of the two clocks are bounded rather
   than hold-timed, with the reason in the shift constraints.

@@ -74,6 +74,16 @@ the base (held to S13's recorded figures), S17 on the 125 MHz revision with its
 third, useful-skew round (recorded anew); see the run records of R30 and of
 the R30 revision.
 
+S18 and S19 are ``signoff run --release`` on the base and on the revision, on
+R30's folders at 618d1d2 (4 jobs each), run before the release commit was built
+again, to see what a release run adds.
+
+S20 and S21 are the two sign-off runs of ``make signoff`` in run R31, a clean
+build of both revisions at commit ae98687 (release 1.0, tag ``v1.0``) from an
+empty build folder, both held to the recorded figures; S22 and S23 are
+``signoff run --release`` on R31's databases of the base and of the revision.
+See the run record of R31.
+
 One row per run that decided something. Slack is at the slow corner
 (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty, ideal clocks before
 the tree), hold at the fast corner. Overflow and DRC are empty until global
@@ -642,6 +652,86 @@ and detailed routing run.
      -
      -
      - 20 passed, 0 failed, 11 minutes
+   * - S18
+     - 618d1d2 (R30's folders)
+     - release sign-off of the base: SIGNOFF PASS, 30 passed, lock compared
+     - +0.205
+     - 0
+     - +0.044
+     -
+     - 0
+     - 1,175,225
+     - r31_release.rst
+   * - S19
+     - 618d1d2 (R30's folders)
+     - release sign-off of the revision: SIGNOFF PASS, 31 passed, lock compared
+     - +0.047
+     - 0
+     - +0.045
+     -
+     - 0
+     - 1,175,639
+     - r31_release.rst
+   * - R31
+     - ae98687
+     - make signoff from an empty folder (release 1.0): base final database, bit-identical to R30's
+     - +0.205
+     - 0
+     - +0.052
+     - 0
+     - 0 (router)
+     - 1,175,225
+     - r31_release.rst
+   * - S20
+     - ae98687
+     - sign-off of the base in R31: SIGNOFF PASS, 30 passed; all own checks passed
+     - +0.205
+     - 0
+     - +0.044
+     -
+     - 0
+     - 1,175,225
+     - r31_release.rst
+   * - R31
+     - ae98687
+     - 125 MHz revision in R31, bit-identical to R30's
+     - +0.047
+     - 0
+     - +0.052
+     -
+     - 0 (router)
+     - 1,175,639
+     - r31_release.rst
+   * - S21
+     - ae98687
+     - sign-off of the revision in R31: SIGNOFF PASS, 31 passed; all own checks passed
+     - +0.047
+     - 0
+     - +0.045
+     -
+     - 0
+     - 1,175,639
+     - r31_release.rst
+   * - S22
+     - ae98687
+     - release sign-off of the base on R31: SIGNOFF PASS, 30 passed
+     - +0.205
+     - 0
+     - +0.044
+     -
+     - 0
+     - 1,175,225
+     - r31_release.rst
+   * - S23
+     - ae98687
+     - release sign-off of the revision on R31: SIGNOFF PASS, 31 passed
+     - +0.047
+     - 0
+     - +0.045
+     -
+     - 0
+     - 1,175,639
+     - r31_release.rst
    * - C15
      - fd5ab73
      - CI from a fresh clone with an empty HOME, with the stage-key step

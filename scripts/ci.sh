@@ -36,6 +36,7 @@ LIB=$PDK_ROOT/ihp-sg13g2/libs.ref
 STRUCTURE_LIBS="$LIB/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib $LIB/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_slow_1p08V_125C.lib"
 step reset_structure_good python3 scripts/check_reset_structure.py --netlist tests/cases/reset_structure/good.v --liberty $STRUCTURE_LIBS
 step reset_structure_bad expect_fail python3 scripts/check_reset_structure.py --netlist tests/cases/reset_structure/bad.v --liberty $STRUCTURE_LIBS
+step kit_deck_cases make kit-deck-cases
 
 # FLOW THROUGH DETAILED PLACEMENT
 step synth make synth

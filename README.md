@@ -21,24 +21,56 @@ specification), the port and register view (Converter model bank: interface),
 the review table (Design review) and the integration notes (Converter model
 bank: integration notes). Run records are in `runs/`.
 
+## Release 1.0
+
+Release 1.0 is commit ae98687, tagged `v1.0`. At that commit `make signoff
+THREADS=8` ran in a fresh clone from an empty build folder (run R31): it built
+every stage of both revisions, ran the sign-off command and every own check on
+each, and wrote the hand-off views of both. `signoff run --release` then ran on
+each revision's databases from R31, each with its own `--out`:
+
+| revision | `make signoff` (R31) | `signoff run --release` |
+|---|---|---|
+| base, 120 MHz | S20: SIGNOFF PASS, 30 passed | S22: SIGNOFF PASS, 30 passed |
+| 125 MHz revision | S21: SIGNOFF PASS, 31 passed | S23: SIGNOFF PASS, 31 passed |
+
+The lock was compared in all four. At a release the sign-off command leaves
+out the kit's extra DRC rules on a block of over 10,000 cells; S20 and S21 ran
+them and passed. The databases of both revisions in R31 are bit-identical to
+R30's, and each GDS differs from R30's only in its date records.
+`signoff/pending` is empty.
+
+Open at the release, and why: two notes on the locked limits, which stand as
+locked (the cell limit of 66,000 against the requirement's estimate of about
+33,000 instances, which the design's 49,726 synthesized cells meet; and the
+fast corner at -40 C, for which the kit has SRAM views at -55 C only); two
+listed misses of the kit's decks run outside sign-off, the stricter antenna
+reading and the density deck (Known weaknesses); and the other known
+weaknesses. Commits after ae98687 change only the documents, the run records,
+CI's steps and checks that `make signoff` does not run; the README at the tag
+predates this section. The release builds again from the tag by `git checkout
+v1.0` and `make signoff THREADS=8`.
+
 ## Status
 
-**Both revisions are signed off: the 120 MHz base (S16) and the 125 MHz
-revision (S17), each SIGNOFF PASS from one clean `make signoff` (R30).**
+**Both revisions are signed off and released as 1.0: the 120 MHz base and the
+125 MHz revision, each SIGNOFF PASS from one clean `make signoff` (R31 at
+ae98687: S20 and S21) and from `signoff run --release` (S22 and S23).**
 
-R30 is `make signoff THREADS=8` at commit 618d1d2 in a build folder that
-began empty. It built every stage of the base and of the revision, ran the
-sign-off command on both and every own check, and ended with exit 0 after 4 h
-1 min. S16 (base) passed 29 checks with setup +0.205 ns at 8.333 ns, hold
-+0.044 ns, clock slew 109.42 ps, IR drop 0.123% VDD and 0.140% VSS and power
-30.32 mW, every recorded figure equal to S13's; its databases are
-bit-identical to run R27's. S17 (revision) passed 29 checks with setup
-+0.047 ns at 8.0 ns, hold +0.045 ns, clock slew 118.15 ps, IR drop 0.128% VDD
-and 0.146% VSS, power 29.69 mW and 0.114% of cells added or moved (limit 4%).
-The own checks passed on both: reset structure, floorplan and scan targets,
-scan shift through all eight chains, four-state, clock tree, open nets, and
-for the revision the frozen clock tree. `signoff/pending` is empty. See
-`runs/r30_clean_signoff.rst`.
+R31 is `make signoff THREADS=8` at commit ae98687 in a fresh clone whose build
+folder began empty, with the lock beside it. It built every stage of the base
+and of the revision, ran the sign-off command on both, every own check and the
+hand-off views of both (see `runs/r31_release.rst`). S20 (base) passed 30
+checks with setup +0.205 ns at 8.333 ns, hold +0.044 ns, clock slew 109.42 ps,
+IR drop 0.123% VDD and 0.140% VSS and power 30.32 mW. S21 (revision) passed 31
+checks with setup +0.047 ns at 8.0 ns, hold +0.045 ns, clock slew 118.15 ps,
+IR drop 0.128% VDD and 0.146% VSS, power 29.69 mW and 0.114% of cells added or
+moved (limit 4%). Both held every recorded figure to `runs/signoff.csv`
+(written by S13 and S17), and both final databases are bit-identical to those
+of R30 (618d1d2), the clean run before it. The own checks passed on both:
+reset structure, floorplan and scan targets, scan shift through all eight
+chains, four-state, clock tree, open nets, and for the revision the frozen
+clock tree. `signoff/pending` is empty.
 
 The revision closes by a third ECO round that uses the one freedom the frozen
 clock tree keeps, the size of its buffers: 21 leaf buffers of registers that
@@ -54,48 +86,47 @@ Stages are redone by the content of what they read, never by file dates
 nothing, and a one-line change to the third round's settings redid that round
 and the stages after it alone.
 
-Not yet done: release 1.0. The hand-off views (`make handoff`) were built on
-R30's databases from a later commit (fd5ab73 and 31206f2); R30's commit
-predates them, so the views are not yet part of a recorded `make signoff`, and
-no release is tagged.
-
 RTL freeze is declared at commit ef45ad5. Three changes followed it, each with
 its reason in the specification (RTL freeze): the registered APB grant
 (65f5607), an assertion on the APB read target that backs a multicycle
 constraint (66a7fe1), and port B registers of the two-port memories that load
 in every cycle (afe46c0). Neither revision has changed RTL since.
 
-Every figure below comes from R30 (`make signoff` at 618d1d2 from an empty
-build folder) and its sign-offs S16 (base) and S17 (revision), unless the row
-names another run.
+Every figure below comes from R31 (`make signoff` at ae98687 from an empty
+build folder, the release) and its sign-offs S20 (base) and S21 (revision),
+unless the row names another run. R31's databases, reports and sign-off
+figures equal R30's (618d1d2, S16 and S17).
 
 | target | specification | measured | commit, run | state |
 |---|---|---|---|---|
-| core clock, setup and hold at sign-off (extracted, both modes, three corners), base | WNS >= 0, hold >= 0 | S16: func setup +0.205 ns at slow, shift +1.734 ns; hold +0.044 ns (shift, fast), func +0.052 ns (fast); equal to S13 | 618d1d2, R30, S16 | met |
-| core clock at 8.0 ns, 125 MHz revision by ECO | WNS >= 0, hold >= 0, within 4% of cells | S17: setup +0.047 ns at 8.0 ns (func, slow), TNS 0; hold +0.045 ns (shift, fast), +0.052 ns func; 0.114% of cells added or moved (32 added, 55 moved, 92 resized); R28 before the useful-skew round: -0.037 ns on 7 endpoints | 618d1d2, R30, S17 | met |
-| revision, frozen items | RTL, pins, macro placement, clock-tree structure (buffers may be resized) | S17 frozen: ports, logic, clock tree (21 leaf buffers resized, listed), pins, pin order, outline; own check: no clock cell added, removed or moved | 618d1d2, R30, S17 | met |
+| core clock, setup and hold at sign-off (extracted, both modes, three corners), base | WNS >= 0, hold >= 0 | S20: func setup +0.205 ns at slow, shift +1.734 ns; hold +0.044 ns (shift, fast), func +0.052 ns (fast); equal to S13 and S16 | ae98687, R31, S20 | met |
+| core clock at 8.0 ns, 125 MHz revision by ECO | WNS >= 0, hold >= 0, within 4% of cells | S21: setup +0.047 ns at 8.0 ns (func, slow), TNS 0; hold +0.045 ns (shift, fast), +0.052 ns func; 0.114% of cells added or moved (32 added, 55 moved, 92 resized); R28 before the useful-skew round: -0.037 ns on 7 endpoints | ae98687, R31, S21 | met |
+| revision, frozen items | RTL, pins, macro placement, clock-tree structure (buffers may be resized) | S21 frozen: ports, logic, clock tree (21 leaf buffers resized, listed), pins, pin order, outline; own check: no clock cell added, removed or moved | ae98687, R31, S21 | met |
 | core clock, extracted before and after each routed-repair round | WNS >= 0 | -0.421 ns before; -0.455 ns after round one (estimate +0.108 ns); -0.088 ns after round two (estimate +0.254 ns); +0.205 ns after round three (estimate +0.322 ns); revision at 8.0 ns: -0.128 ns before, +0.040 ns by estimate and -0.202 ns extracted after round one, +0.055 and -0.037 ns after round two, +0.051 and +0.047 ns after round three (useful skew) | 618d1d2, R30 | met after round three |
-| core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | -0.082 ns after repair, TNS -0.085 ns, hold +0.034 ns | 618d1d2, R30 (as R27) | missed before routing, closed by the routed repair |
-| channels per step at 120 MHz | >= 92 | 92 | S16 | met (RTL bench) |
-| step length at 92 channels | <= 600 cycles | 588 | S16 | met (RTL bench) |
-| drain, strobe to channel 0 | <= 48 cycles | 42 | S16 | met (RTL bench) |
-| 96 channels at 125 MHz | >= 96 in <= 625 cycles | 96 in 612 | S16, S17 | met (RTL bench) |
-| coverage, lines and branches | >= 90% | pass | S16 | met |
-| mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 19 of 20 (S07); mutants passed in S16 | 66a7fe1, S07; S16 | met; survivors 5, 9, 15, 17 and control 92 change no port behaviour that the specification fixes (specification, Test) |
-| size | about 33,000 instances (plan) | 49,726 synthesized cells (sign-off count); 76,394 standard cells and 1,175,225 um2 in the final database (area by stage below) | S16, R30 | planned size corrected |
-| outline (goal at RTL freeze) | die area <= 3,820,000 um2 | 3,819,962 um2 (2394.72 x 1595.16 um, 1.501:1), 52.0% at floorplan | S16 goals | met |
-| clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | base clk 2.144 ns, 0.302 ns slow; 1.049 ns, 0.212 ns fast; pclk 1.192 ns, 0.220 ns slow; revision clk 2.146 ns, 0.303 ns slow | R30 | met |
-| clock slew at typ (sign-off) | <= 150 ps | base 109.42 ps (S16); revision 118.15 ps (S17) | S16, S17 | met |
-| port registers against mean arrival (sign-off and own check) | <= 0.5 ns, aim 0.3 ns | base sign-off port skew 0.239 ns; own check clk 0.174 ns, pclk 0.174 ns at slow; revision sign-off 0.245 ns, own check clk 0.175 ns at slow | S16, S17, R30 | met |
-| scan chains | 8 (7 clk, 1 pclk) | 768 or 769 flops in each clk chain, 95 in pclk; shift simulation through all eight on the final database | R30 | met |
-| static IR drop | <= 3% per rail | base 0.123% VDD, 0.140% VSS; revision 0.128% VDD, 0.146% VSS | S16, S17 | met |
-| power on the workload | figure | base 30.32 mW at 8.333 ns; revision 29.69 mW at 8.0 ns | S16, S17 | recorded |
-| global route overflow | none | 0 | R30 | met |
-| routing, DRC, LVS, GDS | clean | router 0 markers in every round, open-net stages found none; sign-off routing, DRC and LVS passed for both revisions | R30, S16, S17 | met |
-| electrical (slew, capacitance, fanout, port buffers) | none over | none over | S16, S17 | met |
+| core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | -0.082 ns after repair, TNS -0.085 ns, hold +0.034 ns | ae98687, R31 (as R27 and R30) | missed before routing, closed by the routed repair |
+| channels per step at 120 MHz | >= 92 | 92 | S20 | met (RTL bench) |
+| step length at 92 channels | <= 600 cycles | 588 | S20 | met (RTL bench) |
+| drain, strobe to channel 0 | <= 48 cycles | 42 | S20 | met (RTL bench) |
+| 96 channels at 125 MHz | >= 96 in <= 625 cycles | 96 in 612 | S20, S21 | met (RTL bench) |
+| coverage, lines and branches | >= 90% | pass | S20 | met |
+| mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 19 of 20 (S07); mutants passed in S20 | 66a7fe1, S07; S20 | met; survivors 5, 9, 15, 17 and control 92 change no port behaviour that the specification fixes (specification, Test) |
+| size | about 33,000 instances (plan) | 49,726 synthesized cells (sign-off count); 76,394 standard cells and 1,175,225 um2 in the final database (area by stage below) | S20; area by stage R30 | planned size corrected |
+| outline (goal at RTL freeze) | die area <= 3,820,000 um2 | 3,819,962 um2 (2394.72 x 1595.16 um, 1.501:1), 52.0% at floorplan | S20 goals | met |
+| clock insertion and skew (own check) | <= 3.0 ns, <= 0.6 ns | base clk 2.144 ns, 0.302 ns slow; 1.049 ns, 0.212 ns fast; pclk 1.192 ns, 0.220 ns slow; revision clk 2.146 ns, 0.303 ns slow | R31 | met |
+| clock slew at typ (sign-off) | <= 150 ps | base 109.42 ps (S20); revision 118.15 ps (S21) | S20, S21 | met |
+| port registers against mean arrival (sign-off and own check) | <= 0.5 ns, aim 0.3 ns | base sign-off port skew 0.239 ns; own check clk 0.174 ns, pclk 0.174 ns at slow; revision sign-off 0.245 ns, own check clk 0.175 ns at slow | S20, S21, R31 | met |
+| scan chains | 8 (7 clk, 1 pclk) | 768 or 769 flops in each clk chain, 95 in pclk; shift simulation through all eight on the final database | R31 | met |
+| static IR drop | <= 3% per rail | base 0.123% VDD, 0.140% VSS; revision 0.128% VDD, 0.146% VSS | S20, S21 | met |
+| power on the workload | figure | base 30.32 mW at 8.333 ns; revision 29.69 mW at 8.0 ns | S20, S21 | recorded |
+| global route overflow | none | 0 | R31 | met |
+| routing, DRC, LVS, GDS | clean | router 0 markers in every round, open-net stages found none; sign-off routing, DRC and LVS passed for both revisions | R31, S20, S21 | met |
+| electrical (slew, capacitance, fanout, port buffers) | none over | none over | S20, S21 | met |
 | setup endpoints below +0.323 ns (review R7) | count recorded | 36 on the base's final database | R30 | recorded |
-| make signoff from a clean checkout | rebuilds all and runs every check | R30: one commit, empty build folder, every stage of both revisions, both sign-offs and every own check; stage keys redo a stage only when its inputs' content changes | 618d1d2, R30 | met |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order of both revisions | `make handoff` (fd5ab73 on); built on copies of R27 and R28 and on R30's base; `make signoff` builds them from 31206f2 on | fd5ab73, 31206f2 | built; not yet part of a recorded make signoff |
+| make signoff from a clean checkout | rebuilds all and runs every check | R31: one commit, empty build folder, every stage of both revisions, both sign-offs, every own check and the hand-off views; R30 before it the same without the views; stage keys redo a stage only when its inputs' content changes | ae98687, R31; 618d1d2, R30 | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order of both revisions | every view of both revisions written by `make handoff` within R31's `make signoff`; pin order equal to the committed view | ae98687, R31 | met |
+| release 1.0 | `signoff run --release` on both revisions, nothing open | S22 base SIGNOFF PASS (30 passed), S23 revision SIGNOFF PASS (31 passed), on R31's databases; tag `v1.0` | ae98687, R31, S22, S23 | met |
+| antenna, stricter reading of the kit's deck (outside sign-off) | ratio <= 200 | 202.1 and 206.0 at two SRAM data inputs, both revisions | R30, R31 | listed miss |
+| metal density, the kit's deck (outside sign-off) | kit's minima | Metal2 26.8%, Metal3 30.7%, Metal4 33.2% global against 35%, ten windows under 25%, no TopMetal2; the rest pass | R31 | listed miss |
 | RTL freeze | declared | at ef45ad5, changes 65f5607, 66a7fe1 and afe46c0 with reasons | a16ad8b | met |
 
 Standard-cell area by stage (R30; `runs/README.rst` has the table): 736,536 um2
@@ -122,8 +153,10 @@ Known weaknesses:
   reset pin (5,095), and one per constant SRAM test or mask pin and logic
   constant.
 - The revision's useful skew leaves 21 leaf clock buffers at `sg13g2_buf_2` to
-  `buf_8`; their clock-pin slew reads up to 188.6 ps (trial on R28) and 118.15 ps at typical in S17 at the slow corner, within the
-  round's 0.19 ns bound, which rests on the slow-to-typical ratio of one pin.
+  `buf_8`; their clock-pin slew reads up to 188.6 ps at the slow corner
+  (trial on R28), within the round's 0.19 ns bound, which rests on the
+  slow-to-typical ratio of one pin, and 118.15 ps at typical in sign-off
+  (S21).
 - The SRAM fast views are at -55 C where the fast corner is -40 C.
 - Hold margins at the fast corner are small: +0.044 ns in shift at
   `scan_out[7]` and +0.052 ns in func at a macro data input.
@@ -146,16 +179,25 @@ Known weaknesses:
   have no diode inside, and the worst already reaches a cumulative antenna
   ratio of 162 of 200 (`apb_paddr[6]`). See the integration notes.
 - Listed miss: a stricter reading of the kit's antenna deck, which gives a
-  driver's diffusion no credit (`make antenna-strict`,
-  `scripts/antenna_strict.sh`), fails on R30's final GDS of both revisions at two
-  SRAM data inputs, each driven by one repeater: cumulative ratios of 202.1
+  driver's diffusion no credit (`make antenna-strict`, `scripts/kit_deck.sh`),
+  fails on the final GDS of both revisions (R30, R31) at two SRAM data inputs,
+  each driven by one repeater: cumulative ratios of 202.1
   (`u_inj_alpha.u_macro`, `B_DIN[9]`) and 206.0 (`u_state_3.u_macro`,
   `B_DIN[1]`) of the 200 allowed, from Metal4 up. The kit's deck, which
-  sign-off runs, and the flow's antenna check pass them. It is not part of
-  `make signoff`; `make antenna-strict-good` shows it passing on a kit cell.
-- `make handoff` was not part of R30, whose commit predates it; the views were
-  built from R30's databases by `make handoff-base` and `make
-  handoff-revision` at 31206f2.
+  sign-off runs, and the router's antenna check pass them.
+- Listed miss: the kit's density deck (`make density`), which the sign-off
+  configuration does not run (its drc check notes "density was not checked"),
+  fails on R31's final GDS of both revisions alike: global density of Metal2
+  26.8%, Metal3 30.7% and Metal4 33.2% against a minimum of 35% (rules M2.j, M3.j, M4.j),
+  Metal2 to Metal4 coverage under 25% in ten of the 800 um windows along the
+  south half, where the logic is (M2Fil.h, M3Fil.h, M4Fil.h), and no
+  TopMetal2 (TM2.c), which the block leaves to the chip's grid. The block's
+  fill keeps 1 um from every wire (flow/lib/gds.py), which leaves too little
+  room on the crowded lower metals; the other layers pass (Activ 36.2%,
+  GatPoly 21.2%, Metal1 35.1%, Metal5 36.2%, TopMetal1 47.1%).
+- Neither of these two is part of `make signoff`; `make kit-deck-cases` runs
+  both on one kit cell, where the antenna reading passes and the density deck
+  fails, as each must.
 
 ## Layout
 
@@ -203,6 +245,8 @@ make check-opens               # no net of the final database extracted in piece
 make check-floorplan           # floorplan and scan targets on the placed database
 make check-reset-structure     # no macro input or output port driven by a flop with its reset in use
 make signoff-function          # signoff: lock, design, bench, coverage, mutants
+make antenna-strict density     # the kit's stricter antenna reading and density deck on both final
+                               # GDS, outside sign-off (listed misses); make kit-deck-cases tests both
 python3 tools/gen_issue_table.py    # regenerate rtl/avm_issue_pkg.sv and tools/issue_table.txt
 python3 model/gen_cases.py          # regenerate tests/cases
 ```
@@ -220,7 +264,8 @@ The test command, which CI runs, is `bash .ci/run`. It runs the steps of
 `scripts/ci.sh`: the issue-table check and its negative case, the model's
 self-check, the committed cases against the model, `signoff run --only
 lock,design,bench,coverage,mutants`, the reset-structure check on its good and
-bad inputs and on the synthesized netlist, the flow through detailed placement
+bad inputs and on the synthesized netlist, the kit-deck cases (the stricter
+antenna reading and the density deck on one kit cell), the flow through detailed placement
 with the scan chains stitched, the stage-key test (renewed dates redo nothing,
 a changed script redoes its stage alone), the floorplan and scan-target check
 and its negative case, the scan stage's negative cases, the shift simulation
