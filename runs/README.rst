@@ -732,6 +732,16 @@ and detailed routing run.
      - 0
      - 1,175,639
      - r31_release.rst
+   * - C17
+     - 423c53e
+     - CI from a fresh clone with an empty HOME, after the release records, with the kit-deck cases
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21 passed, 0 failed, 11 minutes
    * - C15
      - fd5ab73
      - CI from a fresh clone with an empty HOME, with the stage-key step

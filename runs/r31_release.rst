@@ -172,6 +172,41 @@ little room on the lower metals among the logic's wires; the flow's own fill
 report put Metal2 at 27.4%, Metal3 at 31.1% and Metal4 at 34.2% after fill.
 TopMetal2 carries the chip's grid and the block draws none.
 
+Two fill trials on R31's base (``scripts/fill_trial.sh``, which patches a
+copy of ``flow/lib/gds.py`` at run time and streams R31's final DEF again;
+no stage and no sign-off reads the result) judged the density deck before the
+flow's fill is changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fill on Metal2 to Metal4
+     - Metal2
+     - Metal3
+     - Metal4
+     - markers
+   * - flow (1 um from wires; squares of 3.5 and 1.0 um)
+     - 26.8%
+     - 30.7%
+     - 33.2%
+     - 14
+   * - 0.5 um from wires
+     - 29.1%
+     - 32.1%
+     - 35.6%
+     - 8 (M2.j, M3.j, TM2.c, M2Fil.h 5)
+   * - 0.45 um from wires, and squares of 0.5 um at 0.6 um
+     - 30.3%
+     - 33.5%
+     - 36.5%
+     - 6 (M2.j, M3.j, TM2.c, M2Fil.h 3)
+
+Metal4 then meets the kit's minimum and Metal3's windows pass, but Metal2 and
+Metal3 stay under 35%, and three Metal2 windows over the logic under 25%: the
+lower metals' free room among the logic's wires is too small for fill alone.
+The kit's main DRC deck and the extraction were not run on the trial GDS files,
+so neither the fill's own rules nor its coupling to the wires is judged there.
+
 ``make kit-deck-cases`` runs both decks on the kit's ``sg13g2_inv_1``: the
 antenna reading passes there, and the density deck fails (9 markers), as each
 must. A missing GDS, an unknown deck, a deck whose text no longer matches the

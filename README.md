@@ -194,7 +194,10 @@ Known weaknesses:
   TopMetal2 (TM2.c), which the block leaves to the chip's grid. The block's
   fill keeps 1 um from every wire (flow/lib/gds.py), which leaves too little
   room on the crowded lower metals; the other layers pass (Activ 36.2%,
-  GatPoly 21.2%, Metal1 35.1%, Metal5 36.2%, TopMetal1 47.1%).
+  GatPoly 21.2%, Metal1 35.1%, Metal5 36.2%, TopMetal1 47.1%). Two fill
+  trials outside the flow (0.45 um from wires with squares down to 0.5 um)
+  brought Metal4 to 36.5% but left Metal2 at 30.3% and Metal3 at 33.5%
+  (run record of R31), so fill alone does not close it.
 - Neither of these two is part of `make signoff`; `make kit-deck-cases` runs
   both on one kit cell, where the antenna reading passes and the density deck
   fails, as each must.
@@ -247,6 +250,8 @@ make check-reset-structure     # no macro input or output port driven by a flop 
 make signoff-function          # signoff: lock, design, bench, coverage, mutants
 make antenna-strict density     # the kit's stricter antenna reading and density deck on both final
                                # GDS, outside sign-off (listed misses); make kit-deck-cases tests both
+bash scripts/fill_trial.sh build/avm_bank 0.45 build/fill_trial 0.5:0.6
+                               # fill trial: the final DEF streamed again with other fill on Metal2-4
 python3 tools/gen_issue_table.py    # regenerate rtl/avm_issue_pkg.sv and tools/issue_table.txt
 python3 model/gen_cases.py          # regenerate tests/cases
 ```
@@ -272,5 +277,7 @@ and its negative case, the scan stage's negative cases, the shift simulation
 through every chain and the four-state simulation, each with its negative
 case, and `signoff run --early` on the placed database. It closes with a line
 `ci: N passed, N failed`. From a fresh clone with an empty HOME it took 12
-minutes at fd5ab73 and f73d8b4 (runs C15 and C16, 20 passed, 0 failed). CI does not run the stages
+minutes at fd5ab73 and f73d8b4 (runs C15 and C16, 20 passed, 0 failed),
+and 11 minutes at 423c53e with the kit-deck cases (run C17, 21 passed, 0
+failed). CI does not run the stages
 from the clock tree on; `make signoff` does, in about four hours at 8 threads.
