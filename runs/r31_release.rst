@@ -203,7 +203,14 @@ flow's fill is changed:
 
 Metal4 then meets the kit's minimum and Metal3's windows pass, but Metal2 and
 Metal3 stay under 35%, and three Metal2 windows over the logic under 25%: the
-lower metals' free room among the logic's wires is too small for fill alone.
+lower metals' free room among the logic's wires is too small for square fill.
+In the second trial's windows of 800 um along the south edge, Metal2 is 15.1%
+and 14.6% drawn and gains only 8.7% and 9.5% of fill (23.8% and 24.1% in
+all), against 28.5% and 30.6% drawn in the windows above them that take in
+the SRAM wall. The logic's Metal2 wires are spread over most of its tracks,
+and a fill square there needs a free gap of 1.4 um both ways; fill in strips
+along the routing direction would fit between the wires where squares do not,
+but was not tried.
 The kit's main DRC deck and the extraction were not run on the trial GDS files,
 so neither the fill's own rules nor its coupling to the wires is judged there.
 
