@@ -742,6 +742,16 @@ and detailed routing run.
      -
      -
      - 21 passed, 0 failed, 11 minutes
+   * - C18
+     - 18ef906
+     - CI from a fresh clone with an empty HOME, after the fill trials' records
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21 passed, 0 failed, 12 minutes
    * - C15
      - fd5ab73
      - CI from a fresh clone with an empty HOME, with the stage-key step

@@ -12,7 +12,7 @@ database.
 
 ![routed database](runs/r27_final.png)
 
-Final database of the base (run R27; R30 rebuilt it bit for bit): the twelve
+Final database of the base (run R27; R30 and R31 rebuilt it bit for bit): the twelve
 macros in a wall along the north edge, flush with the core's west edge, with
 their pin channels between facing pairs, and the logic below.
 
@@ -197,7 +197,7 @@ Known weaknesses:
   GatPoly 21.2%, Metal1 35.1%, Metal5 36.2%, TopMetal1 47.1%). Two fill
   trials outside the flow (0.45 um from wires with squares down to 0.5 um)
   brought Metal4 to 36.5% but left Metal2 at 30.3% and Metal3 at 33.5%
-  (run record of R31), so fill alone does not close it.
+  (run record of R31), so square fill alone does not close it.
 - Neither of these two is part of `make signoff`; `make kit-deck-cases` runs
   both on one kit cell, where the antenna reading passes and the density deck
   fails, as each must.
@@ -278,6 +278,6 @@ through every chain and the four-state simulation, each with its negative
 case, and `signoff run --early` on the placed database. It closes with a line
 `ci: N passed, N failed`. From a fresh clone with an empty HOME it took 12
 minutes at fd5ab73 and f73d8b4 (runs C15 and C16, 20 passed, 0 failed),
-and 11 minutes at 423c53e with the kit-deck cases (run C17, 21 passed, 0
-failed). CI does not run the stages
+and 11 to 12 minutes at 423c53e and 18ef906 with the kit-deck cases (runs
+C17 and C18, 21 passed, 0 failed). CI does not run the stages
 from the clock tree on; `make signoff` does, in about four hours at 8 threads.
