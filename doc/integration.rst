@@ -507,9 +507,9 @@ logic, and the block draws no TopMetal2, the layer of the chip's grid. The chip
 cannot add fill inside the block's outline on Metal2 to Metal4, so these
 layers fail the chip's density check over the block unless the block's fill
 comes closer to its wires and the lower metals get more room. Fill trials
-outside the flow, 0.45 um from the wires and with squares down to 0.5 um,
-reached 36.5% on Metal4 but only 30.3% on Metal2 and 33.5% on Metal3 (run
-record of R31); a next block build must find the rest and judge the fill on its
+outside the flow, 0.45 um from the wires with squares down to 0.5 um or strips
+of 0.3 um, reached 36.7% on Metal4 but only 30.7% on Metal2 and 33.5% on
+Metal3 (run record of R31); a next block build must find the rest and judge the fill on its
 extraction.
 
 Resets

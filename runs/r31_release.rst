@@ -200,6 +200,11 @@ flow's fill is changed:
      - 33.5%
      - 36.5%
      - 6 (M2.j, M3.j, TM2.c, M2Fil.h 3)
+   * - 0.45 um from wires, and strips of 0.3 x 2.0 um at 0.6 um along the routing direction
+     - 30.7%
+     - 33.5%
+     - 36.7%
+     - 6 (M2.j, M3.j, TM2.c, M2Fil.h 3)
 
 Metal4 then meets the kit's minimum and Metal3's windows pass, but Metal2 and
 Metal3 stay under 35%, and three Metal2 windows over the logic under 25%: the
@@ -208,9 +213,12 @@ In the second trial's windows of 800 um along the south edge, Metal2 is 15.1%
 and 14.6% drawn and gains only 8.7% and 9.5% of fill (23.8% and 24.1% in
 all), against 28.5% and 30.6% drawn in the windows above them that take in
 the SRAM wall. The logic's Metal2 wires are spread over most of its tracks,
-and a fill square there needs a free gap of 1.4 um both ways; fill in strips
-along the routing direction would fit between the wires where squares do not,
-but was not tried.
+and a fill square there needs a free gap of 1.4 um both ways. Strips along
+the routing direction (third trial), which fit between wires where squares do
+not, added only 0.4 points on Metal2. Fill alone, at a clearance that the
+extraction can still leave out, does not bring Metal2 and Metal3 to 35%; the
+next block build has to give the lower metals more metal or a different
+routing spread over the logic, and judge that on its extraction.
 The kit's main DRC deck and the extraction were not run on the trial GDS files,
 so neither the fill's own rules nor its coupling to the wires is judged there.
 

@@ -194,10 +194,10 @@ Known weaknesses:
   TopMetal2 (TM2.c), which the block leaves to the chip's grid. The block's
   fill keeps 1 um from every wire (flow/lib/gds.py), which leaves too little
   room on the crowded lower metals; the other layers pass (Activ 36.2%,
-  GatPoly 21.2%, Metal1 35.1%, Metal5 36.2%, TopMetal1 47.1%). Two fill
-  trials outside the flow (0.45 um from wires with squares down to 0.5 um)
-  brought Metal4 to 36.5% but left Metal2 at 30.3% and Metal3 at 33.5%
-  (run record of R31), so square fill alone does not close it.
+  GatPoly 21.2%, Metal1 35.1%, Metal5 36.2%, TopMetal1 47.1%). Three fill
+  trials outside the flow (down to 0.45 um from wires, with 0.5 um squares or
+  0.3 um strips) brought Metal4 to 36.7% but left Metal2 at 30.7% at best and
+  Metal3 at 33.5% (run record of R31), so fill alone does not close it.
 - Neither of these two is part of `make signoff`; `make kit-deck-cases` runs
   both on one kit cell, where the antenna reading passes and the density deck
   fails, as each must.
