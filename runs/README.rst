@@ -752,6 +752,16 @@ and detailed routing run.
      -
      -
      - 21 passed, 0 failed, 12 minutes
+   * - C19
+     - 2996cc6
+     - CI from a fresh clone with an empty HOME, after the third fill trial
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21 passed, 0 failed, 19 minutes
    * - C15
      - fd5ab73
      - CI from a fresh clone with an empty HOME, with the stage-key step

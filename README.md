@@ -278,6 +278,6 @@ through every chain and the four-state simulation, each with its negative
 case, and `signoff run --early` on the placed database. It closes with a line
 `ci: N passed, N failed`. From a fresh clone with an empty HOME it took 12
 minutes at fd5ab73 and f73d8b4 (runs C15 and C16, 20 passed, 0 failed),
-and 11 to 12 minutes at 423c53e and 18ef906 with the kit-deck cases (runs
-C17 and C18, 21 passed, 0 failed). CI does not run the stages
+and 11 to 19 minutes at 423c53e, 18ef906 and 2996cc6 with the kit-deck cases
+(runs C17 to C19, 21 passed, 0 failed). CI does not run the stages
 from the clock tree on; `make signoff` does, in about four hours at 8 threads.
