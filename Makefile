@@ -72,14 +72,19 @@ check-clock-tree: $(CLOCK_DB) scripts/check_clock_tree.tcl
 	mkdir -p $(LOGS)
 	CHECK_DB=$(CLOCK_DB) $(OPENROAD) scripts/check_clock_tree.tcl 2>&1 | tee $(LOGS)/check_clock_tree.log
 
-# The clock-tree check must fail on a tree with delay cells on one leaf net.
+# The clock-tree check must fail on a tree with delay cells on one leaf net, and on a clock port
+# that drives its tree without the buffer at its pin.
 BAD_TREE_DB := $(BUILD)/bad_delay_leaf.odb
-check-clock-tree-bad: $(BUILD)/4_cts.odb scripts/check_clock_tree.tcl tests/cases/clock_tree/delay_leaf.tcl
+check-clock-tree-bad: $(BUILD)/4_cts.odb scripts/check_clock_tree.tcl tests/cases/clock_tree/delay_leaf.tcl tests/cases/clock_tree/port_wire.tcl
 	mkdir -p $(LOGS)
 	SOURCE_DB=$< BAD_DB=$(BAD_TREE_DB) $(OPENROAD) tests/cases/clock_tree/delay_leaf.tcl > $(LOGS)/bad_delay_leaf.log 2>&1
 	if CHECK_DB=$(BAD_TREE_DB) $(OPENROAD) scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree_bad.log 2>&1; then \
 	    echo "check_clock_tree passed a delayed leaf"; exit 1; fi
 	grep "FAIL clk/skew" $(LOGS)/check_clock_tree_bad.log
+	SOURCE_DB=$< BAD_DB=$(BUILD)/bad_port_wire.odb $(OPENROAD) tests/cases/clock_tree/port_wire.tcl > $(LOGS)/bad_port_wire.log 2>&1
+	if CHECK_DB=$(BUILD)/bad_port_wire.odb $(OPENROAD) scripts/check_clock_tree.tcl > $(LOGS)/check_clock_tree_bad_port.log 2>&1; then \
+	    echo "check_clock_tree passed a clock port without its pin buffer"; exit 1; fi
+	grep "FAIL pclk/pin_buffer" $(LOGS)/check_clock_tree_bad_port.log
 
 # FROZEN CLOCK TREE
 # The revision may resize clock buffers but adds, removes or moves none, and every clock net

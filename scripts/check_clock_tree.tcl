@@ -8,6 +8,7 @@ set skew_limit 0.6
 set port_spread_limit 0.5
 set port_spread_aim 0.3
 set fanout_limit 8
+set pin_buffer_limit 50.0 ;# um from a clock pin to the buffer that it drives
 
 # CORNERS
 # With several corners in one session the timer mixes their clock latencies, so every corner is
@@ -238,6 +239,32 @@ foreach clock $clocks {
         }
         verdict [expr {[lindex $worst 0] <= $fanout_limit}] $clock/fanout \
             "[lindex $worst 0] loads, limit $fanout_limit, on [lindex $worst 1], [dict size $seen] nets"
+    }
+}
+
+# CLOCK PINS
+# Each clock port drives one buffer at its pin and nothing else, so that the chip's clock driver
+# sees one gate's input and no wire into the block.
+foreach clock $clocks {
+    measure $clock/pin_buffer {
+        set ports [get_property [get_clocks $clock] sources]
+        if {[llength $ports] != 1 || ![[lindex $ports 0] is_top_level_port]} {
+            error "the clock's source is not one port"
+        }
+        set bterm [$block findBTerm [get_full_name [lindex $ports 0]]]
+        set loads [lmap iterm [[$bterm getNet] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+        set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+        set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0}]
+        set inst [[lindex $loads 0] getInst]
+        set box [$inst getBBox]
+        set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2.0 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2.0 - $pin_y)) \
+            / [$block getDbUnitsPerMicron]}]
+        set master [[$inst getMaster] getName]
+        set is_buffer [expr {[llength [$inst getITerms]] && [string match sg13g2_buf_* $master]}]
+        verdict [expr {[llength $loads] == 1 && $is_buffer && $distance <= $pin_buffer_limit}] $clock/pin_buffer \
+            [format "%d loads, the first %s (%s) at %.1f um from the pin, limit one buffer within %.0f um" \
+                 [llength $loads] [$inst getName] $master $distance $pin_buffer_limit]
     }
 }
 

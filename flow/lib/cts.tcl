@@ -131,15 +131,48 @@ foreach iterm $sinks {
 }
 puts "[llength [loads $register_net]] registers on the register root, [llength $gate_nets] clock gates at the tap"
 
+# APB CLOCK ROOT AT THE PIN
+# The pin drives one buffer that stands at the pin, inside the core, so that the chip's clock driver
+# sees one gate's input and the block owns the slew of its tree. Without it the port drove 2.06 mm
+# of wire to the tree's root near the centre, 0.26 pF at the slow corner (release 1.0). The pin is
+# found from the port's own shape, as the core clock's trunk is.
+proc buffer_at_pin {port master} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    $net setSigType CLOCK
+    set sinks [loads $net]
+    lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] x y
+    set core [$block getCoreArea]
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set height [[[ord::get_db] findMaster $master] getHeight]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+    set output [add_buffer ${port}_pin_buffer $master $x $y $net]
+    foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    puts [format "%s: a %s at the pin, (%.1f, %.1f) um, drives its %d sinks" $port $master \
+        [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}] [llength $sinks]]
+    return $output
+}
+set apb_net [buffer_at_pin $apb_clock $trunk_buffer]
+set apb_pin_buffer [$block findInst ${apb_clock}_pin_buffer]
+set apb_pin_location [$apb_pin_buffer getLocation]
+
 # TREES
 estimate_parasitics -placement
-set apb_net [[$block findBTerm $apb_clock] getNet]
 clock_tree_synthesis -clk_nets [lmap net [list $register_net {*}$gate_nets $apb_net] { $net getName }] \
     -root_buf $cts_root_buffer -buf_list $cts_buffers \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter \
     -distance_between_buffers $cts_buffer_distance \
     -apply_ndr none -repair_clock_nets
+
+# The tree builder moves the driver of a root net to the tree's centre (run R32: the APB clock's pin
+# buffer went 2 mm into the core), so the pin buffer goes back to its pin.
+$apb_pin_buffer setLocation {*}$apb_pin_location
 
 # LEAVES AWAY FROM THEIR SINKS
 # On the sparse pclk tree the builder left leaf buffers at their branch point, up to 750 um from
