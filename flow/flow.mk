@@ -98,7 +98,7 @@ $(BUILD)/4_cts.odb: $(KEYS)/4_cts.key | $(BUILD)/3_repair.odb
 .PHONY: global-route
 global-route: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
-finish: $(BUILD)/6_final.gds $(BUILD)/reports/final.png
+finish: $(BUILD)/6_final.gds $(BUILD)/reports/final.png $(BUILD)/reports/units.png
 
 $(eval $(call KEY_RULE,5_1_grt,4_cts,,$(LIB_DIR)/global_route.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)))
 $(BUILD)/5_1_grt.odb: $(KEYS)/5_1_grt.key | $(BUILD)/4_cts.odb
@@ -122,7 +122,8 @@ eco: $(BUILD)/5_6_opens.odb
 ECO_FILES := $(LIB_DIR)/eco.tcl $(LIB_DIR)/markers.tcl $(LIB_DIR)/ports.tcl flow/$(BLOCK)/eco.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock.tcl $(SETUP) $(SDC)
 EXTRACT_FILES := $(LIB_DIR)/extract.tcl $(SETUP)
 OPENS_FILES := $(LIB_DIR)/reroute_opens.tcl $(LIB_DIR)/opens.tcl $(LIB_DIR)/markers.tcl flow/$(BLOCK)/route.tcl $(SETUP) $(SDC)
-FINISH_FILES := $(LIB_DIR)/finish.tcl $(LIB_DIR)/opens.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
+FINISH_FILES := $(LIB_DIR)/finish.tcl $(LIB_DIR)/opens.tcl flow/$(BLOCK)/route.tcl flow/$(BLOCK)/eco.tcl $(SETUP) $(SDC)
+GDS_FILES := $(LIB_DIR)/gds.tcl $(LIB_DIR)/gds.py flow/$(BLOCK)/setup.tcl
 
 # One extraction at nominal and a copy for each corner with its capacitance factor.
 $(eval $(call KEY_RULE,5_route_extract,5_route,,$(EXTRACT_FILES)))
@@ -180,8 +181,14 @@ $(BUILD)/5_6_opens.odb: $(KEYS)/5_6_opens.key | $(BUILD)/5_5_eco.spef
 # names the database that the finish read.
 FINISH_FROM ?= 5_6_opens
 $(eval $(call KEY_RULE,6_finish,$(FINISH_FROM),,$(FINISH_FILES)))
-$(BUILD)/6_final.odb $(BUILD)/6_final.gds &: $(KEYS)/6_finish.key | $(BUILD)/$(FINISH_FROM).odb
+$(BUILD)/6_final.odb: $(KEYS)/6_finish.key | $(BUILD)/$(FINISH_FROM).odb
 	$(call STAGE,6_finish,env FINISH_DB=$(BUILD)/$(FINISH_FROM).odb $(OPENROAD) $(LIB_DIR)/finish.tcl)
+
+# The GDS and its fill are a stage of their own, so that a change of fill streams the GDS again
+# and leaves the database, and the revision built on it, as they are.
+$(eval $(call KEY_RULE,6_gds,6_finish,,$(GDS_FILES)))
+$(BUILD)/6_final.gds: $(KEYS)/6_gds.key | $(BUILD)/6_final.odb
+	$(call STAGE,6_gds,$(OPENROAD) $(LIB_DIR)/gds.tcl)
 
 # 125 MHZ REVISION
 # A timing ECO on the base's final database and its extracted routes, in a folder of its own.
@@ -251,8 +258,12 @@ $(ECO_BUILD)/5_8_opens.odb: $(ECO_KEYS)/5_8_opens.key | $(ECO_BUILD)/5_7_eco.spe
 	$(call ECO_STAGE,5_8_opens,env $(ECO_ENV) OPENS_INPUT=$(ECO_BUILD)/5_7_eco.odb OPENS_SPEF_STEM=$(ECO_BUILD)/5_7_eco OPENS_OUTPUT=$@ $(OPENROAD) $(LIB_DIR)/reroute_opens.tcl)
 
 $(eval $(call ECO_KEY_RULE,6_finish,$(ECO_KEYS)/5_8_opens.key,$(ECO_ENV),$(FINISH_FILES)))
-$(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.gds &: $(ECO_KEYS)/6_finish.key | $(ECO_BUILD)/5_8_opens.odb
+$(ECO_BUILD)/6_final.odb: $(ECO_KEYS)/6_finish.key | $(ECO_BUILD)/5_8_opens.odb
 	$(call ECO_STAGE,6_finish,env $(ECO_ENV) FINISH_DB=$(ECO_BUILD)/5_8_opens.odb $(OPENROAD) $(LIB_DIR)/finish.tcl)
+
+$(eval $(call ECO_KEY_RULE,6_gds,$(ECO_KEYS)/6_finish.key,$(ECO_ENV),$(GDS_FILES)))
+$(ECO_BUILD)/6_final.gds: $(ECO_KEYS)/6_gds.key | $(ECO_BUILD)/6_final.odb
+	$(call ECO_STAGE,6_gds,env $(ECO_ENV) $(OPENROAD) $(LIB_DIR)/gds.tcl)
 
 # make stage-status lists, for every stage of both revisions, whether its output is current with
 # its key (the keys are written first, which redoes nothing by itself).
@@ -262,11 +273,11 @@ BASE_STAGES := 1_synth:1_synth.v 2_1_floorplan:2_1_floorplan.odb 2_2_pdn:2_floor
 	5_route_extract:5_route.spef 5_2_eco:5_2_eco.odb 5_2_eco_extract:5_2_eco.spef \
 	5_3_eco:5_3_eco.odb 5_3_eco_extract:5_3_eco.spef 5_4_opens:5_4_opens.odb \
 	5_4_opens_extract:5_4_opens.spef 5_5_eco:5_5_eco.odb 5_5_eco_extract:5_5_eco.spef \
-	5_6_opens:5_6_opens.odb 6_finish:6_final.odb
+	5_6_opens:5_6_opens.odb 6_finish:6_final.odb 6_gds:6_final.gds
 REVISION_STAGES := 5_2_eco:5_2_eco.odb 5_2_eco_extract:5_2_eco.spef 5_4_opens:5_4_opens.odb \
 	5_4_opens_extract:5_4_opens.spef 5_5_eco:5_5_eco.odb 5_5_eco_extract:5_5_eco.spef \
 	5_6_opens:5_6_opens.odb 5_6_opens_extract:5_6_opens.spef 5_7_eco:5_7_eco.odb \
-	5_7_eco_extract:5_7_eco.spef 5_8_opens:5_8_opens.odb 6_finish:6_final.odb
+	5_7_eco_extract:5_7_eco.spef 5_8_opens:5_8_opens.odb 6_finish:6_final.odb 6_gds:6_final.gds
 .PHONY: stage-status
 stage-status: $(foreach s,$(BASE_STAGES),$(KEYS)/$(firstword $(subst :, ,$(s))).key) \
 		$(foreach s,$(REVISION_STAGES),$(ECO_KEYS)/$(firstword $(subst :, ,$(s))).key)
@@ -276,6 +287,15 @@ stage-status: $(foreach s,$(BASE_STAGES),$(KEYS)/$(firstword $(subst :, ,$(s))).
 	    elif [ -e "$$folder/$$output" ]; then state=stale; else state=missing; fi; \
 	    printf '%-20s %-18s %s\n' "$$folder" "$$stage" "$$state"; \
 	done
+
+# The final base drawn by unit (flow/lib/unit_map.tcl names each cell's unit, flow/lib/unit_image.py
+# draws them), for the README.
+$(eval $(call KEY_RULE,unit_image,6_finish,,$(LIB_DIR)/unit_map.tcl $(LIB_DIR)/unit_image.py))
+$(BUILD)/reports/units.png: $(KEYS)/unit_image.key | $(BUILD)/6_final.odb
+	rm -f $@
+	$(call STAGE,unit_map,env IMAGE_DB=$(BUILD)/6_final.odb UNIT_MAP=$(BUILD)/reports/units.txt $(OPENROAD) $(LIB_DIR)/unit_map.tcl)
+	$(call STAGE,unit_image,$(PYTHON_EXE) $(LIB_DIR)/unit_image.py $(BUILD)/reports/units.txt $@ 1200)
+	test -s $@
 
 $(eval $(call KEY_RULE,final_image,6_finish,,$(LIB_DIR)/image.tcl))
 $(BUILD)/reports/final.png: $(KEYS)/final_image.key | $(BUILD)/6_final.odb
