@@ -436,18 +436,11 @@ the chip places an antenna diode (``sg13g2_antennanp``) on its own net next to
 the pin. ``avm_bank_antenna.txt`` lists every pin with its areas and its worst
 ratio inside the block.
 
-Inside the block, a stricter reading of the kit's antenna deck was run on
-R30's and R31's final GDS of both revisions (``make antenna-strict``). The kit's deck
-credits a net with any diffusion on it, a driver's output too, even where only
-a higher metal joins that diffusion; the stricter copy credits only a diode of
-more than 0.16 um2, so that every gate counts the cumulative metal of its net
-against the limit. It flags the same two nets in both revisions, each a
-repeater (``sg13g2_buf_8``) driving one SRAM data input, whose input gates
-inside the macro (0.2 um2) reach cumulative ratios of 202.1
-(``u_inj_alpha.u_macro``, ``B_DIN[9]``) and 206.0 (``u_state_3.u_macro``,
-``B_DIN[1]``) of the 200 allowed, from Metal4 up. The kit's deck, which
-sign-off runs, passes both, and so does the router's antenna check of the
-final route (0 net violations). The block carries no diode on them.
+Inside the block, sign-off's antenna check runs OpenROAD's checker on the
+final database of each revision against the antenna rules of the kit's
+technology LEF. In R31 it found 0 net and 0 pin violations in both revisions
+(S20, S21). Its report lists violations only and gives no ratio per pin, so
+the margins at the inputs above come from ``avm_bank_antenna.txt``.
 
 Metal density
 -------------
@@ -561,6 +554,41 @@ shift they keep at least 26.5 ns of setup slack and 0.057 ns of hold slack
 (``scan_in``) in both revisions. S13 ran the shift simulation through all eight
 chains on R27.
 
+Equivalence
+-----------
+
+Sign-off compares the final netlist of each revision with two references, in
+functional mode (``scan_en`` and ``scan_mode`` at 0) and without the eight
+``scan_out`` outputs. The figures are those of R31, the same for the base (S20)
+and the revision (S21), and the release runs S22 and S23 repeat them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reference
+     - proved
+     - not proved
+   * - synthesized netlist (``1_synth.v`` of the base)
+     - 186 of 186 outputs, next state, clock and reset of 5,474 of 5,474
+       registers, 3,518 of 3,518 macro inputs
+     - none
+   * - RTL
+     - 186 of 186 outputs, next state of 5,083 of 5,355 registers, clock and
+       reset of all 5,355, 3,518 of 3,518 macro inputs
+     - 272 of 19,769 compare points: bits 6 to 39 of the product register in
+       each of the eight MAC lanes, checked instead by 64 random runs of 20,000
+       cycles with no difference
+
+The comparison with the synthesized netlist is a full proof in both revisions,
+so the revision is proved equal to the base in functional mode through that
+netlist. No check compares the two final netlists directly, and the frozen
+check of S21 compares their structure only (no logic change other than sizing
+and buffering). The comparison with the RTL is not a full proof, because the
+lane multiplier products rest on random cycles. Sign-off judges only the final
+database of each revision, so the databases between the three ECO rounds are
+not compared with anything. The requirement that each ECO round be proved
+equivalent to the frozen RTL is therefore not met.
+
 Known weaknesses
 ----------------
 
@@ -575,9 +603,9 @@ Known weaknesses
   driver, since the views do not model the slew there.
 - 119 inputs have no diode inside, and several already use most of their
   antenna ratio within the block.
-- Two SRAM data inputs read cumulative antenna ratios of 202.1 and 206.0 of
-  200 under the stricter reading of the kit's deck (Antennas at the block
-  edge); the kit's deck passes them.
+- Equivalence with the RTL is not a full proof: 272 of 19,769 compare points,
+  the lane multiplier products, rest on random cycles (S20, S21), and the
+  databases between ECO rounds are not compared (Equivalence).
 - Metal2 to Metal4 are under the kit's density minima (Metal density).
 - Shift-mode paths between the registers of the two clocks are bounded rather
   than hold-timed, with the reason in the shift constraints.

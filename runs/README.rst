@@ -79,10 +79,15 @@ R30's folders at 618d1d2 (4 jobs each), run before the release commit was built
 again, to see what a release run adds.
 
 S20 and S21 are the two sign-off runs of ``make signoff`` in run R31, a clean
-build of both revisions at commit ae98687 (release 1.0, tag ``v1.0``) from an
-empty build folder, both held to the recorded figures; S22 and S23 are
-``signoff run --release`` on R31's databases of the base and of the revision.
-See the run record of R31.
+build of both revisions at commit ae98687 (release 1.0) from an empty build
+folder, both held to the recorded figures; S22 and S23 are ``signoff run
+--release`` on R31's databases of the base and of the revision. See the run
+record of R31.
+
+The target ``make antenna-strict``, whose results the run record of R31 gives,
+was removed later. It ran the kit's antenna deck with the diffusion credit
+edited out. That is not a rule of the process, so its markers do not judge the
+block. Sign-off's own antenna check passed on both revisions in S20 and S21.
 
 One row per run that decided something. Slack is at the slow corner
 (slow_1p08V_125C, 5% derates, 0.25 ns setup uncertainty, ideal clocks before

@@ -10,11 +10,17 @@ in twelve IHP SG13G2 SRAM macros. The block is hardened flat in IHP SG13G2 for
 120 MHz, and a 125 MHz revision is made from it by a timing ECO on the routed
 database.
 
-![routed database](runs/r27_final.png)
+![final database by unit](runs/r31_units.png)
 
-Final database of the base (run R27; R30 and R31 rebuilt it bit for bit): the twelve
-macros in a wall along the north edge, flush with the core's west edge, with
-their pin channels between facing pairs, and the logic below.
+Final database of the base (run R31, bit-identical to R27's and R30's) with the
+cells coloured by unit. The twelve macros stand in a wall along the north edge,
+flush with the core's west edge, with the memory port registers in the pin
+channels between facing pairs. The MAC lanes take the south half and the west
+end. The plant, controller, transform and probe lie in the middle under the
+state macros, and the sequencer, APB side and stream units lie further east
+under the voltage and injection pairs. Gates and repeaters whose names carry
+no unit take the unit of their nearest named neighbours
+(`flow/lib/unit_map.tcl`, `flow/lib/unit_image.py`).
 
 The documents are in `doc/`: the specification (Converter model bank:
 specification), the port and register view (Converter model bank: interface),
@@ -23,7 +29,7 @@ bank: integration notes). Run records are in `runs/`.
 
 ## Release 1.0
 
-Release 1.0 is commit ae98687, tagged `v1.0`. At that commit `make signoff
+Release 1.0 is commit ae98687. At that commit `make signoff
 THREADS=8` ran in a fresh clone from an empty build folder (run R31): it built
 every stage of both revisions, ran the sign-off command and every own check on
 each, and wrote the hand-off views of both. `signoff run --release` then ran on
@@ -43,13 +49,22 @@ R30's, and each GDS differs from R30's only in its date records.
 Open at the release, and why: two notes on the locked limits, which stand as
 locked (the cell limit of 66,000 against the requirement's estimate of about
 33,000 instances, which the design's 49,726 synthesized cells meet; and the
-fast corner at -40 C, for which the kit has SRAM views at -55 C only); two
-listed misses of the kit's decks run outside sign-off, the stricter antenna
-reading and the density deck (Known weaknesses); and the other known
-weaknesses. Commits after ae98687 change only the documents, the run records,
-CI's steps and checks that `make signoff` does not run; the README at the tag
-predates this section. The release builds again from the tag by `git checkout
-v1.0` and `make signoff THREADS=8`.
+fast corner at -40 C, for which the kit has SRAM views at -55 C only); the
+kit's density deck, run outside sign-off, as a listed miss; the equivalence
+with the RTL, in which the lane multiplier products rest on random cycles
+rather than a proof; and the other known weaknesses. Later commits change the
+flow toward the next release (a buffer at the `pclk` pin, fill to the kit's own
+spacing, never-optimistic timing views), so they no longer build release 1.0.
+The README at ae98687 predates this section.
+
+A release is named by its commit. To build release 1.0 again, check out its
+commit in a clone and run the sign-off flow from an empty build folder:
+
+```
+git checkout ae98687
+rm -rf build && mkdir build
+make signoff THREADS=8
+```
 
 ## Status
 
@@ -101,6 +116,7 @@ figures equal R30's (618d1d2, S16 and S17).
 |---|---|---|---|---|
 | core clock, setup and hold at sign-off (extracted, both modes, three corners), base | WNS >= 0, hold >= 0 | S20: func setup +0.205 ns at slow, shift +1.734 ns; hold +0.044 ns (shift, fast), func +0.052 ns (fast); equal to S13 and S16 | ae98687, R31, S20 | met |
 | core clock at 8.0 ns, 125 MHz revision by ECO | WNS >= 0, hold >= 0, within 4% of cells | S21: setup +0.047 ns at 8.0 ns (func, slow), TNS 0; hold +0.045 ns (shift, fast), +0.052 ns func; 0.114% of cells added or moved (32 added, 55 moved, 92 resized); R28 before the useful-skew round: -0.037 ns on 7 endpoints | ae98687, R31, S21 | met |
+| each ECO round proved equivalent to the frozen RTL | proof | final netlist of each revision against the synthesized netlist: every compare point proved (186 outputs, 5,474 registers, 3,518 macro inputs, functional mode); against the RTL: 272 of 19,769 compare points (lane multiplier products) rest on 64 random runs of 20,000 cycles without a difference; the databases between rounds are not compared | ae98687, R31, S20, S21 | not met as a proof |
 | revision, frozen items | RTL, pins, macro placement, clock-tree structure (buffers may be resized) | S21 frozen: ports, logic, clock tree (21 leaf buffers resized, listed), pins, pin order, outline; own check: no clock cell added, removed or moved | ae98687, R31, S21 | met |
 | core clock, extracted before and after each routed-repair round | WNS >= 0 | -0.421 ns before; -0.455 ns after round one (estimate +0.108 ns); -0.088 ns after round two (estimate +0.254 ns); +0.205 ns after round three (estimate +0.322 ns); revision at 8.0 ns: -0.128 ns before, +0.040 ns by estimate and -0.202 ns extracted after round one, +0.055 and -0.037 ns after round two, +0.051 and +0.047 ns after round three (useful skew) | 618d1d2, R30 | met after round three |
 | core clock, setup at global route (estimate, slow at 1.12 x capacitance) | WNS >= 0 | -0.082 ns after repair, TNS -0.085 ns, hold +0.034 ns | ae98687, R31 (as R27 and R30) | missed before routing, closed by the routed repair |
@@ -124,8 +140,7 @@ figures equal R30's (618d1d2, S16 and S17).
 | setup endpoints below +0.323 ns (review R7) | count recorded | 36 on the base's final database | R30 | recorded |
 | make signoff from a clean checkout | rebuilds all and runs every check | R31: one commit, empty build folder, every stage of both revisions, both sign-offs, every own check and the hand-off views; R30 before it the same without the views; stage keys redo a stage only when its inputs' content changes | ae98687, R31; 618d1d2, R30 | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order of both revisions | every view of both revisions written by `make handoff` within R31's `make signoff`; pin order equal to the committed view | ae98687, R31 | met |
-| release 1.0 | `signoff run --release` on both revisions, nothing open | S22 base SIGNOFF PASS (30 passed), S23 revision SIGNOFF PASS (31 passed), on R31's databases; tag `v1.0` | ae98687, R31, S22, S23 | met |
-| antenna, stricter reading of the kit's deck (outside sign-off) | ratio <= 200 | 202.1 and 206.0 at two SRAM data inputs, both revisions | R30, R31 | listed miss |
+| release 1.0 | `signoff run --release` on both revisions, nothing open | S22 base SIGNOFF PASS (30 passed), S23 revision SIGNOFF PASS (31 passed), on R31's databases | ae98687, R31, S22, S23 | met |
 | metal density, the kit's deck (outside sign-off) | kit's minima | Metal2 26.8%, Metal3 30.7%, Metal4 33.2% global against 35%, ten windows under 25%, no TopMetal2; the rest pass | R31 | listed miss |
 | RTL freeze | declared | at ef45ad5, changes 65f5607, 66a7fe1 and afe46c0 with reasons | a16ad8b | met |
 
@@ -178,13 +193,20 @@ Known weaknesses:
   optimistic); `pclk` has no buffer at its pin (0.26 pF at slow); 119 inputs
   have no diode inside, and the worst already reaches a cumulative antenna
   ratio of 162 of 200 (`apb_paddr[6]`). See the integration notes.
-- Listed miss: a stricter reading of the kit's antenna deck, which gives a
-  driver's diffusion no credit (`make antenna-strict`, `scripts/kit_deck.sh`),
-  fails on the final GDS of both revisions (R30, R31) at two SRAM data inputs,
-  each driven by one repeater: cumulative ratios of 202.1
-  (`u_inj_alpha.u_macro`, `B_DIN[9]`) and 206.0 (`u_state_3.u_macro`,
-  `B_DIN[1]`) of the 200 allowed, from Metal4 up. The kit's deck, which
-  sign-off runs, and the router's antenna check pass them.
+- Equivalence with the RTL is not a full proof. Sign-off compares each
+  revision's final netlist, in functional mode and without the eight
+  `scan_out` outputs, with the synthesized netlist and with the RTL (S20 for
+  the base, S21 for the revision, with the same result). Against the
+  synthesized netlist every compare point is proved: 186 outputs, the next
+  state, clock and reset of 5,474 registers, and 3,518 macro inputs. Against
+  the RTL, 272 of 19,769 compare points are left undecided by the proof (bits
+  6 to 39 of the product register in each of the eight MAC lanes) and rest on
+  64 random runs of 20,000 cycles, which found no difference. The revision is
+  proved equal to the base only through the synthesized netlist, because no
+  check compares the two final netlists and the frozen check compares their
+  structure alone. The databases between the three ECO rounds are not
+  compared. The requirement that each ECO round be proved equivalent to the
+  frozen RTL is therefore not met.
 - Listed miss: the kit's density deck (`make density`), which the sign-off
   configuration does not run (its drc check notes "density was not checked"),
   fails on R31's final GDS of both revisions alike: global density of Metal2
@@ -198,9 +220,8 @@ Known weaknesses:
   trials outside the flow (down to 0.45 um from wires, with 0.5 um squares or
   0.3 um strips) brought Metal4 to 36.7% but left Metal2 at 30.7% at best and
   Metal3 at 33.5% (run record of R31), so fill alone does not close it.
-- Neither of these two is part of `make signoff`; `make kit-deck-cases` runs
-  both on one kit cell, where the antenna reading passes and the density deck
-  fails, as each must.
+- The density deck is not part of `make signoff`. `make kit-deck-cases` runs
+  it on one kit cell, where it must fail.
 
 ## Layout
 
@@ -248,10 +269,14 @@ make check-opens               # no net of the final database extracted in piece
 make check-floorplan           # floorplan and scan targets on the placed database
 make check-reset-structure     # no macro input or output port driven by a flop with its reset in use
 make signoff-function          # signoff: lock, design, bench, coverage, mutants
-make antenna-strict density     # the kit's stricter antenna reading and density deck on both final
-                               # GDS, outside sign-off (listed misses); make kit-deck-cases tests both
+make density                   # the kit's density deck on both final GDS, outside sign-off
+                               # (a listed miss); make kit-deck-cases tests it on a kit cell
 bash scripts/fill_trial.sh build/avm_bank 0.45 build/fill_trial 0.5:0.6
                                # fill trial: the final DEF streamed again with other fill on Metal2-4
+IMAGE_DB=build/avm_bank/6_final.odb UNIT_MAP=build/avm_bank/reports/units.txt \
+    openroad -threads 4 -no_init -exit flow/lib/unit_map.tcl
+$PYTHON_EXE flow/lib/unit_image.py build/avm_bank/reports/units.txt runs/r31_units.png 1200
+                               # the final database with its cells coloured by unit
 python3 tools/gen_issue_table.py    # regenerate rtl/avm_issue_pkg.sv and tools/issue_table.txt
 python3 model/gen_cases.py          # regenerate tests/cases
 ```
@@ -269,9 +294,9 @@ The test command, which CI runs, is `bash .ci/run`. It runs the steps of
 `scripts/ci.sh`: the issue-table check and its negative case, the model's
 self-check, the committed cases against the model, `signoff run --only
 lock,design,bench,coverage,mutants`, the reset-structure check on its good and
-bad inputs and on the synthesized netlist, the kit-deck cases (the stricter
-antenna reading and the density deck on one kit cell), the flow through detailed placement
-with the scan chains stitched, the stage-key test (renewed dates redo nothing,
+bad inputs and on the synthesized netlist, the kit-deck case (the density deck
+on one kit cell), the flow through detailed placement with the scan chains
+stitched, the stage-key test (renewed dates redo nothing,
 a changed script redoes its stage alone), the floorplan and scan-target check
 and its negative case, the scan stage's negative cases, the shift simulation
 through every chain and the four-state simulation, each with its negative
