@@ -191,8 +191,9 @@ check-opens-revision: $(ECO_BUILD)/6_final.odb scripts/check_opens.tcl $(LIB_DIR
 # antenna data, Liberty at the three corners, the netlist with and without fill, SPEF at the
 # three corners, the SDC of each mode with its variables resolved, and the pin order. Each
 # Liberty view is written in a session with its corner alone and then checked against the
-# block's own timing of the same port paths. Each SDC is read back and must time the block as
-# its source did. The revision is handed off at its own period.
+# block's own timing of a few port paths and of the earliest arrival at every output. Each SDC
+# is read back and must time the block as its source did. The revision is handed off at its own
+# period.
 .PHONY: handoff pin-order
 PIN_ORDER := doc/$(BLOCK)_pins.csv
 HANDOFF_CORNER_NAMES := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
@@ -232,6 +233,18 @@ handoff-base: $(BUILD)/6_final.gds
 
 handoff-revision: $(ECO_BUILD)/6_final.gds
 	$(call HANDOFF_VIEWS,$(ECO_BUILD),CLK_PERIOD=$(ECO_PERIOD))
+
+# The view check must fail on a view whose early clock-to-output arcs of one pin are 10 ps late.
+.PHONY: check-handoff-views-bad
+BAD_VIEW_DIR := $(BUILD)/bad_late_early_arc
+BAD_VIEW := $(BLOCK)_slow_1p08V_125C.lib
+check-handoff-views-bad: $(BUILD)/handoff/$(BAD_VIEW) $(LIB_DIR)/handoff_check.tcl tests/cases/handoff/late_early_arc.py
+	mkdir -p $(BAD_VIEW_DIR) $(LOGS)
+	python3 tests/cases/handoff/late_early_arc.py $< $(BAD_VIEW_DIR)/$(BAD_VIEW)
+	if env BUILD=$(BUILD) HANDOFF_CORNERS=slow HANDOFF_VIEW_DIR=$(BAD_VIEW_DIR) $(OPENROAD) $(LIB_DIR)/handoff_check.tcl \
+	        > $(LOGS)/handoff_check_bad.log 2>&1; then \
+	    echo "handoff_check passed a late early arc"; exit 1; fi
+	grep "FAIL apb_prdata\[7\] pclk .* early" $(LOGS)/handoff_check_bad.log
 
 # Writes the committed pin order from the base's final database.
 pin-order: $(BUILD)/6_final.odb

@@ -1,4 +1,5 @@
 source flow/lib/handoff.tcl
+source flow/lib/handoff_arrivals.tcl
 if {[llength $corners] != 1} {
     error "a timing view is written with one corner loaded, not '$corners'"
 }
@@ -18,6 +19,7 @@ read_block_spefs
 
 # PORT PATHS AS SIGNED OFF
 set signed_off [port_figures]
+set signed_off_outputs [earliest_arrivals]
 
 # TIMING VIEW
 # write_timing_model sets the SDC's port delays, loads and derates aside while it works.
@@ -40,10 +42,6 @@ foreach {supply type} {VDD primary_power VSS primary_ground} {
         error "$library has no pin $supply"
     }
 }
-set fd [open $library w]
-puts -nonewline $fd $text
-close $fd
-puts "wrote $library"
 
 # PORT PATHS WITHOUT DERATES
 unset_timing_derate
@@ -52,6 +50,18 @@ set fd [open $check_dir/block_ports_$corner.txt w]
 dict for {port figures} $signed_off {
     dict for {figure value} $figures {
         puts $fd [list $port $figure [format %.4f $value] [format %.4f [dict get $without_derates $port $figure]]]
+    }
+}
+close $fd
+
+set block_outputs [earliest_arrivals]
+set fd [open $check_dir/block_outputs_$corner.txt w]
+dict for {port clocks} $block_outputs {
+    dict for {clock figures} $clocks {
+        dict for {rf value} $figures {
+            puts $fd [list $port $clock $rf [format %.4f [dict get $signed_off_outputs $port $clock $rf]] \
+                [format %.4f $value]]
+        }
     }
 }
 close $fd
@@ -83,6 +93,140 @@ foreach clock {clk pclk} {
         {*}$latest]
 }
 close $fd
+
+# EARLIEST CLOCK TO OUTPUT
+# write_timing_model gives each output a single clock-to-output arc, taken from the latest path
+# and with the pin's own wire lumped into the load, so at the chip the earliest arrival would
+# come up to 48 ps (slow corner) after the block's. Each such arc is joined by one early arc per
+# output transition on the same load axis. Its values are the block's earliest arrivals with the
+# axis value, less the pin capacitance, set as load on the port, and never exceed the original
+# arc, which still gives every late arrival. OpenSTA keeps only one of two timing groups with the
+# same pins, type and transitions, so each early arc carries a single transition.
+set lines [split $text \n]
+set arcs {}
+set pin ""
+for {set number 0} {$number < [llength $lines]} {incr number} {
+    set line [lindex $lines $number]
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set direction ""
+    }
+    regexp {^\s*direction : (\w+);} $line -> direction
+    regexp {^\s*capacitance : ([\d.]+);} $line -> capacitance
+    if {$pin eq "" || $direction ne "output" || ![regexp {^(\s*)timing\(\) \{} $line -> indent]} continue
+
+    set first $number
+    set depth 0
+    while 1 {
+        set line [lindex $lines $number]
+        incr depth [regexp -all {\{} $line]
+        incr depth -[regexp -all {\}} $line]
+        if {$depth == 0} break
+        incr number
+    }
+    set group [join [lrange $lines $first $number] \n]
+    regexp {related_pin : "([^"]+)";} $group -> clock
+    regexp {timing_type : (\w+);} $group -> type
+    if {$type ne "rising_edge"} {
+        error "$pin: a $type arc from $clock, which gets no early arc"
+    }
+    set tables {}
+    foreach rf {rise fall} {
+        if {![regexp "cell_$rf\\((\\w+)\\) \\{\\s*index_1\\(\"(\[^\"\]+)\"\\);\\s*values\\(\"(\[^\"\]+)\"\\);" \
+                  $group -> template axis values]
+            || ![regexp "\n(\\s*${rf}_transition\\(\[^\}\]*\\})" $group -> transition]} {
+            error "$pin: the arc from $clock has no $rf table"
+        }
+        dict set tables $rf [list $template [split [string map {" " ""} $axis] ,] [split $values ,] $transition]
+    }
+    if {[lindex [dict get $tables rise] 1] ne [lindex [dict get $tables fall] 1]} {
+        error "$pin: the arc from $clock has different rise and fall load axes"
+    }
+    lappend arcs [list $number $pin $clock $capacitance $indent $tables]
+}
+
+# Each point of the axis and each point midway between two, in turn, on every output at once.
+# OpenSTA keeps a net's reduced parasitics from the load that they were first reduced with, so
+# the SPEF is read again after the loads change.
+set axis_points [llength [lindex [dict get [lindex $arcs 0 5] rise] 1]]
+set measured {}
+for {set step 0} {$step < 2 * $axis_points - 1} {incr step} {
+    set point [expr {$step / 2}]
+    foreach arc $arcs {
+        lassign $arc number pin clock capacitance indent tables
+        set axis [lindex [dict get $tables rise] 1]
+        set total [lindex $axis $point]
+        if {$step % 2} {
+            set total [expr {(max($total, $capacitance) + [lindex $axis $point+1]) / 2.0}]
+        }
+        set_load [expr {max(0.0, $total - $capacitance)}] [get_ports $pin]
+    }
+    read_block_spefs
+    lappend measured [earliest_arrivals]
+}
+
+# Points below the pin capacitance, which the chip always adds, lie on the line through the pin
+# capacitance and the first point above it. The arrival bends below the straight line between
+# two points as the load grows, so both ends of a segment are lowered by as much as the line
+# passes above the arrival measured midway. At the quarter points the arrival still came up to
+# 1.2 ps below the lowered line for totals up to 0.6 pF and up to 5 ps above that, so every value
+# is lowered by a further 6 ps, which covers both ranges.
+set early_margin 0.006
+foreach arc [lsort -integer -decreasing -index 0 $arcs] {
+    lassign $arc number pin clock capacitance indent tables
+    set early_groups {}
+    foreach rf {rise fall} {
+        lassign [dict get $tables $rf] template axis values transition
+        set points {}
+        set middles {}
+        foreach {arrival middle} [lmap figures $measured { dict get $figures $pin $clock $rf }] {
+            lappend points $arrival
+            lappend middles $middle
+        }
+        set above [expr {[lsearch -real -bisect $axis $capacitance] + 1}]
+        if {$above >= [llength $axis]} {
+            error "$pin: pin capacitance $capacitance beyond the load axis"
+        }
+        set bare [lindex $points 0]
+        set early {}
+        foreach total $axis arrival $points {
+            if {$total < $capacitance} {
+                set arrival [expr {$bare + ($total - $capacitance) * ([lindex $points $above] - $bare)
+                                   / ([lindex $axis $above] - $capacitance)}]
+            }
+            lappend early $arrival
+        }
+
+        set lowering [lrepeat [llength $axis] 0.0]
+        for {set point 0} {$point < [llength $axis] - 1} {incr point} {
+            set low [lindex $axis $point]
+            set high [lindex $axis $point+1]
+            if {$high <= $capacitance} continue
+            set straight [expr {[lindex $early $point] + ((max($low, $capacitance) + $high) / 2.0 - $low)
+                            * ([lindex $early $point+1] - [lindex $early $point]) / ($high - $low)}]
+            set excess [expr {max(0.0, $straight - [lindex $middles $point])}]
+            lset lowering $point [expr {max([lindex $lowering $point], $excess)}]
+            lset lowering $point+1 [expr {max([lindex $lowering $point+1], $excess)}]
+        }
+        set early [lmap arrival $early lower $lowering late $values {
+            format %.5f [expr {floor(min($arrival - $lower - $early_margin, $late) * 1e5) / 1e5}]
+        }]
+        lappend early_groups \
+            "${indent}timing() \{" \
+            "$indent  related_pin : \"$clock\";" \
+            "$indent  timing_type : rising_edge;" \
+            "$indent  cell_$rf\($template\) \{" \
+            "$indent    index_1(\"[join $axis {,  }]\");" \
+            "$indent    values(\"[join $early ,]\");" \
+            "$indent  \}" \
+            {*}[split $transition \n] \
+            "$indent\}"
+    }
+    set lines [linsert $lines [expr {$number + 1}] {*}$early_groups]
+}
+set fd [open $library w]
+puts -nonewline $fd [join $lines \n]
+close $fd
+puts "wrote $library with early arcs on [llength $arcs] outputs"
 
 # WRAPPER
 # A one-instance top over the block's ports, for the check of the view (handoff_check.tcl).
