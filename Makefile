@@ -137,6 +137,45 @@ kit-deck-cases: scripts/kit_deck.sh
 	if [ $$rc = 1 ]; then echo "kit-deck-cases: density failed on the kit cell, as it must"; \
 	else echo "kit-deck-cases: FAIL, density gave exit $$rc on the kit cell (expected 1)"; exit 1; fi
 
+# ECO ROUND EQUIVALENCE
+# Every routed repair round, and the finish that adds fill, must leave the logic as it found it.
+# Each database of the chain is proved equivalent to the one before it, through the base's
+# rounds and then from the base's final database through the revision's
+# (scripts/check_eco_rounds.py). The databases are not prerequisites, so that the check never
+# starts a flow stage. A missing one fails the check. ECO_ROUNDS_REVISION=0 leaves out the
+# revision's chain.
+.PHONY: check-eco-rounds check-eco-rounds-bad
+BASE_ROUNDS := 5_route 5_2_eco 5_3_eco 5_4_opens 5_5_eco 5_6_opens 5_7_detour 6_final
+REVISION_ROUNDS := 5_2_eco 5_4_opens 5_5_eco 5_6_opens 5_7_eco 5_8_opens 5_9_detour 6_final
+ECO_ROUNDS_REVISION ?= 1
+ROUND_CHECK := python3 scripts/check_eco_rounds.py --block $(BLOCK) --threads 2
+
+check-eco-rounds: scripts/check_eco_rounds.py scripts/check_eco_rounds.tcl
+	mkdir -p $(LOGS)
+	failed=0; \
+	$(ROUND_CHECK) --work $(BUILD)/eco_rounds $(BASE_ROUNDS:%=$(BUILD)/%.odb) 2>&1 \
+	    | tee $(LOGS)/check_eco_rounds.log || failed=1; \
+	if [ "$(ECO_ROUNDS_REVISION)" = 1 ]; then \
+	    mkdir -p $(ECO_BUILD)/logs; \
+	    $(ROUND_CHECK) --work $(ECO_BUILD)/eco_rounds $(BUILD)/6_final.odb $(REVISION_ROUNDS:%=$(ECO_BUILD)/%.odb) 2>&1 \
+	        | tee $(ECO_BUILD)/logs/check_eco_rounds.log || failed=1; \
+	fi; \
+	exit $$failed
+
+# The check must fail on a copy of the base's last round with one AND turned into an OR.
+BAD_ROUND_DB := $(BUILD)/bad_or_for_and.odb
+check-eco-rounds-bad: scripts/check_eco_rounds.py scripts/check_eco_rounds.tcl tests/cases/eco_rounds/or_for_and.tcl
+	mkdir -p $(LOGS)
+	SOURCE_DB=$(BUILD)/5_6_opens.odb BAD_DB=$(BAD_ROUND_DB) $(OPENROAD) tests/cases/eco_rounds/or_for_and.tcl \
+	    > $(LOGS)/bad_or_for_and.log 2>&1
+	if $(ROUND_CHECK) --work $(BUILD)/eco_rounds_bad $(BUILD)/5_6_opens.odb $(BAD_ROUND_DB) \
+	        > $(LOGS)/check_eco_rounds_bad.log 2>&1; then \
+	    echo "check_eco_rounds passed an OR in place of an AND"; exit 1; fi
+	cat $(LOGS)/check_eco_rounds_bad.log
+	grep -E "^FAIL $(BLOCK)/5_6_opens -> $(BLOCK)/bad_or_for_and: [0-9]+ of [0-9]+ compare points proved" \
+	    $(LOGS)/check_eco_rounds_bad.log
+	grep -E "is [01] before and [01] after" $(LOGS)/check_eco_rounds_bad.log
+
 # SIGN-OFF
 # Rebuilds every result from the checkout, then runs the sign-off command and the own checks,
 # and writes the hand-off views of both revisions.
@@ -165,8 +204,9 @@ signoff: $(BUILD)/6_final.gds
 	exit $$failed
 
 # The revision's own checks: its clock tree against the base's (frozen but for buffer sizes), the
-# tree's insertion, skew and port spread, and open nets.
-SIGNOFF_REVISION_CHECKS := check-frozen-tree check-clock-tree-revision check-opens-revision
+# tree's insertion, skew and port spread, open nets, and each routed round of both revisions proved
+# equivalent to the one before it.
+SIGNOFF_REVISION_CHECKS := check-frozen-tree check-clock-tree-revision check-opens-revision check-eco-rounds
 signoff-revision: $(ECO_BUILD)/6_final.gds
 	mkdir -p $(LOGS)
 	failed=0; \

@@ -175,11 +175,23 @@ $(eval $(call KEY_RULE,5_6_opens,5_5_eco_extract,,$(OPENS_FILES)))
 $(BUILD)/5_6_opens.odb: $(KEYS)/5_6_opens.key | $(BUILD)/5_5_eco.spef
 	$(call STAGE,5_6_opens,env OPENS_INPUT=$(BUILD)/5_5_eco.odb OPENS_SPEF_STEM=$(BUILD)/5_5_eco OPENS_OUTPUT=$@ $(OPENROAD) $(LIB_DIR)/reroute_opens.tcl)
 
+# DETOURED NETS
+# A net that is routed round the macros and so breaks the slew limit at its load gets a repeater
+# at the middle of its path (flow/lib/detour.tcl), on the third round's extracted routes.
+DETOUR_FILES := $(LIB_DIR)/detour.tcl $(LIB_DIR)/markers.tcl flow/$(BLOCK)/route.tcl $(SETUP) $(SDC)
+$(eval $(call KEY_RULE,5_6_opens_extract,5_6_opens,,$(EXTRACT_FILES)))
+$(BUILD)/5_6_opens.spef: $(KEYS)/5_6_opens_extract.key | $(BUILD)/5_6_opens.odb
+	$(call STAGE,5_6_opens_extract,env EXTRACT_DB=$(BUILD)/5_6_opens.odb EXTRACT_STEM=$(BUILD)/5_6_opens $(OPENROAD) $(LIB_DIR)/extract.tcl)
+
+$(eval $(call KEY_RULE,5_7_detour,5_6_opens_extract,,$(DETOUR_FILES)))
+$(BUILD)/5_7_detour.odb: $(KEYS)/5_7_detour.key | $(BUILD)/5_6_opens.spef
+	$(call STAGE,5_7_detour,env DETOUR_INPUT=$(BUILD)/5_6_opens.odb DETOUR_SPEF_STEM=$(BUILD)/5_6_opens DETOUR_OUTPUT=$@ $(OPENROAD) $(LIB_DIR)/detour.tcl)
+
 # FINAL DATABASE AND GDS
 # FINISH_FROM=5_route finishes without the routed repair, to judge a routed run alone;
-# FINISH_FROM=5_2_eco without its second round, 5_4_opens without its third. The stage key
-# names the database that the finish read.
-FINISH_FROM ?= 5_6_opens
+# FINISH_FROM=5_2_eco without its second round, 5_4_opens without its third, 5_6_opens without
+# the repeaters on detoured nets. The stage key names the database that the finish read.
+FINISH_FROM ?= 5_7_detour
 $(eval $(call KEY_RULE,6_finish,$(FINISH_FROM),,$(FINISH_FILES)))
 $(BUILD)/6_final.odb: $(KEYS)/6_finish.key | $(BUILD)/$(FINISH_FROM).odb
 	$(call STAGE,6_finish,env FINISH_DB=$(BUILD)/$(FINISH_FROM).odb $(OPENROAD) $(LIB_DIR)/finish.tcl)
@@ -257,9 +269,17 @@ $(eval $(call ECO_KEY_RULE,5_8_opens,$(ECO_KEYS)/5_7_eco_extract.key,$(ECO_ENV),
 $(ECO_BUILD)/5_8_opens.odb: $(ECO_KEYS)/5_8_opens.key | $(ECO_BUILD)/5_7_eco.spef
 	$(call ECO_STAGE,5_8_opens,env $(ECO_ENV) OPENS_INPUT=$(ECO_BUILD)/5_7_eco.odb OPENS_SPEF_STEM=$(ECO_BUILD)/5_7_eco OPENS_OUTPUT=$@ $(OPENROAD) $(LIB_DIR)/reroute_opens.tcl)
 
-$(eval $(call ECO_KEY_RULE,6_finish,$(ECO_KEYS)/5_8_opens.key,$(ECO_ENV),$(FINISH_FILES)))
-$(ECO_BUILD)/6_final.odb: $(ECO_KEYS)/6_finish.key | $(ECO_BUILD)/5_8_opens.odb
-	$(call ECO_STAGE,6_finish,env $(ECO_ENV) FINISH_DB=$(ECO_BUILD)/5_8_opens.odb $(OPENROAD) $(LIB_DIR)/finish.tcl)
+$(eval $(call ECO_KEY_RULE,5_8_opens_extract,$(ECO_KEYS)/5_8_opens.key,$(ECO_ENV),$(EXTRACT_FILES)))
+$(ECO_BUILD)/5_8_opens.spef: $(ECO_KEYS)/5_8_opens_extract.key | $(ECO_BUILD)/5_8_opens.odb
+	$(call ECO_STAGE,5_8_opens_extract,env $(ECO_ENV) EXTRACT_DB=$(ECO_BUILD)/5_8_opens.odb EXTRACT_STEM=$(ECO_BUILD)/5_8_opens $(OPENROAD) $(LIB_DIR)/extract.tcl)
+
+$(eval $(call ECO_KEY_RULE,5_9_detour,$(ECO_KEYS)/5_8_opens_extract.key,$(ECO_ENV),$(DETOUR_FILES)))
+$(ECO_BUILD)/5_9_detour.odb: $(ECO_KEYS)/5_9_detour.key | $(ECO_BUILD)/5_8_opens.spef
+	$(call ECO_STAGE,5_9_detour,env $(ECO_ENV) DETOUR_INPUT=$(ECO_BUILD)/5_8_opens.odb DETOUR_SPEF_STEM=$(ECO_BUILD)/5_8_opens DETOUR_OUTPUT=$@ $(OPENROAD) $(LIB_DIR)/detour.tcl)
+
+$(eval $(call ECO_KEY_RULE,6_finish,$(ECO_KEYS)/5_9_detour.key,$(ECO_ENV),$(FINISH_FILES)))
+$(ECO_BUILD)/6_final.odb: $(ECO_KEYS)/6_finish.key | $(ECO_BUILD)/5_9_detour.odb
+	$(call ECO_STAGE,6_finish,env $(ECO_ENV) FINISH_DB=$(ECO_BUILD)/5_9_detour.odb $(OPENROAD) $(LIB_DIR)/finish.tcl)
 
 $(eval $(call ECO_KEY_RULE,6_gds,$(ECO_KEYS)/6_finish.key,$(ECO_ENV),$(GDS_FILES)))
 $(ECO_BUILD)/6_final.gds: $(ECO_KEYS)/6_gds.key | $(ECO_BUILD)/6_final.odb
@@ -273,11 +293,13 @@ BASE_STAGES := 1_synth:1_synth.v 2_1_floorplan:2_1_floorplan.odb 2_2_pdn:2_floor
 	5_route_extract:5_route.spef 5_2_eco:5_2_eco.odb 5_2_eco_extract:5_2_eco.spef \
 	5_3_eco:5_3_eco.odb 5_3_eco_extract:5_3_eco.spef 5_4_opens:5_4_opens.odb \
 	5_4_opens_extract:5_4_opens.spef 5_5_eco:5_5_eco.odb 5_5_eco_extract:5_5_eco.spef \
-	5_6_opens:5_6_opens.odb 6_finish:6_final.odb 6_gds:6_final.gds
+	5_6_opens:5_6_opens.odb 5_6_opens_extract:5_6_opens.spef 5_7_detour:5_7_detour.odb \
+	6_finish:6_final.odb 6_gds:6_final.gds
 REVISION_STAGES := 5_2_eco:5_2_eco.odb 5_2_eco_extract:5_2_eco.spef 5_4_opens:5_4_opens.odb \
 	5_4_opens_extract:5_4_opens.spef 5_5_eco:5_5_eco.odb 5_5_eco_extract:5_5_eco.spef \
 	5_6_opens:5_6_opens.odb 5_6_opens_extract:5_6_opens.spef 5_7_eco:5_7_eco.odb \
-	5_7_eco_extract:5_7_eco.spef 5_8_opens:5_8_opens.odb 6_finish:6_final.odb 6_gds:6_final.gds
+	5_7_eco_extract:5_7_eco.spef 5_8_opens:5_8_opens.odb 5_8_opens_extract:5_8_opens.spef \
+	5_9_detour:5_9_detour.odb 6_finish:6_final.odb 6_gds:6_final.gds
 .PHONY: stage-status
 stage-status: $(foreach s,$(BASE_STAGES),$(KEYS)/$(firstword $(subst :, ,$(s))).key) \
 		$(foreach s,$(REVISION_STAGES),$(ECO_KEYS)/$(firstword $(subst :, ,$(s))).key)
