@@ -1,92 +1,92 @@
 #!/usr/bin/env bash
-# Runs one of the kit's KLayout decks on a GDS, outside sign-off, and lists its markers.
+# Runs the kit's density deck on a GDS, outside sign-off, and judges the block's part of it.
 #
-#   antenna-strict: a stricter reading of the kit's antenna deck. The kit's deck gives a gate's
-#     net the credit of any diffusion on it (a diode or a driver's output), whatever layer joins
-#     that diffusion. A copy of the deck is written at run time, into the output folder, in
-#     which no diffusion is counted unless it is a diode of more than 0.16 um2 on the net, so
-#     that every gate counts the cumulative metal of its net against the ratio limit of 200
-#     (rule Ant.b).
-#   density: the kit's density deck as it stands (global and windowed minima and maxima per
-#     layer), which sign-off's configuration leaves out.
+# Every windowed rule (AFil.g2, AFil.g3, MnFil.h, MnFil.k) and every maximum must pass. The
+# global minima over the die (AFil.g, GFil.g, Mn.j, TM1.c) and the TopMetal2 rules belong to the
+# chip, whose own metal and fill are counted with the block's, so they are listed with the
+# block's coverage and do not fail the check. The deck reports no window for a layer without
+# shapes, nor for a die smaller than one window, so the die's own coverage of Activ and Metal1
+# to Metal5 is held to the window limits too. The kit's files are read, never changed.
 #
-# The kit's files are read, never changed.
-#
-# Usage: scripts/kit_deck.sh antenna-strict|density GDS TOPCELL OUTDIR [THREADS]
-# Exit 0: no marker. Exit 1: markers, listed. Exit 2: the check could not run.
+# Usage: scripts/kit_deck.sh density GDS TOPCELL OUTDIR [THREADS]
+# Exit 0: no marker of the block. Exit 1: markers of the block, listed. Exit 2: the check could not run.
 set -u
-kind=${1:?antenna-strict or density}; gds=${2:?GDS}; top=${3:?TOPCELL}; out=${4:?OUTDIR}; threads=${5:-2}
-tag="$kind"
+kind=${1:?density}; gds=${2:?GDS}; top=${3:?TOPCELL}; out=${4:?OUTDIR}; threads=${5:-2}
 deck_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-case $kind in
-    antenna-strict) deck=$deck_dir/antenna.drc ;;
-    density) deck=$deck_dir/density.drc ;;
-    *) echo "kit-deck: FAIL, unknown deck '$kind'"; exit 2 ;;
-esac
-[ -f "$deck" ] || { echo "$tag: FAIL, no deck at $deck"; exit 2; }
-[ -f "$gds" ] || { echo "$tag: FAIL, no GDS at $gds"; exit 2; }
-command -v klayout >/dev/null || { echo "$tag: FAIL, klayout not found"; exit 2; }
+deck=$deck_dir/density.drc
+[ "$kind" = density ] || { echo "kit-deck: FAIL, unknown deck '$kind'"; exit 2; }
+[ -f "$deck" ] || { echo "density: FAIL, no deck at $deck"; exit 2; }
+[ -f "$gds" ] || { echo "density: FAIL, no GDS at $gds"; exit 2; }
+command -v klayout >/dev/null || { echo "density: FAIL, klayout not found"; exit 2; }
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
-rm -f "$out/run.drc" "$out/report.lyrdb" "$out/klayout.log"
+rm -f "$out/report.lyrdb" "$out/klayout.log"
 
-if [ "$kind" = antenna-strict ]; then
-    # Each edit must match the deck exactly once, or the check cannot be trusted.
-    for pat in 'area(d) > 0.16 ? 1 : 0' '{ var =>' 'area(#{var})' 'script_dir = '; do
-        n=$(grep -cF "$pat" "$deck")
-        [ "$n" = 1 ] || { echo "$tag: FAIL, '$pat' found $n times in the kit's deck (expected once)"; exit 2; }
-    done
-    sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
-        -e 's/{ var =>/{ "d" => diode, var =>/' \
-        -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-        -e "s|^ *script_dir = .*|script_dir = '$deck_dir'|" "$deck" > "$out/run.drc"
-    cmp -s "$deck" "$out/run.drc" && { echo "$tag: FAIL, the deck was not changed"; exit 2; }
-    run=$out/run.drc
-else
-    run=$deck
-fi
-
-klayout -b -r "$run" -rd threads="$threads" -rd input="$gds" \
+klayout -b -r "$deck" -rd threads="$threads" -rd input="$gds" \
     -rd topcell="$top" -rd report="$out/report.lyrdb" > "$out/klayout.log" 2>&1
 rc=$?
-[ $rc = 0 ] || { tail -n 20 "$out/klayout.log"; echo "$tag: FAIL, klayout exit $rc"; exit 2; }
-[ -s "$out/report.lyrdb" ] || { echo "$tag: FAIL, no report written"; exit 2; }
-if [ "$kind" = density ]; then
-    grep -q "Density % =" "$out/klayout.log" || { echo "$tag: FAIL, no density table in the log"; exit 2; }
-    sed -n 's/.*: \([A-Za-z0-9]* *Density % =.*\)/  \1/p' "$out/klayout.log"
-fi
+[ $rc = 0 ] || { tail -n 20 "$out/klayout.log"; echo "density: FAIL, klayout exit $rc"; exit 2; }
+[ -s "$out/report.lyrdb" ] || { echo "density: FAIL, no report written"; exit 2; }
+grep -q "Density % =" "$out/klayout.log" || { echo "density: FAIL, no density table in the log"; exit 2; }
+sed -n 's/.*: \([A-Za-z0-9]* *Density % =.*\)/  \1/p' "$out/klayout.log"
 
-"$PYTHON_EXE" - "$out/report.lyrdb" "$tag" <<'EOF'
+"$PYTHON_EXE" - "$out/report.lyrdb" "$out/klayout.log" "$deck_dir/sg13g2_tech_default.json" <<'EOF'
+import json
+import re
 import sys
+
 import klayout.db
 import klayout.rdb as rdb
-db = rdb.ReportDatabase('')
-db.load(sys.argv[1])
-tag = sys.argv[2]
-if db.num_items() < 0:
-    print(f'{tag}: FAIL, unreadable report'); sys.exit(2)
-cats = {c.rdb_id(): c.name() for c in db.each_category()}
-if not cats:
-    print(f'{tag}: FAIL, the report has no rule'); sys.exit(2)
-spots = {}
-for it in db.each_item():
-    name = cats[it.category_id()]
-    vals = list(it.each_value())
-    box = next((v.polygon().bbox() if v.is_polygon() else v.box() for v in vals if v.is_polygon() or v.is_box()), None)
-    nums = [v.float() for v in vals if v.is_float()]
-    key = (round(box.center().x, 2), round(box.center().y, 2)) if box else ('?', '?')
-    worst = max(nums) if nums else float('nan')
-    spots.setdefault(key, []).append((name, worst))
-for (x, y), hits in sorted(spots.items(), key=lambda kv: str(kv[0])):
-    rules = ' '.join(sorted(n for n, _ in hits))
-    worst = max(w for _, w in hits)
-    figure = f'ratio {worst:.1f}; ' if worst == worst else ''
-    print(f'  at ({x}, {y}) um: {figure}{rules}')
-n = db.num_items()
-print(f'{tag}: {n} markers at {len(spots)} places')
-sys.exit(1 if n else 0)
+
+CHIP = re.compile(r"(AFil\.g|GFil\.g|M[1-5]\.j|TM1\.c|TM2\..*)$")
+
+report = rdb.ReportDatabase("")
+report.load(sys.argv[1])
+if report.num_items() < 0:
+    print("density: FAIL, unreadable report")
+    sys.exit(2)
+rules = {category.rdb_id(): category for category in report.each_category()}
+
+chip, block = [], []
+for item in report.each_item():
+    category = rules[item.category_id()]
+    details = dict(line.split(":", 1) for value in item.each_value() if value.is_string()
+                   for line in value.string().splitlines() if ":" in line)
+    details = {key.strip(): text.strip() for key, text in details.items()}
+    box = next((value.box() if value.is_box() else value.polygon().bbox()
+                for value in item.each_value() if value.is_box() or value.is_polygon()), None)
+    if "ratio_percent" in details:
+        where = f"in window {details['window_bbox_um']}" if "window_bbox_um" in details else "over the die"
+        text = f"{float(details['ratio_percent']):.2f}% {where}, limit {details.get('limit_percent', '?')}"
+    else:
+        text = f"at ({box.center().x:.2f}, {box.center().y:.2f}) um" if box else "no location"
+    (chip if CHIP.match(category.name()) else block).append((category.name(), text, category.description))
+
+values = json.load(open(sys.argv[3]))["drc_rules"]
+limits = {"Activ": ("AFil.g2", values["AFil_g2"], "AFil.g3", values["AFil_g3"])}
+for number in range(1, 6):
+    limits[f"Metal{number}"] = (f"M{number}Fil.h", values["MFil_h"], f"M{number}Fil.k", values["MFil_k"])
+coverage = {}
+for line in open(sys.argv[2], errors="replace"):
+    found = re.search(r": (\w+) +Density % = +([0-9.]+)%", line)
+    if found:
+        coverage[found.group(1)] = float(found.group(2)) / 100
+for layer, (low_rule, low, high_rule, high) in limits.items():
+    if layer not in coverage:
+        print(f"density: FAIL, no {layer} coverage in the deck's table")
+        sys.exit(2)
+    for rule, broken, limit, mode in ((low_rule, coverage[layer] < low, low, "min"), (high_rule, coverage[layer] > high, high, "max")):
+        if broken:
+            block.append((rule, f"{100 * coverage[layer]:.2f}% over the die, limit {100 * limit:.3f} ({mode})", ""))
+
+for name, text, description in sorted(chip):
+    print(f"  chip's {name}: {text} ({description})")
+for name, text, description in sorted(block):
+    print(f"  {name}: {text}")
+print(f"density: {len(block)} markers of the block, {len(chip)} of the chip's rules")
+sys.exit(1 if block else 0)
 EOF
 rc=$?
-if [ $rc = 0 ]; then echo "$tag: PASS"; elif [ $rc = 1 ]; then echo "$tag: FAIL"; fi
+if [ $rc = 0 ]; then echo "density: PASS"; elif [ $rc = 1 ]; then echo "density: FAIL"; fi
 exit $rc

@@ -21,6 +21,8 @@ dict for {layer adjustment} $route_layer_adjustments {
 }
 read_corner_spefs $::env(DETOUR_SPEF_STEM)
 set detour_repeater sg13g2_buf_8
+# New names start with a letter, as Verilog needs (detour57_repeater_0 for stage 5_7_detour).
+set detour_prefix detour[join [lrange [split $stage_name _] 0 1] ""]
 set detour_min_extra 300.0 ;# um of global-route path beyond the pins' span
 
 # SLEW VIOLATIONS ON ROUTED NETS
@@ -158,10 +160,10 @@ dict for {name slack} $violators {
         puts $fd [format "  %s (%s ns): routed %.0f um beyond its span, not a detour, left" $name $slack $extra]
         continue
     }
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $detour_repeater] ${stage_name}_repeater_$count]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $detour_repeater] ${detour_prefix}_repeater_$count]
     $repeater setLocation [expr {round($x)}] [expr {round($y)}]
     $repeater setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${stage_name}_net_$count]
+    set output [odb::dbNet_create $block ${detour_prefix}_net_$count]
     $load disconnect
     [$repeater findITerm A] connect $net
     [$repeater findITerm X] connect $output

@@ -271,8 +271,6 @@ make check-reset-structure     # no macro input or output port driven by a flop 
 make signoff-function          # signoff: lock, design, bench, coverage, mutants
 make density                   # the kit's density deck on both final GDS, outside sign-off
                                # (a listed miss); make kit-deck-cases tests it on a kit cell
-bash scripts/fill_trial.sh build/avm_bank 0.45 build/fill_trial 0.5:0.6
-                               # fill trial: the final DEF streamed again with other fill on Metal2-4
 IMAGE_DB=build/avm_bank/6_final.odb UNIT_MAP=build/avm_bank/reports/units.txt \
     openroad -threads 4 -no_init -exit flow/lib/unit_map.tcl
 $PYTHON_EXE flow/lib/unit_image.py build/avm_bank/reports/units.txt runs/r31_units.png 1200
