@@ -5,20 +5,20 @@ avm_bank,bench_step96_channels,96
 avm_bank,bench_step96_cycles,612
 avm_bank,bench_step_channels,92
 avm_bank,bench_step_cycles,588
-avm_bank,cell_area_um2,1.17522e+06
+avm_bank,cell_area_um2,1.17624e+06
 avm_bank,core_area_um2,3.64885e+06
 avm_bank,die_area_um2,3.81996e+06
 avm_bank,excepted_endpoints,1778
 avm_bank,exceptions,21
-avm_bank,hold_slack_ns,0.044471
+avm_bank,hold_slack_ns,0.012701
 avm_bank,max_delays_ns,8
 avm_bank,multicycles,5
 avm_bank,period_ns,8.333
-avm_bank,power_mw,30.3203
-avm_bank,setup_slack_ns,0.205382
+avm_bank,power_mw,30.3189
+avm_bank,setup_slack_ns,0.013697
 avm_bank,synth_cells,49726
 avm_bank,timed_endpoints,29760
-avm_bank,wire_length_um,5.61614e+06
+avm_bank,wire_length_um,5.60917e+06
 avm_bank_eco,bench_drain96_cycles,42
 avm_bank_eco,bench_drain_cycles,42
 avm_bank_eco,bench_step96_channels,96
