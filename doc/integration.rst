@@ -135,9 +135,25 @@ Clocks
 
 ``clk`` is the first pin of the south edge, 26.88 um from the southwest corner,
 and 35 um of wire lead it to the first trunk buffer. The chip's clock from its pad
-must enter there. ``pclk`` is the third south pin (52.80 um). It has no buffer
+must enter there. ``pclk`` is the third south pin (52.80 um). In release 1.0 it has no buffer
 at the pin: 2.06 mm of wire run to the root of its tree near the block's
-centre, which the chip's driver sees as 0.26 pF at slow.
+centre, which the chip's driver sees as 0.26 pF at slow. From run R32 on, the
+flow puts one ``sg13g2_buf_16`` at each clock pin, 30.1 um from it, so that the
+chip's driver sees one gate's input on both pins and the block owns its trees'
+slew; the clock-tree check fails a clock port without it.
+
+.. list-table:: Clock pin capacitance in the Liberty views, pF (slow / typ / fast)
+   :header-rows: 1
+
+   * - pin
+     - release 1.0 (R31)
+     - R32
+   * - ``clk``
+     - 0.0192 / 0.0200 / 0.0210
+     - 0.0192 / 0.0200 / 0.0210
+   * - ``pclk``
+     - 0.2644 / 0.2390 / 0.2138
+     - 0.0194 / 0.0202 / 0.0211
 
 The insertion delay from each clock pin to the register and SRAM clock pins was
 measured on the extracted routes without derates, from an ideal edge at the
@@ -169,8 +185,7 @@ budgets refer to.
      - 0.609 / 0.668 / 0.853
      - 0.456 / 0.500 / 0.646
 
-The clock pin capacitance in the views is 0.019 to 0.021 pF for ``clk`` and
-0.21 to 0.26 pF for ``pclk``. For balancing, the chip treats ``clk`` as a sink
+For balancing, the chip treats ``clk`` as a sink
 whose own delay is the mean above at each corner. The port registers lie within
 0.221 ns (``clk``) and 0.239 ns (``pclk``) of that mean at slow (S13).
 
@@ -282,9 +297,11 @@ chip-level hold margin at these ports therefore rests on:
 - the Liberty hold arcs, which are scalars without OCV, so the chip applies its
   own derates.
 
-On the outputs the chip's hold rests on the block's earliest clock-to-output,
-which the views give 5 to 24 ps late (see below), so the chip keeps that much
-more hold margin at its capturing registers than the views show.
+On the outputs the chip's hold rests on the block's earliest clock-to-output.
+Release 1.0's views give it 5 to 48 ps late (see below), so with those views
+the chip keeps that much more hold margin at its capturing registers than the
+views show. The views of the flow from R32 on carry early arcs that are never
+later than the block.
 
 Liberty views against the block
 -------------------------------
@@ -354,9 +371,27 @@ top and timed from propagated clocks at its pins.
   block's STA sees that wire's resistance.
 - A view carries no derate. The last column is the block with the SDC's 5% OCV,
   as signed off, so the chip applies its own derates to the views.
-- The view holds one clock-to-output table per output. Its earliest arrival is
-  the other edge of the latest path, 5 to 24 ps later than the block's
-  earliest path, so a chip hold check on these outputs is that much optimistic.
+- In release 1.0 the view holds one clock-to-output table per output. Its
+  earliest arrival is the other edge of the latest path, later than the
+  block's earliest path, so a chip hold check on these outputs is optimistic.
+  Compared on all 388 output transitions of R31's views at 0.020 pF, every one
+  was over 1 ps late, by up to 48.1 ps at slow, 31.3 ps at typ and 20.3 ps at
+  fast (``scan_out[4]``).
+
+From R32 on, ``flow/lib/handoff_timing.tcl`` adds an early clock-to-output arc
+(a second ``rising_edge`` arc of one transition) to every output transition.
+Its table is measured on the block at every load point of the tool's own
+table and midway between them, with the SPEF read again at each load, then
+lowered to cover the bend between points and by a further 6 ps, and never put
+above the tool's arc. The view check (``flow/lib/handoff_check.tcl``) compares
+the earliest arrival of every output transition with the block's, without
+derates, and fails at more than 1 ps late; ``make check-handoff-views-bad``
+raises one pin's early arcs by 10 ps and must see it fail. On R31's databases
+the early arcs came out 1.9 to 5.7 ps earlier than the block with a 2 ps
+margin, and sampled at quarter points up to 0.84 pF they were at most 2.9 ps
+late above 0.6 pF, which the 6 ps margin covers. The early arcs and the check
+use the block without derates, as the rest of the view does, so the chip's
+derates apply to them.
 - The views of R28 and of R30's revision gave the same differences to 1 ps.
   The revision's figures differ from R27's
   by at most 8 ps at these ports (``apb_psel`` hold and ``apb_pready``).
@@ -445,65 +480,122 @@ the margins at the inputs above come from ``avm_bank_antenna.txt``.
 Metal density
 -------------
 
-The GDS carries the block's own fill on every layer from Activ to TopMetal1,
-kept 1 um from every wire and 1.1 um from every cell's layout
-(``flow/lib/gds.py``). The kit's density deck, which sign-off's configuration
-does not run, was run on R31's final GDS of both revisions (``make density``)
-and gives the same figures for both:
+The GDS carries the block's own fill on every layer from Activ to TopMetal1 on
+the kit's filler purpose (``flow/lib/gds.py``). From R32 on, Metal1 to Metal4
+fill is cut from the free region to the kit's filler rules: pieces 1.0 to
+5.0 um wide and 0.42 um apart, 0.6 um from every wire (the rule allows
+0.42 um), none over the SRAMs, which hold their own density, and 3.5 um boxes
+where the free area is wide open, since filling those at the limits takes
+Metal4 near its 60% maximum. Metal5 and TopMetal1 keep squares between their
+straps, 1 um from the wires. Sign-off's drc ran the kit's main deck and extra
+rules, filler rules included, on this fill at 0.42 um clearance on both
+revisions of R31 and found no marker, and it runs on every build's GDS.
 
-.. list-table::
+``make density`` runs the kit's density deck, which sign-off's configuration
+does not run, on both final GDS files. It fails on any windowed rule (800 um
+windows for the metals) and on any maximum, and lists the global minima and
+the TopMetal2 rules, which the chip sums over its whole die, as the chip's.
+
+.. list-table:: Coverage over the block, the kit's deck
    :header-rows: 1
 
    * - layer
-     - global density
      - kit's range
-     - markers of the windowed rules (800 um windows for the metals)
+     - release 1.0 (R31)
+     - R32 base
    * - Activ
-     - 36.2%
      - 35 to 55%
-     - none
-   * - GatPoly
-     - 21.2%
-     - at least 15%
-     - none
-   * - Metal1
-     - 35.1%
-     - 35 to 60%
-     - none
-   * - Metal2
-     - 26.8%
-     - 35 to 60%
-     - 5 (under 25%), along the south half
-   * - Metal3
-     - 30.7%
-     - 35 to 60%
-     - 3
-   * - Metal4
-     - 33.2%
-     - 35 to 60%
-     - 2
-   * - Metal5
      - 36.2%
+     - 36.2%
+   * - GatPoly
+     - at least 15%
+     - 21.2%
+     - 21.2%
+   * - Metal1
      - 35 to 60%
-     - none
+     - 35.1%
+     - 45.6%
+   * - Metal2
+     - 35 to 60%
+     - 26.8%, 5 windows under 25%
+     - 35.7%, no window under 25%
+   * - Metal3
+     - 35 to 60%
+     - 30.7%, 3 windows under 25%
+     - 37.9%, no window under 25%
+   * - Metal4
+     - 35 to 60%
+     - 33.2%, 2 windows under 25%
+     - 47.2%, no window under 25%
+   * - Metal5
+     - 35 to 60%
+     - 36.2%
+     - 36.2%
    * - TopMetal1
+     - 25 to 70%
      - 47.1%
-     - 25 to 70%
-     - none
+     - 47.1%
    * - TopMetal2
-     - 0%
      - 25 to 70%
-     - no shapes drawn
+     - 0%, no shapes drawn
+     - 0%, no shapes drawn
 
-Metal2 to Metal4 miss the kit's minima, globally and in the windows over the
-logic, and the block draws no TopMetal2, the layer of the chip's grid. The chip
-cannot add fill inside the block's outline on Metal2 to Metal4, so these
-layers fail the chip's density check over the block unless the block's fill
-comes closer to its wires and the lower metals get more room. Fill trials
-outside the flow, 0.45 um from the wires with squares down to 0.5 um or strips
-of 0.3 um, reached 36.7% on Metal4 but only 30.7% on Metal2 and 33.5% on
-Metal3 (run record of R31); a next block build must find the rest and judge the fill on its
-extraction.
+In release 1.0 the windows over the logic, along the south half, fail the
+kit's 25% minimum on Metal2 to Metal4, so a chip with that release inside
+cannot pass its density check over the block. From R32 on every window of the
+block passes, and the block brings Metal1 to Metal5 above the kit's global
+35% on its own area. TopMetal2 is the layer of the chip's grid, and the chip
+fills it.
+
+Fill and timing
+~~~~~~~~~~~~~~~
+
+Sign-off's extraction reads the database, which holds no fill, and OpenRCX
+does not see fill shapes (``dbFill``) at all: 86 fill boxes beside three nets
+of a scratch copy of R31's base changed no net's capacitance. So every
+sign-off figure is without fill. ``make fill-timing`` gives the fill's effect
+from a side run: it adds the GDS's fill to a scratch database as grounded
+metal (special wires of ``VSS``, cut into strips along each layer's direction,
+since OpenRCX couples a wire only to shapes that run its way), extracts it and
+times it against the same extraction without fill. Grounded fill is an upper
+bound: the real fill floats, and OpenRCX cannot extract floating metal.
+
+.. list-table:: Fill as grounded metal, functional mode, worst slack without and with fill, ns
+   :header-rows: 1
+
+   * - build, fill
+     - slow setup
+     - slow hold
+     - fast setup
+     - fast hold
+     - net capacitance added
+   * - R31 base, fill at 0.42 um
+     - 0.205 / 0.085
+     - 0.136 / 0.138
+     - 3.252 / 3.233
+     - 0.052 / 0.050
+     - 8.3%
+   * - R31 revision at 8.0 ns, fill at 0.42 um
+     - 0.046 / -0.181
+     - 0.128 / 0.131
+     - 2.915 / 2.897
+     - 0.052 / 0.050
+     - 8.3%
+   * - R32 base, fill at 0.6 um (as built)
+     - 0.014 / -0.030
+     - 0.128 / 0.133
+     - 3.238 / 3.225
+     - 0.050 / 0.050
+     - 6.5%
+
+On R32's base the worst setup path (``gen_lane[6].ctl_out_shift[2]`` to
+``u_inj_beta.b_din[15]``) gains 20.7 fF over its 46 nets and reads -0.030 ns
+with fill; the next ones keep +0.042 ns and more. Release 1.0's own fill (squares
+1 um from the wires) cost 0.034 ns on R31's base and 0.071 ns on its revision
+by the same bound. Hold moves by a few picoseconds either way. So under the
+grounded bound the base's setup margin does not cover the fill; the real,
+floating fill couples less, by an amount that no tool here extracts. The bound
+is the figure the chip team should hold the block's setup margin against.
 
 Resets
 ------
@@ -585,9 +677,19 @@ netlist. No check compares the two final netlists directly, and the frozen
 check of S21 compares their structure only (no logic change other than sizing
 and buffering). The comparison with the RTL is not a full proof, because the
 lane multiplier products rest on random cycles. Sign-off judges only the final
-database of each revision, so the databases between the three ECO rounds are
-not compared with anything. The requirement that each ECO round be proved
-equivalent to the frozen RTL is therefore not met.
+database of each revision. From R32 on, ``make check-eco-rounds`` proves each
+routed round of both revisions equivalent to the one before it, from the
+base's ``5_route`` through its ``6_final`` and on through the revision's
+rounds to its ``6_final``. It models each netlist's gates from the kit's
+Liberty, cuts every register, clock gate and SRAM, matches them by name (a
+register may change only its drive strength) and proves every cut input
+(31,088 compare points, scan logic included, no constant set) by a miter that
+ABC sweeps to zero. On R31 all 13 pairs passed; on R32's base all seven
+passed; a netlist with one AND turned into an OR fails it. With sign-off's
+proof of each final netlist against the synthesized netlist, this ties every
+round to the synthesized netlist. The requirement that each ECO round be
+proved equivalent to the frozen RTL is still not met as a proof, because the
+comparison with the RTL leaves the 272 lane product points to random cycles.
 
 Known weaknesses
 ----------------
@@ -597,15 +699,27 @@ Known weaknesses
 - The fast views use the SRAMs' -55 C view, not -40 C.
 - Hold margins at the fast corner are small: +0.044 ns in shift at
   ``scan_out[7]`` and +0.052 ns in func at a macro data input (S13).
-- The Liberty views carry no OCV, no dependence on input slew in their setup and
-  hold arcs, and only the latest clock-to-output per output.
-- ``pclk`` has 0.26 pF and 2.06 mm of wire behind its pin and needs a strong
-  driver, since the views do not model the slew there.
+- The Liberty views carry no OCV and no dependence on input slew in their
+  setup and hold arcs. Release 1.0's views have only the latest
+  clock-to-output per output, up to 48.1 ps optimistic for chip hold; the
+  early arcs of the flow from R32 on are checked at 0.020 pF only.
+- In release 1.0 ``pclk`` has 0.26 pF and 2.06 mm of wire behind its pin and
+  needs a strong driver, since the views do not model the slew there. From R32
+  on a buffer stands at the pin (0.019 to 0.021 pF).
 - 119 inputs have no diode inside, and several already use most of their
   antenna ratio within the block.
 - Equivalence with the RTL is not a full proof: 272 of 19,769 compare points,
-  the lane multiplier products, rest on random cycles (S20, S21), and the
-  databases between ECO rounds are not compared (Equivalence).
-- Metal2 to Metal4 are under the kit's density minima (Metal density).
+  the lane multiplier products, rest on random cycles (S20, S21). The rounds
+  are proved against each other from R32 on, with registers matched by name
+  (Equivalence).
+- Release 1.0's Metal2 to Metal4 are under the kit's density minima in ten
+  windows; the fill from R32 on passes every window, but its load on the wires
+  is known only as a grounded bound, which takes R32's base to -0.030 ns
+  (Metal density).
+- Nets into the SRAM pin channels can be routed over the macros, 1.1 to
+  1.6 mm beyond their span, because the channels' mouths are full; from R32
+  on a repeater is added where one breaks the slew limit.
+- The 125 MHz revision built on R32's base misses setup by 0.138 ns, so no
+  release carries the changes after release 1.0 yet.
 - Shift-mode paths between the registers of the two clocks are bounded rather
   than hold-timed, with the reason in the shift constraints.

@@ -84,6 +84,10 @@ folder, both held to the recorded figures; S22 and S23 are ``signoff run
 --release`` on R31's databases of the base and of the revision. See the run
 record of R31.
 
+S24 and S25 are sign-off runs on the base of run R32 (built after release 1.0
+from the clock tree on, in a copy of R31's folder), before and after its
+detour stage; S26 is sign-off on R32's revision. See the run record of R32.
+
 The target ``make antenna-strict``, whose results the run record of R31 gives,
 was removed later. It ran the kit's antenna deck with the diffusion credit
 edited out. That is not a rule of the process, so its markers do not judge the
@@ -737,6 +741,56 @@ and detailed routing run.
      - 0
      - 1,175,639
      - r31_release.rst
+   * - S24
+     - dcada62
+     - sign-off of R32's base before the detour stage: SIGNOFF FAIL, 28 passed; electrical (three SRAM data inputs over the slew limit, worst 0.718 ns of 0.595) and record (setup moved from the recorded +0.205 ns)
+     - +0.014
+     - 0
+     - +0.013
+     -
+     - 0
+     - 1,176,172
+     - r32_clock_pin_fill_views.rst
+   * - R32
+     - dcada62 to ea2140c
+     - base from the clock tree on, in a copy of R31's folder: buffer at the pclk pin, detour repeaters, fill to the kit's filler rules, early output arcs
+     - +0.014
+     - 0
+     - +0.050
+     - 0
+     - 0 (router)
+     - 1,176,243
+     - r32_clock_pin_fill_views.rst
+   * - S25
+     - ea2140c
+     - sign-off of R32's base, recorded: SIGNOFF PASS, 29 passed; own checks, round equivalence (7 pairs), density and hand-off views passed
+     - +0.014
+     - 0
+     - +0.013
+     -
+     - 0
+     - 1,176,243
+     - r32_clock_pin_fill_views.rst
+   * - R32
+     - ea2140c
+     - 125 MHz revision on R32's base, three rounds and the detour stage
+     - -0.138
+     - -0.290
+     - +0.052
+     -
+     - 0 (router)
+     -
+     - r32_clock_pin_fill_views.rst
+   * - C20
+     - ea2140c
+     - CI from a fresh clone with an empty HOME, with the clock-pin, detour, fill, view and round-equivalence changes
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21 passed, 0 failed, 10 minutes
    * - C17
      - 423c53e
      - CI from a fresh clone with an empty HOME, after the release records, with the kit-deck cases

@@ -66,11 +66,41 @@ rm -rf build && mkdir build
 make signoff THREADS=8
 ```
 
+## After release 1.0: run R32
+
+R32 builds what the chip's integration run reads from the block, on top of
+release 1.0, from the clock tree on (in a copy of R31's folder, at 8 threads;
+run record `runs/r32_clock_pin_fill_views.rst`). It is not a clean build and
+not a release:
+
+| change | R31 (release 1.0) | R32 |
+|---|---|---|
+| buffer at every clock pin | `pclk` pin 0.2644 / 0.2390 / 0.2138 pF (slow / typ / fast) | 0.0194 / 0.0202 / 0.0211 pF; `clk` 0.0192 / 0.0200 / 0.0210 pF in both |
+| fill to the kit's filler rules | ten 800 um windows under 25% (Metal2 to Metal4) | base: every window passes, Metal2 35.7%, Metal3 37.9%, Metal4 47.2% |
+| early clock-to-output arcs | views up to 48.1 ps later than the block (all 388 output transitions) | base views 5.9 to 8.9 ps earlier than the block on all 388, at every corner |
+| repeaters on detoured nets | none needed by chance | three SRAM data inputs at up to 0.718 ns slew (limit 0.595) given one each |
+| each routed round proved equal to the one before | not checked | base chain: 7 of 7 pairs, 31,088 points each |
+| base at sign-off | S20 SIGNOFF PASS: setup +0.205, hold +0.044 ns | S25 SIGNOFF PASS (29 checks, figures recorded anew): setup +0.014 ns at slow, hold +0.013 ns at fast (`apb_pwdata[16]`), clock slew 114.51 ps, IR drop 0.115% VDD and 0.136% VSS, 30.32 mW |
+| revision setup at 8.0 ns | +0.047 ns (S21) | -0.138 ns after its three rounds, not closed |
+
+The base of R32 closed with less margin than R31's: the new tree changes the
+placement around its buffers, the routes then differ, and the final setup
+slack came out at +0.014 ns where R31 had +0.205 ns. The revision starts from
+it 0.19 ns worse than R31's did, and its three rounds leave -0.138 ns on the
+same path as in R28 (lane 6's output stage to lane 2's operand register); a
+fourth round of the same kind, tried on its routes, gained nothing. Release
+1.1 therefore is not made, and release 1.0 stays the signed-off release.
+
 ## Status
 
 **Both revisions are signed off and released as 1.0: the 120 MHz base and the
 125 MHz revision, each SIGNOFF PASS from one clean `make signoff` (R31 at
-ae98687: S20 and S21) and from `signoff run --release` (S22 and S23).**
+ae98687: S20 and S21) and from `signoff run --release` (S22 and S23).** After
+it, R32 rebuilt the base with a buffer at the `pclk` pin, fill that passes
+every density window, repeaters on detoured nets and never-optimistic timing
+views, and the base passes sign-off (S25). Its 125 MHz revision misses setup
+at 8.0 ns by 0.138 ns, so release 1.1 is not made (After release 1.0, above).
+The rest of this section describes release 1.0.
 
 R31 is `make signoff THREADS=8` at commit ae98687 in a fresh clone whose build
 folder began empty, with the lock beside it. It built every stage of the base
@@ -188,11 +218,15 @@ Known weaknesses:
   moved, which stops buffering with RSZ-0074 in a later round; the base's third
   round sizes only, and the revision routes the nets of its repaired paths
   globally again first.
-- Hand-off views: the Liberty views carry no OCV, scalar setup and hold arcs
-  and one clock-to-output table per output (chip hold on outputs 5 to 24 ps
-  optimistic); `pclk` has no buffer at its pin (0.26 pF at slow); 119 inputs
-  have no diode inside, and the worst already reaches a cumulative antenna
-  ratio of 162 of 200 (`apb_paddr[6]`). See the integration notes.
+- Hand-off views: the Liberty views carry no OCV and scalar setup and hold
+  arcs. Release 1.0's views have one clock-to-output table per output, whose
+  earliest arrival is up to 48.1 ps later than the block's (every one of the
+  388 output transitions over 1 ps late, R31), and its `pclk` pin has no
+  buffer (0.26 pF at slow). Both are fixed in the flow from R32 on (early
+  arcs on every output, a buffer at each clock pin), but no release carries
+  them yet. The early arcs are checked at the SDC's 0.020 pF load only. 119
+  inputs have no diode inside, and the worst already reaches a cumulative
+  antenna ratio of 162 of 200 (`apb_paddr[6]`). See the integration notes.
 - Equivalence with the RTL is not a full proof. Sign-off compares each
   revision's final netlist, in functional mode and without the eight
   `scan_out` outputs, with the synthesized netlist and with the RTL (S20 for
@@ -204,24 +238,32 @@ Known weaknesses:
   64 random runs of 20,000 cycles, which found no difference. The revision is
   proved equal to the base only through the synthesized netlist, because no
   check compares the two final netlists and the frozen check compares their
-  structure alone. The databases between the three ECO rounds are not
-  compared. The requirement that each ECO round be proved equivalent to the
-  frozen RTL is therefore not met.
-- Listed miss: the kit's density deck (`make density`), which the sign-off
-  configuration does not run (its drc check notes "density was not checked"),
-  fails on R31's final GDS of both revisions alike: global density of Metal2
-  26.8%, Metal3 30.7% and Metal4 33.2% against a minimum of 35% (rules M2.j, M3.j, M4.j),
-  Metal2 to Metal4 coverage under 25% in ten of the 800 um windows along the
-  south half, where the logic is (M2Fil.h, M3Fil.h, M4Fil.h), and no
-  TopMetal2 (TM2.c), which the block leaves to the chip's grid. The block's
-  fill keeps 1 um from every wire (flow/lib/gds.py), which leaves too little
-  room on the crowded lower metals; the other layers pass (Activ 36.2%,
-  GatPoly 21.2%, Metal1 35.1%, Metal5 36.2%, TopMetal1 47.1%). Three fill
-  trials outside the flow (down to 0.45 um from wires, with 0.5 um squares or
-  0.3 um strips) brought Metal4 to 36.7% but left Metal2 at 30.7% at best and
-  Metal3 at 33.5% (run record of R31), so fill alone does not close it.
-- The density deck is not part of `make signoff`. `make kit-deck-cases` runs
-  it on one kit cell, where it must fail.
+  structure alone. From R32 on, `make check-eco-rounds` proves each routed
+  round of both revisions equivalent to the one before it (every register,
+  clock-gate and macro input, 31,088 compare points, scan logic included, no
+  constant set), which with sign-off's proof of each final netlist against
+  the synthesized netlist ties every round to that netlist; R32's
+  base chain passed all seven pairs. Registers are matched by name, not proved
+  sequentially. The requirement that each ECO round be proved equivalent to
+  the frozen RTL is still not met as a proof, because of the 272 points.
+- Metal density: release 1.0's GDS fails the kit's density deck (`make
+  density`, which sign-off's configuration does not run) in ten 800 um windows
+  over the logic on Metal2 to Metal4 (under 25%), so a chip with it inside
+  cannot pass density over the block. The fill of the flow from R32 on passes
+  every window (R32 base: Metal2 35.7%, Metal3 37.9%, Metal4 47.2% over the
+  block), but no release carries it yet.
+- Fill and timing: sign-off's extraction cannot see fill (OpenRCX ignores
+  fill shapes and cannot extract floating metal), so every sign-off figure is
+  without fill. Taken as grounded metal, an upper bound, R32's fill takes the
+  base's worst setup slack from +0.014 to -0.030 ns at slow (`make
+  fill-timing`; integration notes, Fill and timing).
+- Routes into the SRAM pin channels: the channels' mouths are full, and nets
+  into them are routed up a neighbouring channel and over the macros, up to
+  1.6 mm beyond their pins' span, in every build. From R32 on a repeater goes
+  at the middle of any such net whose load breaks the slew limit (three in
+  R32's base); the floorplan's channels are not widened.
+- The 125 MHz revision built on R32's base misses setup at 8.0 ns (Status);
+  release 1.1 is not made.
 
 ## Layout
 
@@ -255,26 +297,28 @@ make synth floorplan place     # flow to detailed placement with scan chains, da
 make repair cts                # setup repair on the placement, clock tree with setup and hold repair
 make global-route route eco finish  # routing, three routed-repair rounds (the third by sizing alone),
                                # each of the last two followed by a reroute of nets that the
-                               # extraction shows open, final database and GDS
+                               # extraction shows open, repeaters on detoured nets, final database,
+                               # GDS with fill (its own stage) and pictures
 make eco-revision              # 125 MHz revision on the base's final database, in build/avm_bank_eco/:
-                               # two repair rounds and a useful-skew round, each with an open-net stage
+                               # two repair rounds and a useful-skew round, each with an open-net
+                               # stage, then repeaters on detoured nets
 make signoff                   # everything from the checkout: sign-off and own checks of both
                                # revisions, then the hand-off views
 make signoff-revision          # sign-off and own checks of the 125 MHz revision alone
 make handoff                   # GDS, LEF, Liberty (3 corners), netlists, SPEF, SDC, pin order of both
 make stage-status              # which stages of both revisions are current with their keys
-make check-clock-tree          # insertion, skew and port-register spread per corner
+make check-clock-tree          # insertion, skew, port-register spread and pin buffers per corner
+make check-eco-rounds          # each routed round of both revisions proved equivalent to the one before
 make check-frozen-tree         # the revision's clock tree against the base's: only buffer sizes differ
 make check-opens               # no net of the final database extracted in pieces
 make check-floorplan           # floorplan and scan targets on the placed database
 make check-reset-structure     # no macro input or output port driven by a flop with its reset in use
 make signoff-function          # signoff: lock, design, bench, coverage, mutants
-make density                   # the kit's density deck on both final GDS, outside sign-off
-                               # (a listed miss); make kit-deck-cases tests it on a kit cell
-IMAGE_DB=build/avm_bank/6_final.odb UNIT_MAP=build/avm_bank/reports/units.txt \
-    openroad -threads 4 -no_init -exit flow/lib/unit_map.tcl
-$PYTHON_EXE flow/lib/unit_image.py build/avm_bank/reports/units.txt runs/r31_units.png 1200
-                               # the final database with its cells coloured by unit
+make density                   # the kit's density deck on both final GDS: windows and maxima are
+                               # the block's, global minima the chip's; kit-deck-cases tests it
+make fill-timing FILL_BUILD=build/avm_bank  # the fill's effect on timing, as grounded metal
+make check-clock-tree-bad check-eco-rounds-bad check-handoff-views-bad
+                               # each of those checks on a bad input, where it must fail
 python3 tools/gen_issue_table.py    # regenerate rtl/avm_issue_pkg.sv and tools/issue_table.txt
 python3 model/gen_cases.py          # regenerate tests/cases
 ```
