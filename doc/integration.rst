@@ -540,7 +540,8 @@ the TopMetal2 rules, which the chip sums over its whole die, as the chip's.
      - 0%, no shapes drawn
      - 0%, no shapes drawn
 
-In release 1.0 the windows over the logic, along the south half, fail the
+R32's revision reads the same to 0.05% on every layer, and its windows pass
+too. In release 1.0 the windows over the logic, along the south half, fail the
 kit's 25% minimum on Metal2 to Metal4, so a chip with that release inside
 cannot pass its density check over the block. From R32 on every window of the
 block passes, and the block brings Metal1 to Metal5 above the kit's global
@@ -684,8 +685,9 @@ rounds to its ``6_final``. It models each netlist's gates from the kit's
 Liberty, cuts every register, clock gate and SRAM, matches them by name (a
 register may change only its drive strength) and proves every cut input
 (31,088 compare points, scan logic included, no constant set) by a miter that
-ABC sweeps to zero. On R31 all 13 pairs passed; on R32's base all seven
-passed; a netlist with one AND turned into an OR fails it. With sign-off's
+ABC sweeps to zero. On R31 all 13 pairs passed, and on R32 all 15 (seven of
+the base, eight of the revision); a netlist with one AND turned into an OR
+fails it. With sign-off's
 proof of each final netlist against the synthesized netlist, this ties every
 round to the synthesized netlist. The requirement that each ECO round be
 proved equivalent to the frozen RTL is still not met as a proof, because the

@@ -76,10 +76,10 @@ not a release:
 | change | R31 (release 1.0) | R32 |
 |---|---|---|
 | buffer at every clock pin | `pclk` pin 0.2644 / 0.2390 / 0.2138 pF (slow / typ / fast) | 0.0194 / 0.0202 / 0.0211 pF; `clk` 0.0192 / 0.0200 / 0.0210 pF in both |
-| fill to the kit's filler rules | ten 800 um windows under 25% (Metal2 to Metal4) | base: every window passes, Metal2 35.7%, Metal3 37.9%, Metal4 47.2% |
+| fill to the kit's filler rules | ten 800 um windows under 25% (Metal2 to Metal4) | every window of both revisions passes; base Metal2 35.7%, Metal3 37.9%, Metal4 47.2% |
 | early clock-to-output arcs | views up to 48.1 ps later than the block (all 388 output transitions) | base views 5.9 to 8.9 ps earlier than the block on all 388, at every corner |
 | repeaters on detoured nets | none needed by chance | three SRAM data inputs at up to 0.718 ns slew (limit 0.595) given one each |
-| each routed round proved equal to the one before | not checked | base chain: 7 of 7 pairs, 31,088 points each |
+| each routed round proved equal to the one before | not checked | 7 of 7 base pairs and 8 of 8 revision pairs, 31,088 points each |
 | base at sign-off | S20 SIGNOFF PASS: setup +0.205, hold +0.044 ns | S25 SIGNOFF PASS (29 checks, figures recorded anew): setup +0.014 ns at slow, hold +0.013 ns at fast (`apb_pwdata[16]`), clock slew 114.51 ps, IR drop 0.115% VDD and 0.136% VSS, 30.32 mW |
 | revision setup at 8.0 ns | +0.047 ns (S21) | -0.138 ns after its three rounds, not closed |
 
@@ -243,7 +243,7 @@ Known weaknesses:
   clock-gate and macro input, 31,088 compare points, scan logic included, no
   constant set), which with sign-off's proof of each final netlist against
   the synthesized netlist ties every round to that netlist; R32's
-  base chain passed all seven pairs. Registers are matched by name, not proved
+  base and revision chains passed all 15 pairs. Registers are matched by name, not proved
   sequentially. The requirement that each ECO round be proved equivalent to
   the frozen RTL is still not met as a proof, because of the 272 points.
 - Metal density: release 1.0's GDS fails the kit's density deck (`make
