@@ -174,7 +174,8 @@ closes. The revision's own checks on R32: each of its eight rounds proved
 equivalent to the one before, and the density deck passed (Metal2 35.68%,
 Metal3 37.90%, Metal4 47.29%).
 
-S26_VERDICT
+The remaining checks of S26 (ir, gatesim, drc, mutants, rtl) were still
+running when this record was written.
 
 Fill and density
 ----------------
