@@ -170,9 +170,16 @@ figures (S17)::
 The frozen table lists the 21 leaf buffers that R31's useful-skew round
 resized; R32's round resized 25, partly others, so the table no longer
 matches. It follows the build, and is to be written again once the revision
-closes. The revision's own checks on R32: each of its eight rounds proved
-equivalent to the one before, and the density deck passed (Metal2 35.68%,
-Metal3 37.90%, Metal4 47.29%).
+closes. The revision's own checks on R32 passed: each of its eight rounds
+proved equivalent to the one before, the density deck (Metal2 35.68%, Metal3
+37.90%, Metal4 47.29%), the frozen clock tree (buffers resized only), the
+clock tree (both pin buffers at 30.1 um) and open nets.
+
+A ``make check-frozen-tree`` given ``BUILD=build/avm_bank``, a link to R32's
+folder, found the revision's stage keys changed, because their settings hold
+the folder's path, and started the revision again; it was stopped in its
+first round before it wrote anything, and the checks were run with ``make
+-o`` on the built databases.
 
 The remaining checks of S26 (ir, gatesim, drc, mutants, rtl) were still
 running when this record was written.

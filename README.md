@@ -81,7 +81,11 @@ not a release:
 | repeaters on detoured nets | none needed by chance | three SRAM data inputs at up to 0.718 ns slew (limit 0.595) given one each |
 | each routed round proved equal to the one before | not checked | 7 of 7 base pairs and 8 of 8 revision pairs, 31,088 points each |
 | base at sign-off | S20 SIGNOFF PASS: setup +0.205, hold +0.044 ns | S25 SIGNOFF PASS (29 checks, figures recorded anew): setup +0.014 ns at slow, hold +0.013 ns at fast (`apb_pwdata[16]`), clock slew 114.51 ps, IR drop 0.115% VDD and 0.136% VSS, 30.32 mW |
-| revision setup at 8.0 ns | +0.047 ns (S21) | -0.138 ns after its three rounds, not closed |
+| revision setup at 8.0 ns | +0.047 ns (S21) | -0.138 ns after its three rounds (S26), not closed |
+| the fill's load, as grounded metal (side run) | R31 base +0.205 to +0.171 ns with its squares | base +0.014 to -0.030 ns at slow, +6.5% net capacitance |
+
+R32's figures come from the flow at commit ea2140c (base sign-off S25,
+revision sign-off S26; R31's from ae98687, S20 and S21).
 
 The base of R32 closed with less margin than R31's: the new tree changes the
 placement around its buffers, the routes then differ, and the final setup
@@ -264,6 +268,9 @@ Known weaknesses:
   R32's base); the floorplan's channels are not widened.
 - The 125 MHz revision built on R32's base misses setup at 8.0 ns (Status);
   release 1.1 is not made.
+- The revision's stage keys hold the build folders' paths in their settings,
+  so the same folder reached by another name (a link) reads as changed and
+  make starts the revision again; give BUILD the same spelling every time.
 
 ## Layout
 
