@@ -781,6 +781,16 @@ and detailed routing run.
      - 0 (router)
      -
      - r32_clock_pin_fill_views.rst
+   * - S26
+     - ea2140c
+     - sign-off of R32's revision: SIGNOFF FAIL, 28 passed; slack (-0.138 ns at 8.0 ns), frozen (the except list names R31's resized leaves) and record failed; own checks and round equivalence (8 pairs) passed
+     - -0.138
+     - -0.290
+     - +0.013
+     -
+     - 0
+     - 1,177,977
+     - r32_clock_pin_fill_views.rst
    * - C20
      - ea2140c
      - CI from a fresh clone with an empty HOME, with the clock-pin, detour, fill, view and round-equivalence changes

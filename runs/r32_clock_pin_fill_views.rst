@@ -181,8 +181,16 @@ the folder's path, and started the revision again; it was stopped in its
 first round before it wrote anything, and the checks were run with ``make
 -o`` on the built databases.
 
-The remaining checks of S26 (ir, gatesim, drc, mutants, rtl) were still
-running when this record was written.
+The rest of S26::
+
+    FAIL  record       21 of 23 items passed, 0 s
+            fail eco_changed_pct: 0.23402, recorded as 0.11383 (within 0.00228)
+            fail setup_slack_ns: -0.13787, recorded as 0.046507 (within 0.16)
+    SIGNOFF FAIL avm_bank_eco (not signed off): 28 passed; failed: frozen, slack, record; not applicable: rebuilt, levels, faults
+
+The revision changes 0.234% of the cells (limit 4%), hold is +0.013 ns and
+power 29.77 mW; drc, lvs, ir, electrical and the rest passed. The figures
+were not recorded anew, since the revision does not close.
 
 Fill and density
 ----------------

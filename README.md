@@ -81,7 +81,7 @@ not a release:
 | repeaters on detoured nets | none needed by chance | three SRAM data inputs at up to 0.718 ns slew (limit 0.595) given one each |
 | each routed round proved equal to the one before | not checked | 7 of 7 base pairs and 8 of 8 revision pairs, 31,088 points each |
 | base at sign-off | S20 SIGNOFF PASS: setup +0.205, hold +0.044 ns | S25 SIGNOFF PASS (29 checks, figures recorded anew): setup +0.014 ns at slow, hold +0.013 ns at fast (`apb_pwdata[16]`), clock slew 114.51 ps, IR drop 0.115% VDD and 0.136% VSS, 30.32 mW |
-| revision setup at 8.0 ns | +0.047 ns (S21) | -0.138 ns after its three rounds (S26), not closed |
+| revision at sign-off | S21 SIGNOFF PASS: setup +0.047 ns at 8.0 ns, 0.114% of cells changed | S26 SIGNOFF FAIL (28 passed): setup -0.138 ns at 8.0 ns on 3 endpoints, frozen list out of date, 0.234% of cells changed, hold +0.013 ns |
 | the fill's load, as grounded metal (side run) | R31 base +0.205 to +0.171 ns with its squares | base +0.014 to -0.030 ns at slow, +6.5% net capacitance |
 
 R32's figures come from the flow at commit ea2140c (base sign-off S25,
