@@ -241,7 +241,10 @@ compared all 388 output transitions at each corner::
     388 output transitions, worst view against block -6.0 ps (scan_out[4] clk fall)   typ
     388 output transitions, worst view against block -6.1 ps (scan_out[4] clk fall)   fast
 
-Every early arc lies 5.9 to 8.9 ps before the block's earliest arrival. The
+Every early arc lies 5.9 to 8.9 ps before the block's earliest arrival.
+``make handoff-revision`` on the revision wrote every view too, with the same
+worst figures (-5.9, -6.0 and -6.1 ps), the same clock pin capacitance and the
+pin order equal to the committed view. The
 sampled input and latest-output rows are as in R31 (input arcs to the
 picosecond, latest outputs 5 to 27 ps late). ``make check-handoff-views-bad``
 raised ``apb_prdata[7]``'s early arcs by 10 ps and the check failed::

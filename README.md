@@ -77,7 +77,7 @@ not a release:
 |---|---|---|
 | buffer at every clock pin | `pclk` pin 0.2644 / 0.2390 / 0.2138 pF (slow / typ / fast) | 0.0194 / 0.0202 / 0.0211 pF; `clk` 0.0192 / 0.0200 / 0.0210 pF in both |
 | fill to the kit's filler rules | ten 800 um windows under 25% (Metal2 to Metal4) | every window of both revisions passes; base Metal2 35.7%, Metal3 37.9%, Metal4 47.2% |
-| early clock-to-output arcs | views up to 48.1 ps later than the block (all 388 output transitions) | base views 5.9 to 8.9 ps earlier than the block on all 388, at every corner |
+| early clock-to-output arcs | views up to 48.1 ps later than the block (all 388 output transitions) | views of both revisions at least 5.9 ps earlier than the block on all 388, at every corner |
 | repeaters on detoured nets | none needed by chance | three SRAM data inputs at up to 0.718 ns slew (limit 0.595) given one each |
 | each routed round proved equal to the one before | not checked | 7 of 7 base pairs and 8 of 8 revision pairs, 31,088 points each |
 | base at sign-off | S20 SIGNOFF PASS: setup +0.205, hold +0.044 ns | S25 SIGNOFF PASS (29 checks, figures recorded anew): setup +0.014 ns at slow, hold +0.013 ns at fast (`apb_pwdata[16]`), clock slew 114.51 ps, IR drop 0.115% VDD and 0.136% VSS, 30.32 mW |
