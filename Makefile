@@ -184,7 +184,7 @@ check-eco-rounds-bad: scripts/check_eco_rounds.py scripts/check_eco_rounds.tcl t
 
 # SIGN-OFF
 # Rebuilds every result from the checkout, then runs the sign-off command and the own checks,
-# and writes the hand-off views of both revisions.
+# writes the hand-off views of both revisions, and runs the kit's density deck on both GDS files.
 # Each step runs even when an earlier one fails, and the target fails if any did.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the main figures;
 # SIGNOFF_REVISION_ARGS=--record renews the revision's figures alone.
@@ -206,6 +206,7 @@ signoff: $(BUILD)/6_final.gds
 	if [ "$(SIGNOFF_REVISION)" = 1 ]; then \
 	    $(MAKE) --no-print-directory signoff-revision || failed=1; \
 	    $(MAKE) --no-print-directory handoff || failed=1; \
+	    $(MAKE) --no-print-directory density || failed=1; \
 	fi; \
 	exit $$failed
 

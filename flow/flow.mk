@@ -257,7 +257,8 @@ $(ECO_BUILD)/5_6_opens.spef: $(ECO_KEYS)/5_6_opens_extract.key | $(ECO_BUILD)/5_
 	$(call ECO_STAGE,5_6_opens_extract,env $(ECO_ENV) EXTRACT_DB=$(ECO_BUILD)/5_6_opens.odb EXTRACT_STEM=$(ECO_BUILD)/5_6_opens $(OPENROAD) $(LIB_DIR)/extract.tcl)
 
 REVISION3_ENV := $(ECO_ENV) ECO_SETTINGS=flow/$(BLOCK)/eco_revision3.tcl
-$(eval $(call ECO_KEY_RULE,5_7_eco,$(ECO_KEYS)/5_6_opens_extract.key,$(REVISION3_ENV),$(ECO_FILES) flow/$(BLOCK)/eco_revision3.tcl $(LIB_DIR)/eco_skew.tcl))
+$(eval $(call ECO_KEY_RULE,5_7_eco,$(ECO_KEYS)/5_6_opens_extract.key,$(REVISION3_ENV),$(ECO_FILES) flow/$(BLOCK)/eco_revision3.tcl $(LIB_DIR)/eco_skew.tcl \
+	$(LIB_DIR)/eco_unbuffer.tcl $(LIB_DIR)/eco_move.tcl))
 $(ECO_BUILD)/5_7_eco.odb: $(ECO_KEYS)/5_7_eco.key | $(ECO_BUILD)/5_6_opens.spef
 	$(call ECO_STAGE,5_7_eco,env $(REVISION3_ENV) $(OPENROAD) $(LIB_DIR)/eco.tcl)
 

@@ -21,29 +21,12 @@ sdc = ["constraints/avm_bank.shift.sdc"]
 [frozen]
 start = "build/avm_bank/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the revision only resizes cells and adds or moves data-path buffers on the base's routed database; RTL, pins, macros and the clock tree's structure stay as they are. The clock buffers below are only resized, for useful skew in the third revision round, which the specification allows (ECO: clock buffers may be resized, but none added or removed); make check-frozen-tree shows that every clock net keeps its driver and sinks and that no clock cell is added, removed or moved"
+reason = "the revision only resizes cells and adds, moves or takes out data-path buffers on the base's routed database; RTL, pins, macros and the clock tree's structure stay as they are. The clock buffers below are only resized, for useful skew in the third revision round, which the specification allows (ECO: clock buffers may be resized, but none added or removed); make check-frozen-tree shows that every clock net keeps its driver and sinks and that no clock cell is added, removed or moved"
 except = [
-    "clkbuf_6_24_0_clk_regs_root_net",
-    "clkbuf_6_39_0_clk_regs_root_net",
-    "clkbuf_leaf_139_clk_regs_root_net",
     "clkbuf_leaf_217_clk_regs_root_net",
-    "clkbuf_leaf_221_clk_regs_root_net",
-    "clkbuf_leaf_260_clk_regs_root_net",
-    "clkbuf_leaf_261_clk_regs_root_net",
-    "clkbuf_leaf_263_clk_regs_root_net",
-    "clkbuf_leaf_264_clk_regs_root_net",
-    "clkbuf_leaf_265_clk_regs_root_net",
-    "clkbuf_leaf_290_clk_regs_root_net",
-    "clkbuf_leaf_291_clk_regs_root_net",
-    "clkbuf_leaf_310_gclk",
+    "clkbuf_leaf_308_gclk",
     "clkbuf_leaf_330_gclk",
-    "clkbuf_leaf_337_gclk",
-    "clkbuf_leaf_339_gclk",
-    "clkbuf_leaf_340_gclk",
-    "clkbuf_leaf_344_gclk",
     "clkbuf_leaf_345_gclk",
-    "clkbuf_leaf_348_gclk",
-    "clkbuf_leaf_349_gclk",
 ]
 
 [[goal]]

@@ -107,7 +107,26 @@ set before_cells [dict create]
 foreach inst [$block getInsts] {
     dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
 }
+# BUFFER CHAINS
+# A round may take out links of buffer chains on failing paths (flow/lib/eco_unbuffer.tcl), off
+# unless its settings turn it on. The nets that it changed are marked for the incremental global
+# route by taking a pin off and putting it back, as for the repaired paths above.
+set eco_unbuffered {}
+set ::eco_unbuffer_nets {}
+if {[info exists eco_buffer_chains] && $eco_buffer_chains} {
+    source flow/lib/eco_unbuffer.tcl
+    set eco_unbuffered [eco_remove_buffer_chains $eco_setup_margin $hold_margin $eco_unbuffer_sizes]
+}
 global_route -start_incremental
+if {[llength $eco_unbuffered]} {
+    foreach name [lsort -unique $::eco_unbuffer_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        set iterm [lindex [$net getITerms] end]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
 
 # FUNCTIONAL MODE
 # Shift mode needs no repair of its own: its only paths beyond the functional ones are the chains
@@ -125,11 +144,26 @@ if {[info exists eco_useful_skew] && $eco_useful_skew} {
     # follows); the resized leaves keep their wires, so the extraction is read again whole.
     estimate_parasitics -placement
     read_corner_spefs $eco_spef_stem
+    # A net that the buffer-chain step joined keeps no extracted parasitics: its extraction ends at
+    # the removed buffer.
+    foreach name [lsort -unique $::eco_unbuffer_nets] {
+        set net [get_nets -quiet $name]
+        if {[llength $net] == 1} {
+            est::estimate_parasitic_net $net
+        }
+    }
+    sta::delays_invalid
 }
+# A round may move the repeater of a weak driver to its side (flow/lib/eco_unbuffer.tcl).
 set eco_moved {}
+if {[info exists eco_pull_repeaters] && $eco_pull_repeaters} {
+    source flow/lib/eco_unbuffer.tcl
+    set eco_moved [eco_pull_repeaters $eco_setup_margin $hold_margin $eco_pull_sizes $eco_pull_min_slew \
+        $eco_pull_min_um $eco_pull_to_um]
+}
 if {[info exists eco_move_cells] && $eco_move_cells} {
     source flow/lib/eco_move.tcl
-    set eco_moved [eco_move_cells $eco_setup_margin $eco_move_min_detour $eco_move_cost_per_um $eco_move_passes]
+    lappend eco_moved {*}[eco_move_cells $eco_setup_margin $eco_move_min_detour $eco_move_cost_per_um $eco_move_passes]
 }
 # On the extracted routes, single-strength gates drive nets of up to 0.16 pF with edges of 2 ns
 # (run R21), which the global-route estimate did not show. The repair works on the extracted edges
@@ -141,6 +175,9 @@ if {$eco_electrical} {
     set macro_output_nets [buffer_macro_outputs $macro_output_buffer $macro_output_limit 0.1 eco_macro_out]
     puts "macro outputs buffered: [llength $macro_output_nets]"
 }
+# The repair removes no buffers: the installed repair_timing's buffer removal stopped with a
+# segmentation fault on R32's revision (Resizer::stitchTrees), and flow/lib/eco_unbuffer.tcl does
+# that work where a round asks for it.
 if {$setup_before < $eco_setup_margin} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
         {*}$eco_setup_args
@@ -295,7 +332,7 @@ set fd [open $report_dir/${eco_name}_timing.txt w]
 puts $fd [format "functional mode before: setup %.3f ns, tns %.1f ns, hold %.3f ns" $setup_before $tns_before $hold_before]
 puts $fd [format "functional mode after repair, estimated on the changed nets: setup %.3f ns, tns %.1f ns, hold %.3f ns" \
     $setup_repaired $tns_repaired $hold_repaired]
-puts $fd "[llength $changed_cells] new or resized cells, $added cells added, $port_buffers port buffers, $touched nets routed again"
+puts $fd "[llength $changed_cells] new or resized cells, $added cells added, [llength $eco_unbuffered] buffers taken out, $port_buffers port buffers, $touched nets routed again"
 puts $fd "detailed route ($route_mode): $markers markers, $antennas antenna violations after $round antenna rounds, routed $routed"
 close $fd
 if {$markers || $antennas || !$routed} {
