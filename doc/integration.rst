@@ -15,30 +15,39 @@ handed over, and the chip takes one of them:
      - sign-off
    * - base
      - 120 MHz (8.333 ns)
-     - run R31, release 1.0 at ae98687 (bit-identical to R30 and R27)
-     - S20 and, at release, S22: SIGNOFF PASS, 30 checks passed
+     - run R33, release 1.1 at 95c0637 (bit-identical to R32)
+     - S28 and, at release, S30: SIGNOFF PASS, 30 checks passed
    * - 125 MHz revision
      - 125 MHz (8.0 ns)
-     - run R31, a timing ECO on the base in three rounds (bit-identical to R30)
-     - S21 and, at release, S23: SIGNOFF PASS, 31 checks passed
+     - run R33, a timing ECO on the base in three rounds
+     - S29 (its figures recorded): SIGNOFF PASS, 30 checks passed; at release, S31: SIGNOFF PASS, 31 checks passed
 
-The revision adds or moves 0.114% of the cells (32 added and 55 moved, with
-92 resized, S21). Its ports, logic, pins, outline and macros are the base's,
-and so is its clock tree but for 21 leaf buffers made smaller for useful skew,
-which the revision's frozen table lists and the own frozen-tree check confines to a
-change of size. Every view below exists for both revisions, and the two differ
-only where the ECO resized or buffered a data path or resized those buffers.
+Release 1.1 is commit 95c0637; the release before it, 1.0, is commit ae98687.
+To build a release again, check out its commit in a clone, empty ``build/`` and
+run ``make signoff THREADS=8``; for 1.1 add ``SIGNOFF_REVISION_ARGS=--record``,
+as its run did, since the revision's recorded figures were renewed in it and
+committed after 95c0637 (the README's release sections say more).
+
+The revision adds or moves 0.232% of the cells (76 added and 101 moved, with
+129 resized and 60 removed, S29). Its ports, logic, pins, outline and macros are
+the base's, and so is its clock tree but for 4 leaf buffers made smaller for
+useful skew, which the revision's frozen table lists and the own frozen-tree
+check confines to a change of size. Every view below exists for both
+revisions, and the two differ only where the ECO resized, buffered or
+unbuffered a data path, moved a repeater, or resized those clock buffers.
 
 Views
 -----
 
 ``make handoff`` writes the views of the base into ``build/avm_bank/handoff``
 and those of the revision into ``build/avm_bank_eco/handoff``, from each
-revision's final database; ``make signoff`` writes them too, and R31 (release
-1.0) built every view of both revisions that way. The figures in these notes
+revision's final database; ``make signoff`` writes them too, and R33 (release
+1.1) built every view of both revisions that way. Figures that name no run
 come from the views of R27 and R28 and from the reports written beside them,
-and from the views of R30's revision where noted; R31's databases are
-bit-identical to R30's, and R30's base to R27's.
+and from the views of R30's revision where noted: release 1.0's blocks (R31
+is bit-identical to R30, and R30's base to R27). Where release 1.1 changed a
+figure (clock pins, output arcs, density, fill, the revision's own figures),
+the section gives R32's or R33's; R33's base is bit-identical to R32's.
 
 .. list-table::
    :header-rows: 1
@@ -135,19 +144,19 @@ Clocks
 
 ``clk`` is the first pin of the south edge, 26.88 um from the southwest corner,
 and 35 um of wire lead it to the first trunk buffer. The chip's clock from its pad
-must enter there. ``pclk`` is the third south pin (52.80 um). In release 1.0 it has no buffer
-at the pin: 2.06 mm of wire run to the root of its tree near the block's
-centre, which the chip's driver sees as 0.26 pF at slow. From run R32 on, the
+must enter there. ``pclk`` is the third south pin (52.80 um). In release 1.1 the
 flow puts one ``sg13g2_buf_16`` at each clock pin, 30.1 um from it, so that the
 chip's driver sees one gate's input on both pins and the block owns its trees'
-slew; the clock-tree check fails a clock port without it.
+slew; the clock-tree check fails a clock port without it. In release 1.0
+``pclk`` has no buffer at the pin: 2.06 mm of wire run to the root of its tree
+near the block's centre, which the chip's driver sees as 0.26 pF at slow.
 
 .. list-table:: Clock pin capacitance in the Liberty views, pF (slow / typ / fast)
    :header-rows: 1
 
    * - pin
      - release 1.0 (R31)
-     - R32
+     - release 1.1 (R32, R33)
    * - ``clk``
      - 0.0192 / 0.0200 / 0.0210
      - 0.0192 / 0.0200 / 0.0210
@@ -185,9 +194,17 @@ budgets refer to.
      - 0.609 / 0.668 / 0.853
      - 0.456 / 0.500 / 0.646
 
+The table is release 1.0's. In release 1.1 the clock-tree check on R33's
+final base (``make check-clock-tree``) gives a maximum insertion of 2.144 ns
+(slow) and 1.044 ns (fast) for ``clk`` and 1.152 ns and 0.681 ns for ``pclk``,
+whose tree now starts at the pin's buffer, with the port registers' mean
+arrival at 1.914 and 0.877 ns (``clk``) and 0.973 and 0.546 ns (``pclk``); the
+minimum and mean over all registers were not tabulated for release 1.1.
+
 For balancing, the chip treats ``clk`` as a sink
 whose own delay is the mean above at each corner. The port registers lie within
-0.221 ns (``clk``) and 0.239 ns (``pclk``) of that mean at slow (S13).
+0.221 ns (``clk``) and 0.239 ns (``pclk``) of that mean at slow (S13); in
+release 1.1 within 0.174 ns and 0.124 ns (R33's clock-tree check).
 
 Time the block at chip level with propagated clocks. With ideal clocks OpenSTA
 takes the view's clock tree path off every clock-to-output arc (2.2 ns at slow)
@@ -298,10 +315,10 @@ chip-level hold margin at these ports therefore rests on:
   own derates.
 
 On the outputs the chip's hold rests on the block's earliest clock-to-output.
-Release 1.0's views give it 5 to 48 ps late (see below), so with those views
-the chip keeps that much more hold margin at its capturing registers than the
-views show. The views of the flow from R32 on carry early arcs that are never
-later than the block.
+Release 1.1's views carry early arcs that are never later than the block
+(see below). Release 1.0's views give it 5 to 48 ps late, so a chip that holds
+release 1.0 must keep that much more hold margin at its capturing registers
+than those views show.
 
 Liberty views against the block
 -------------------------------
@@ -378,7 +395,7 @@ top and timed from propagated clocks at its pins.
   was over 1 ps late, by up to 48.1 ps at slow, 31.3 ps at typ and 20.3 ps at
   fast (``scan_out[4]``).
 
-From R32 on, ``flow/lib/handoff_timing.tcl`` adds an early clock-to-output arc
+In release 1.1 ``flow/lib/handoff_timing.tcl`` adds an early clock-to-output arc
 (a second ``rising_edge`` arc of one transition) to every output transition.
 Its table is measured on the block at every load point of the tool's own
 table and midway between them, with the SPEF read again at each load, then
@@ -389,7 +406,9 @@ derates, and fails at more than 1 ps late; ``make check-handoff-views-bad``
 raises one pin's early arcs by 10 ps and must see it fail. On R31's databases
 the early arcs came out 1.9 to 5.7 ps earlier than the block with a 2 ps
 margin, and sampled at quarter points up to 0.84 pF they were at most 2.9 ps
-late above 0.6 pF, which the 6 ps margin covers. The early arcs and the check
+late above 0.6 pF, which the 6 ps margin covers. On R33's views of both
+revisions (release 1.1) every early arc is at least 5.9 ps earlier than the block,
+on all 388 output transitions at every corner. The early arcs and the check
 use the block without derates, as the rest of the view does, so the chip's
 derates apply to them.
 - The views of R28 and of R30's revision gave the same differences to 1 ps.
@@ -436,6 +455,14 @@ chip's grid, because the IR analysis of sign-off fed the block at exactly those
      - 0.128%
      - 0.146%
      - 29.69 mW
+   * - S28 (R33 base, release 1.1, 8.333 ns)
+     - 0.115%
+     - 0.136%
+     - 30.32 mW
+   * - S29 (R33 revision, release 1.1, 8.0 ns)
+     - 0.120%
+     - 0.141%
+     - 29.87 mW
 
 The specification's limit is 3% per rail. The block's drop and the chip's drop
 down to the crossings add, so the chip grid may use what the block leaves of it
@@ -481,7 +508,7 @@ Metal density
 -------------
 
 The GDS carries the block's own fill on every layer from Activ to TopMetal1 on
-the kit's filler purpose (``flow/lib/gds.py``). From R32 on, Metal1 to Metal4
+the kit's filler purpose (``flow/lib/gds.py``). In release 1.1 (from R32 on), Metal1 to Metal4
 fill is cut from the free region to the kit's filler rules: pieces 1.0 to
 5.0 um wide and 0.42 um apart, 0.6 um from every wire (the rule allows
 0.42 um), none over the SRAMs, which hold their own density, and 3.5 um boxes
@@ -502,51 +529,61 @@ the TopMetal2 rules, which the chip sums over its whole die, as the chip's.
    * - layer
      - kit's range
      - release 1.0 (R31)
-     - R32 base
+     - release 1.1 base (R33)
+     - release 1.1 revision (R33)
    * - Activ
      - 35 to 55%
+     - 36.2%
      - 36.2%
      - 36.2%
    * - GatPoly
      - at least 15%
      - 21.2%
      - 21.2%
+     - 21.2%
    * - Metal1
      - 35 to 60%
      - 35.1%
+     - 45.6%
      - 45.6%
    * - Metal2
      - 35 to 60%
      - 26.8%, 5 windows under 25%
      - 35.7%, no window under 25%
+     - 35.7%, no window under 25%
    * - Metal3
      - 35 to 60%
      - 30.7%, 3 windows under 25%
+     - 37.9%, no window under 25%
      - 37.9%, no window under 25%
    * - Metal4
      - 35 to 60%
      - 33.2%, 2 windows under 25%
      - 47.2%, no window under 25%
+     - 47.3%, no window under 25%
    * - Metal5
      - 35 to 60%
+     - 36.2%
      - 36.2%
      - 36.2%
    * - TopMetal1
      - 25 to 70%
      - 47.1%
      - 47.1%
+     - 47.1%
    * - TopMetal2
      - 25 to 70%
      - 0%, no shapes drawn
      - 0%, no shapes drawn
+     - 0%, no shapes drawn
 
-R32's revision reads the same to 0.05% on every layer, and its windows pass
-too. In release 1.0 the windows over the logic, along the south half, fail the
-kit's 25% minimum on Metal2 to Metal4, so a chip with that release inside
-cannot pass its density check over the block. From R32 on every window of the
-block passes, and the block brings Metal1 to Metal5 above the kit's global
-35% on its own area. TopMetal2 is the layer of the chip's grid, and the chip
-fills it.
+In release 1.1 every 800 um window of both revisions passes (``make density``
+within R33's ``make signoff``), and the block brings Metal1 to Metal5 above
+the kit's global 35% on its own area; these are the coverages that the chip's
+global sums receive from the block's area. TopMetal2 is the layer of the
+chip's grid, and the chip fills it. In release 1.0 the windows over the logic,
+along the south half, fail the kit's 25% minimum on Metal2 to Metal4, so a
+chip with that release inside cannot pass its density check over the block.
 
 Fill and timing
 ~~~~~~~~~~~~~~~
@@ -582,11 +619,17 @@ bound: the real fill floats, and OpenRCX cannot extract floating metal.
      - 2.915 / 2.897
      - 0.052 / 0.050
      - 8.3%
-   * - R32 base, fill at 0.6 um (as built)
+   * - R32 base, fill at 0.6 um (release 1.1's base, bit-identical in R33)
      - 0.014 / -0.030
      - 0.128 / 0.133
      - 3.238 / 3.225
      - 0.050 / 0.050
+     - 6.5%
+   * - release 1.1 revision at 8.0 ns (its trial database on R32, bit-identical to R33's)
+     - 0.039 / -0.141
+     - 0.127 / 0.133
+     - 2.906 / 2.892
+     - 0.051 / 0.050
      - 6.5%
 
 On R32's base the worst setup path (``gen_lane[6].ctl_out_shift[2]`` to
@@ -597,6 +640,14 @@ by the same bound. Hold moves by a few picoseconds either way. So under the
 grounded bound the base's setup margin does not cover the fill; the real,
 floating fill couples less, by an amount that no tool here extracts. The bound
 is the figure the chip team should hold the block's setup margin against.
+
+On release 1.1's revision the bound is larger: its worst setup path with fill
+is a lane multiplier product (``gen_lane[5].u_lane.product[39]``, -0.141 ns),
+which without fill is not among the five worst, and the worst path without
+fill (``gen_lane[6].ctl_out_shift[2]`` to ``gen_lane[5].u_lane.b_q[15]``)
+gains 29.1 fF over its 39 nets and reads -0.004 ns with fill. The
+multiplier's many short nets each take a little of the fill's load. Neither
+revision's setup margin covers the grounded bound.
 
 Resets
 ------
@@ -652,8 +703,9 @@ Equivalence
 
 Sign-off compares the final netlist of each revision with two references, in
 functional mode (``scan_en`` and ``scan_mode`` at 0) and without the eight
-``scan_out`` outputs. The figures are those of R31, the same for the base (S20)
-and the revision (S21), and the release runs S22 and S23 repeat them.
+``scan_out`` outputs. The figures are those of R33 (release 1.1), the same for
+the base (S28) and the revision (S29), and the release runs S30 and S31 repeat
+them; release 1.0's runs (S20 to S23) gave the same.
 
 .. list-table::
    :header-rows: 1
@@ -674,20 +726,22 @@ and the revision (S21), and the release runs S22 and S23 repeat them.
 
 The comparison with the synthesized netlist is a full proof in both revisions,
 so the revision is proved equal to the base in functional mode through that
-netlist. No check compares the two final netlists directly, and the frozen
-check of S21 compares their structure only (no logic change other than sizing
-and buffering). The comparison with the RTL is not a full proof, because the
-lane multiplier products rest on random cycles. Sign-off judges only the final
-database of each revision. From R32 on, ``make check-eco-rounds`` proves each
+netlist. The frozen check of S29 compares the two final netlists' structure
+only (no logic change other than sizing, buffering and buffer removal). The
+comparison with the RTL is not a full proof, because the lane multiplier
+products rest on random cycles. Sign-off judges only the final database of
+each revision. ``make check-eco-rounds`` proves each
 routed round of both revisions equivalent to the one before it, from the
 base's ``5_route`` through its ``6_final`` and on through the revision's
 rounds to its ``6_final``. It models each netlist's gates from the kit's
 Liberty, cuts every register, clock gate and SRAM, matches them by name (a
 register may change only its drive strength) and proves every cut input
 (31,088 compare points, scan logic included, no constant set) by a miter that
-ABC sweeps to zero. On R31 all 13 pairs passed, and on R32 all 15 (seven of
-the base, eight of the revision); a netlist with one AND turned into an OR
-fails it. With sign-off's
+ABC sweeps to zero. On R31 all 13 pairs passed, on R32 all 15 (seven of the
+base, eight of the revision), and on R33 (release 1.1) all 15; a netlist with
+one AND turned into an OR fails it. So in release 1.1 the revision's final
+netlist is proved equal to the base's through the chain of its rounds, with
+registers matched by name. With sign-off's
 proof of each final netlist against the synthesized netlist, this ties every
 round to the synthesized netlist. The requirement that each ECO round be
 proved equivalent to the frozen RTL is still not met as a proof, because the
@@ -696,32 +750,31 @@ comparison with the RTL leaves the 272 lane product points to random cycles.
 Known weaknesses
 ----------------
 
-- The 125 MHz revision's 21 resized leaf buffers raise its worst clock-pin
-  slew to 118.15 ps at typical (S17, limit 150 ps; base 109.42 ps).
+- In release 1.1 the 125 MHz revision resizes 4 leaf clock buffers; its worst
+  clock-pin slew at typical stays 114.51 ps, as in the base (S29, limit
+  150 ps).
 - The fast views use the SRAMs' -55 C view, not -40 C.
-- Hold margins at the fast corner are small: +0.044 ns in shift at
-  ``scan_out[7]`` and +0.052 ns in func at a macro data input (S13).
+- Margins are thin: setup +0.014 ns (base) and +0.039 ns (revision) at slow,
+  hold +0.013 ns at fast in both, at the APB input ``apb_pwdata[16]`` (S28,
+  S29).
 - The Liberty views carry no OCV and no dependence on input slew in their
-  setup and hold arcs. Release 1.0's views have only the latest
-  clock-to-output per output, up to 48.1 ps optimistic for chip hold; the
-  early arcs of the flow from R32 on are checked at 0.020 pF only.
-- In release 1.0 ``pclk`` has 0.26 pF and 2.06 mm of wire behind its pin and
-  needs a strong driver, since the views do not model the slew there. From R32
-  on a buffer stands at the pin (0.019 to 0.021 pF).
+  setup and hold arcs. Release 1.1's early arcs are checked at 0.020 pF only.
+  Release 1.0's views have only the latest clock-to-output per output, up to
+  48.1 ps optimistic for chip hold, and its ``pclk`` has 0.26 pF and 2.06 mm
+  of wire behind its pin; release 1.1 has a buffer at the pin (0.019 to
+  0.021 pF).
 - 119 inputs have no diode inside, and several already use most of their
   antenna ratio within the block.
 - Equivalence with the RTL is not a full proof: 272 of 19,769 compare points,
-  the lane multiplier products, rest on random cycles (S20, S21). The rounds
-  are proved against each other from R32 on, with registers matched by name
-  (Equivalence).
-- Release 1.0's Metal2 to Metal4 are under the kit's density minima in ten
-  windows; the fill from R32 on passes every window, but its load on the wires
-  is known only as a grounded bound, which takes R32's base to -0.030 ns
-  (Metal density).
+  the lane multiplier products, rest on random cycles (S28, S29). The
+  revision's netlist against the base's is a full proof through its rounds,
+  with registers matched by name (Equivalence).
+- The fill's load on the wires is known only as a grounded bound, which takes
+  the base to -0.030 ns and the revision to -0.141 ns at slow (Fill and
+  timing). Release 1.0's Metal2 to Metal4 are under the kit's density minima
+  in ten windows.
 - Nets into the SRAM pin channels can be routed over the macros, 1.1 to
   1.6 mm beyond their span, because the channels' mouths are full; from R32
   on a repeater is added where one breaks the slew limit.
-- The 125 MHz revision built on R32's base misses setup by 0.138 ns, so no
-  release carries the changes after release 1.0 yet.
 - Shift-mode paths between the registers of the two clocks are bounded rather
   than hold-timed, with the reason in the shift constraints.

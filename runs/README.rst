@@ -88,6 +88,12 @@ S24 and S25 are sign-off runs on the base of run R32 (built after release 1.0
 from the clock tree on, in a copy of R31's folder), before and after its
 detour stage; S26 is sign-off on R32's revision. See the run record of R32.
 
+S27 is sign-off on a trial database of the revision's new third round on R32,
+in a scratch clone with no lock beside it. R33 is ``make signoff`` at commit
+95c0637 (release 1.1) from an empty build folder; S28 (base) and S29
+(revision, recorded) are its sign-off runs, and S30 and S31 are ``signoff run
+--release`` on its databases. See the run record of R33.
+
 The target ``make antenna-strict``, whose results the run record of R31 gives,
 was removed later. It ran the kit's antenna deck with the diffusion credit
 edited out. That is not a rule of the process, so its markers do not judge the
@@ -791,6 +797,86 @@ and detailed routing run.
      - 0
      - 1,177,977
      - r32_clock_pin_fill_views.rst
+   * - S27
+     - 95c0637
+     - sign-off of a trial of the revision's new third round on R32 (scratch clone, no lock): SIGNOFF FAIL, 29 passed; only record failed (eco_changed_pct 0.232% against release 1.0's 0.114%)
+     - +0.039
+     - 0
+     - +0.013
+     -
+     - 0
+     - 1,178,155
+     - r33_release_1_1.rst
+   * - R33
+     - 95c0637
+     - release 1.1: make signoff from an empty build folder, both revisions, sign-off, own checks, views and density; base bit-identical to R32's
+     - +0.014
+     - 0
+     - +0.050
+     - 0
+     - 0 (router)
+     - 1,176,243
+     - r33_release_1_1.rst
+   * - S28
+     - 95c0637
+     - sign-off of R33's base in make signoff: SIGNOFF PASS, 30 passed
+     - +0.014
+     - 0
+     - +0.013
+     -
+     - 0
+     - 1,176,243
+     - r33_release_1_1.rst
+   * - R33
+     - 95c0637
+     - 125 MHz revision in R33: third round with buffer chains taken out, useful skew and a weak driver's repeater moved
+     - +0.039
+     - 0
+     - +0.051
+     -
+     - 0 (router)
+     - 1,178,155
+     - r33_release_1_1.rst
+   * - S29
+     - 95c0637
+     - sign-off of R33's revision in make signoff, recorded: SIGNOFF PASS, 30 passed; record not applicable (21 figures written to runs/signoff.csv); own checks and round equivalence (8 pairs) passed
+     - +0.039
+     - 0
+     - +0.013
+     -
+     - 0
+     - 1,178,155
+     - r33_release_1_1.rst
+   * - S30
+     - 95c0637
+     - signoff run --release on R33's base: SIGNOFF PASS, 30 passed
+     - +0.014
+     - 0
+     - +0.013
+     -
+     - 0
+     - 1,176,243
+     - r33_release_1_1.rst
+   * - S31
+     - 95c0637
+     - signoff run --release on R33's revision: SIGNOFF PASS, 31 passed
+     - +0.039
+     - 0
+     - +0.013
+     -
+     - 0
+     - 1,178,155
+     - r33_release_1_1.rst
+   * - C21
+     - 95c0637
+     - CI from a fresh clone with an empty HOME, at the release 1.1 commit
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21 passed, 0 failed, 10 minutes
    * - C20
      - ea2140c
      - CI from a fresh clone with an empty HOME, with the clock-pin, detour, fill, view and round-equivalence changes
