@@ -867,6 +867,16 @@ and detailed routing run.
      - 0
      - 1,178,155
      - r33_release_1_1.rst
+   * - C22
+     - 4c3d58e
+     - CI from a fresh clone with an empty HOME, with release 1.1's records and documents
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21 passed, 0 failed, 9 minutes
    * - C21
      - 95c0637
      - CI from a fresh clone with an empty HOME, at the release 1.1 commit

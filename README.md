@@ -386,7 +386,8 @@ case, and `signoff run --early` on the placed database. It closes with a line
 `ci: N passed, N failed`. From a fresh clone with an empty HOME it took 12
 minutes at fd5ab73 and f73d8b4 (runs C15 and C16, 20 passed, 0 failed),
 and 11 to 19 minutes at 423c53e, 18ef906 and 2996cc6 with the kit-deck cases
-(runs C17 to C19, 21 passed, 0 failed), and 10 minutes at ea2140c and at
-95c0637, the release 1.1 commit (C20 and C21, 21 passed, 0 failed). CI does
+(runs C17 to C19, 21 passed, 0 failed), 10 minutes at ea2140c and at
+95c0637, the release 1.1 commit (C20 and C21), and 9 minutes at 4c3d58e with
+its records (C22; 21 passed, 0 failed in each). CI does
 not run the stages from the clock tree on; `make signoff` does, in about
 four hours and twenty minutes at 8 threads (R33).
