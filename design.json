@@ -68,7 +68,8 @@
       "+test=overrun",
       "+test=edges",
       "+test=limits",
-      "+test=probe"
+      "+test=probe",
+      "+test=trapezoid"
     ]
   },
   "spec": "doc/plan.rst",

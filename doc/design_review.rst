@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed before design work by reading it against the
 requirements and working cases through it by hand. A second reading of the
-plan gave five more cases (S1 to S5). Each row gives the failing case, the fix
+plan gave five more cases (S1 to S5). The change of the LCL filter to the
+trapezoidal rule, with ten lanes, was reviewed the same way against the
+requirements and the changed plan (A1 to A6). Each row gives the failing case, the fix
 that the specification now carries, and the test or run that covers it. A
 cover marked *open* has not run yet.
 
@@ -165,3 +167,52 @@ cover marked *open* has not run yet.
        its own in the 125 MHz configuration.
      - ``workload96`` run; 125 MHz configuration goals passed in S17 (R30):
        96 channels in 612 cycles, period 8.0 ns, 0.114% of cells changed.
+   * - A1
+     - The ten-lane netlist (58,082 cells) starts at 54.9% in the outline
+       that was fixed for 52% at RTL freeze; the requirement asks for a
+       starting utilization of 52%.
+     - high
+     - None in the design: the outline is a locked limit and stays. The
+       utilization is a deviation from the requirements, listed in the
+       README.
+     - Floorplan check (outline, utilization printed); the run of the
+       ten-lane layout.
+   * - A2
+     - The RTL freeze named a commit before the change, and the revision's
+       figures and the surviving mutants came from the eight-lane netlist.
+     - high
+     - A new freeze commit with the change and its reason; the base and the
+       revision are built again from it, and the mutants are drawn again.
+     - The run of the ten-lane layout and its sign-off; the mutant run.
+   * - A3
+     - Coefficient ranges were not stated: kc overflows 16 bits for C below
+       about 2.1 h (0.0033 per unit at 50 Hz), k1 or k2 for L at or below h,
+       and a wrapped kc gives a negative capacitance.
+     - medium
+     - The specification defines h and states the ranges and the resolution
+       limit; the block does not check them, and software must.
+     - *open*: no test at the bound.
+   * - A4
+     - The plan called the DC link trapezoidal, but both currents that it
+       averages come from the old states, so the rule lags by half a step
+       (a ramp of 1, 2, 3 gives 1.5 where the rule gives 2.5).
+     - medium
+     - The specification states the rule as built. Forming the DC current
+       from the new states would take two of the four idle issue slots and
+       is not made; it stays a listed weakness against the requirements.
+     - *open*
+   * - A5
+     - The requirements state 48 multiply-accumulates and eight lanes; the
+       program has 56 terms on ten lanes, and the two extra lanes add no
+       throughput at II 6.
+     - low
+     - A deviation listed in the README: the trapezoidal filter takes 20
+       terms where the explicit one took 12, and no 48-term or 54-term form
+       was found.
+     - Generator report (56 terms, 60 slots, drain 41).
+   * - A6
+     - Text still named the old schedule (a mutant note naming lane 4, the
+       generator's comment on eight full lanes).
+     - low
+     - Corrected; the mutant notes follow the new draw.
+     - The mutant run.

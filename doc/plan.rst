@@ -5,7 +5,7 @@ The converter model bank (``avm_bank``) advances up to 128 grid-tied inverter
 models once per 5 us step of the plant simulator. In each step it reads the
 twelve states of every channel, integrates them over one fixed step and writes
 them back, and it returns the grid-side current of every channel to the network
-solver. Eight MAC lanes run a fixed program of 48 multiply-accumulates per
+solver. Ten MAC lanes run a fixed program of 56 multiply-accumulates per
 channel, and one channel issues every six cycles. States, coefficients, the sine
 table and the two stream buffers are kit SRAMs.
 
@@ -28,11 +28,11 @@ Sizes
    * - channels per step (``NCHAN``)
      - 1 to 128
    * - MAC lanes (``LANES``)
-     - 8
+     - 10
    * - initiation interval (II)
      - 6 cycles per channel
    * - terms per channel
-     - 48, in 28 operations
+     - 56, in 32 operations
    * - states per channel
      - 12 words of 24 bits, stored in 32-bit words
    * - coefficients per channel
@@ -40,14 +40,17 @@ Sizes
    * - cycles per step
      - 600 at 120 MHz, 625 at 125 MHz
 
-A step fits when ``NCHAN x 6`` plus the drain fits in the cycles of one step.
+A step fits when ``NCHAN x II`` plus the drain fits in the cycles of one step.
 The drain (strobe to channel 0 on ``inj_valid``) is derived in the section on
 the schedule and must be at most 48 cycles, so 92 channels fit in 600 cycles
 and 96 in 625.
 
-Lane count follows the plan's rule. Below 8 lanes II grows to 7 or 8 and the
-channel targets fail, 9 lanes give the same II of 6, and 10 lanes (II = 5) are
-taken only if the trial synthesis at 8 lanes lands far below the size estimate.
+Lane count follows from the program's 56 terms. Eight or nine lanes give an
+II of 7, at which 92 channels take 644 issue cycles, more than a step has, and
+ten lanes give an II of 6 with four issue slots idle. The requirements plan eight lanes for 48 terms;
+the trapezoidal LCL filter takes 20 terms where an explicit update takes 12
+(LCL filter below), so the block has ten lanes, within the accepted range of 6
+to 10.
 
 Number formats
 --------------
@@ -143,7 +146,7 @@ the next operation's first term is accumulated.
 Program
 -------
 
-Every channel runs the same 28 operations. ``old`` values come from the state
+Every channel runs the same 32 operations. ``old`` values come from the state
 memories, ``c0`` to ``c15`` are the channel's coefficients, and upper-case
 names are global registers (interface document, *Registers*). A minus sign
 marks a subtracted term. ``ONE`` is the constant 16384 and ``C64`` the constant
@@ -202,7 +205,7 @@ marks a subtracted term. ``ONE`` is the constant 16384 and ``C64`` the constant
      - LIM(OMEGA)
    * - 7
      - ``theta`` new
-     - theta old + OMEGA_NOM (mod 2^24)
+     - theta old + OMEGA_NOM (mod 2^24, taken as signed)
      - omega_int new x C64, vq x c2 (kpll_p)
      - 14
      - WRAP
@@ -279,49 +282,73 @@ marks a subtracted term. ``ONE`` is the constant 16384 and ``C64`` the constant
      - 12
      - SAT
    * - 20
-     - ``i1_alpha`` new
+     - ``i1_alpha_half``
      - i1_alpha old
      - -vc_alpha old x c8, vi_alpha x c8
      - 16
      - SAT
    * - 21
-     - ``i1_beta`` new
+     - ``i1_beta_half``
      - i1_beta old
      - -vc_beta old x c9, vi_beta x c9
      - 16
      - SAT
    * - 22
-     - ``vc_alpha`` new
-     - vc_alpha old
-     - -i2_alpha old x c10, i1_alpha new x c10
+     - ``i2_alpha_half``
+     - i2_alpha old
+     - -vg_alpha x c12, vc_alpha old x c12
      - 16
      - SAT
    * - 23
-     - ``vc_beta`` new
-     - vc_beta old
-     - -i2_beta old x c11, i1_beta new x c11
+     - ``i2_beta_half``
+     - i2_beta old
+     - -vg_beta x c13, vc_beta old x c13
      - 16
      - SAT
    * - 24
-     - ``i2_alpha`` new
-     - i2_alpha old
-     - -vg_alpha x c12, vc_alpha new x c12
+     - ``vc_alpha`` new
+     - vc_alpha old
+     - -i2_alpha_half x c10, i1_alpha_half x c10
      - 16
      - SAT
    * - 25
-     - ``i2_beta`` new
-     - i2_beta old
-     - -vg_beta x c13, vc_beta new x c13
+     - ``vc_beta`` new
+     - vc_beta old
+     - -i2_beta_half x c11, i1_beta_half x c11
      - 16
      - SAT
    * - 26
+     - ``i1_alpha`` new
+     - i1_alpha_half
+     - vi_alpha x c8, -vc_alpha new x c8
+     - 16
+     - SAT
+   * - 27
+     - ``i1_beta`` new
+     - i1_beta_half
+     - vi_beta x c9, -vc_beta new x c9
+     - 16
+     - SAT
+   * - 28
+     - ``i2_alpha`` new
+     - i2_alpha_half
+     - -vg_alpha x c12, vc_alpha new x c12
+     - 16
+     - SAT
+   * - 29
+     - ``i2_beta`` new
+     - i2_beta_half
+     - -vg_beta x c13, vc_beta new x c13
+     - 16
+     - SAT
+   * - 30
      - ``idc``
      - view of c14 (i_src)
      - -i1_alpha old x view(m_alpha), -i1_beta old x view(m_beta),
        -vdc old x G_BLEED
      - 12
      - SAT
-   * - 27
+   * - 31
      - ``vdc`` new
      - vdc old
      - idc_hist old x c15 (gdc), idc x c15
@@ -329,7 +356,7 @@ marks a subtracted term. ``ONE`` is the constant 16384 and ``C64`` the constant
      - LIM(VDC)
 
 The split is 14 terms of transform (ids 0 to 5, 16, 17), 15 of controller
-(ids 6 to 15) and 19 of plant (ids 18 to 27). New states are written back, and
+(ids 6 to 15) and 27 of plant (ids 18 to 31). New states are written back, and
 ``idc_hist`` new is ``idc``. The injection of the channel is ``i2_alpha`` new
 and ``i2_beta`` new.
 
@@ -337,14 +364,61 @@ Some choices that the arithmetic fixes:
 
 - The current loop uses the old integrator in ``md`` and ``mq``, with
   ``kpi`` = Kp + Ki, so the modulation does not wait for the integrator update.
-- The LCL filter is updated in the order inverter current, capacitor voltage,
-  grid current, each from the newest value of its neighbour (semi-implicit
-  Euler). It has no series resistance. The DC link uses the trapezoidal rule
-  with the DC-side current of the last step held in ``idc_hist``.
+- The LCL filter is integrated by the trapezoidal rule (LCL filter below).
+  The DC link adds the mean of the DC-side currents of the last two steps,
+  ``idc_hist`` and ``idc``, both formed from the old states. It is the
+  trapezoidal rule taken half a step late, and first-order accurate.
 - The modulation limit applies to each axis alone, a square limit in the
   rotating frame.
 - The PLL phase wraps, and every other result saturates or is limited, so the
   phase crosses a full turn without a jump in ``sin`` or ``cos``.
+
+LCL filter
+~~~~~~~~~~
+
+Each axis of the filter has the states i1, vc and i2, with no series
+resistance:
+
+.. code-block:: text
+
+   L1 di1/dt = vi - vc        C dvc/dt = i1 - i2        L2 di2/dt = vc - vg
+
+With the inverter voltage ``vi`` and the grid voltage ``vg`` held over the
+step h, the trapezoidal rule gives, for x = (i1, vc, i2):
+
+.. code-block:: text
+
+   (I - hA/2) x' = (I + hA/2) x + h B u
+
+Ids 20 to 29 solve this without a division, in three stages: a half step of
+both currents from the old capacitor voltage, a full step of the capacitor
+voltage from the two half-step currents, and a second half step of both
+currents from the new capacitor voltage. Software precomputes the
+coefficients of each channel and axis from L1, L2 and C in per unit and the
+step in per-unit time, h = 2 pi f_base x 5 us (1.571e-3 at 50 Hz):
+
+.. list-table::
+   :header-rows: 1
+
+   * - coefficient
+     - value
+   * - c8, c9 (``k1``)
+     - h / (2 L1)
+   * - c12, c13 (``k2``)
+     - h / (2 L2)
+   * - c10, c11 (``kc``)
+     - hc / (1 + hc (k1 + k2) / 2), with hc = h / C
+
+All six are used at a shift of 16 (1.0 = 65536), so each must be below 0.5:
+L1 and L2 above h, and C above about 2.1 h (0.0033 per unit at 50 Hz). Above
+about 1 per unit of L1 or L2, or 2 per unit of C, a coefficient has fewer than
+50 LSB and its rounding exceeds 1%. The block does not check the range.
+
+The second stage gives vc' = vc + kc (i1 - i2 + k1 (vi - vc) - k2 (vc - vg)),
+which is the trapezoidal rule solved for vc', and the third gives
+i1' = i1 + k1 (2 vi - vc - vc') and i2' = i2 + k2 (vc + vc' - 2 vg), the rule
+for each current. The results differ from the exact solution only by the
+rounding of each readout and of the three coefficients.
 
 Sine and cosine
 ---------------
@@ -444,13 +518,13 @@ Memories
      - c6 ``wl``
      - c7 ``kff``
    * - 2
-     - c8 ``g1_alpha``
-     - c9 ``g1_beta``
-     - c10 ``gc_alpha``
-     - c11 ``gc_beta``
+     - c8 ``k1_alpha``
+     - c9 ``k1_beta``
+     - c10 ``kc_alpha``
+     - c11 ``kc_beta``
    * - 3
-     - c12 ``g2_alpha``
-     - c13 ``g2_beta``
+     - c12 ``k2_alpha``
+     - c13 ``k2_beta``
      - c14 ``i_src``
      - c15 ``gdc``
 
@@ -472,7 +546,7 @@ when a port is idle.
 Schedule
 --------
 
-The issue table maps each lane and each of the six cycles of a channel slot to
+The issue table maps each lane and each of the II cycles of a channel slot to
 one term of one operation, and each memory port and slot cycle to one access.
 It is built by ``tools/gen_issue_table.py`` from the program above for a given
 ``LANES``, and written as the package ``rtl/avm_issue_pkg.sv`` with a report.
@@ -484,9 +558,9 @@ The rules, which the generator checks and which fail it when broken:
 - Every operand is ready when it is issued: a result at p + k + 2, a memory
   word at t + 2, and a term's operand in the cycle of that term.
 - A value produced in cycle a for channel c sits in its register from a + 1 to
-  a + 6 and is then overwritten by channel c + 1. A value read at q > a + 6 is
-  taken from a chain of slot-stage registers, stage n holding it from
-  a + 1 + 6n to a + 6 + 6n. The generator sizes each chain from the last read
+  a + II and is then overwritten by channel c + 1. A value read at q > a + II
+  is taken from a chain of slot-stage registers, stage n holding it from
+  a + 1 + II n to a + II + II n. The generator sizes each chain from the last read
   and checks both ends of every value's life.
 - The phase is read first, because the sine reads depend on it. The sine
   address is formed from ``theta`` in the cycle in which it is ready, so the
@@ -510,7 +584,7 @@ in the next cycle and loads the first addresses, so channel 0's program cycle 0
 is the cycle between edges 1 and 2. If the injection of channel 0 is read back
 in program cycle r, ``inj_valid`` rises at edge r + 4, and a testbench that
 samples at rising edges sees it at edge r + 5. The drain is therefore r + 5 and
-the step length ``r + 5 + 6 (NCHAN - 1)``. The generator prints both and fails
+the step length ``r + 5 + II (NCHAN - 1)``. The generator prints both and fails
 if the drain exceeds 48. A step is busy until the read registers hold the
 injection of its last channel (program cycle r + 2), which comes after the last
 state write-back, and the generator reports that length too.
@@ -541,8 +615,9 @@ interface. ``pclk`` clocks only the APB side. The two are asynchronous.
 Floorplan
 ---------
 
-The die is a 1.5:1 rectangle, wide east to west, sized for 52% utilization
-with macros included at the floorplan, with the core 20 um inside the die.
+The die is a 1.5:1 rectangle, wide east to west, 2394.72 x 1595.16 um. It was
+sized for 52% utilization with macros included at the floorplan of the
+eight-lane netlist, and the ten-lane netlist starts at 54.9% in it, with the core 20 um inside the die.
 
 - The twelve macros form a wall along the north edge, in six face-to-face
   pairs with 20 um between the backs of neighbouring pairs. The wall starts at
@@ -709,7 +784,7 @@ as in the base.
 The lane readout path (Timing budgets) is the one that sizing cannot close at
 8.0 ns. A lane's result is an operand of another lane in the same cycle, and
 the operand select of the destination lane sits between its six phase sources,
-so the path can cross the block twice: in R28, 2.07 ns of lane 6 to lane 2's
+so the path can cross the block twice: in R28 (eight lanes), 2.07 ns of lane 6 to lane 2's
 ``b_q[15]`` was repeaters, and -0.037 ns was left on seven endpoints. A third
 revision round therefore uses the one freedom that the clock tree keeps in an
 ECO, the size of its buffers. The leaf buffer of each register that captures a

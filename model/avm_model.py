@@ -26,8 +26,9 @@ STATE_NAMES = ["i1_alpha", "i1_beta", "vc_alpha", "vc_beta", "i2_alpha", "i2_bet
 
 RESULT_NAMES = ["sin", "cos", "vd", "vq", "id", "iq", "omega_int", "theta", "idr", "iqr",
                 "ed", "eq", "xd", "xq", "md", "mq", "m_alpha", "m_beta", "vi_alpha",
-                "vi_beta", "i1_alpha", "i1_beta", "vc_alpha", "vc_beta", "i2_alpha",
-                "i2_beta", "idc", "vdc"]
+                "vi_beta", "i1_alpha_half", "i1_beta_half", "i2_alpha_half", "i2_beta_half",
+                "vc_alpha", "vc_beta", "i1_alpha", "i1_beta", "i2_alpha", "i2_beta", "idc", "vdc"]
+OPERATIONS = len(RESULT_NAMES)
 
 # REGISTER ADDRESSES
 CTRL = 0x00
@@ -77,15 +78,15 @@ class Stats:
     """Counts of limiting events, used to prove that a case reaches a corner."""
 
     def __init__(self):
-        self.sat40 = [0] * 28          # an accumulation clamped
-        self.sat40_order = [0] * 28    # the clamp changed the result
-        self.limited = [0] * 28        # the readout clamped r
+        self.sat40 = [0] * OPERATIONS          # an accumulation clamped
+        self.sat40_order = [0] * OPERATIONS    # the clamp changed the result
+        self.limited = [0] * OPERATIONS        # the readout clamped r
         self.wrapped = 0               # theta passed a full turn
         self.phase_reading = 0         # op 7 would differ with an unsigned preload
         self.phase_overflow = [0, 0]   # op 7 rounded above 2^23 - 1, below -2^23
 
     def merge(self, other):
-        for index in range(28):
+        for index in range(OPERATIONS):
             self.sat40[index] += other.sat40[index]
             self.sat40_order[index] += other.sat40_order[index]
             self.limited[index] += other.limited[index]
@@ -161,7 +162,7 @@ def channel_step(states, coefs, vg_alpha, vg_beta, regs, table, stats=None):
 
     states: 12 words as stored (bits [23:0] used), coefs: 16 signed values,
     vg_alpha and vg_beta: words as streamed (bits [23:0] used), regs: register values.
-    Returns the 12 new states (24-bit signed, theta unsigned) and the 28 results.
+    Returns the 12 new states (24-bit signed, theta unsigned) and the 32 results.
     """
     old = [signed(word, 24) for word in states]
     theta_old = states[THETA] & MASK24
@@ -176,7 +177,7 @@ def channel_step(states, coefs, vg_alpha, vg_beta, regs, table, stats=None):
     lim_integrator = regs[LIM_INTEGRATOR] & 0x7FFFFF
     lim_modulation = regs[LIM_MODULATION] & 0x7FFFFF
     lim_vdc = regs[LIM_VDC] & 0x7FFFFF
-    r = [0] * 28
+    r = [0] * OPERATIONS
 
     def op(number, preload, shift, terms, limit):
         r[number] = readout(number, mac(number, preload, shift, terms, stats), shift, limit, stats)
@@ -218,15 +219,19 @@ def channel_step(states, coefs, vg_alpha, vg_beta, regs, table, stats=None):
     # PLANT
     vi_alpha = op(18, 0, 12, [(1, m_alpha, view(old[VDC]))], None)
     vi_beta = op(19, 0, 12, [(1, m_beta, view(old[VDC]))], None)
-    i1_alpha = op(20, old[I1_ALPHA], 16, [(-1, old[VC_ALPHA], c[8]), (1, vi_alpha, c[8])], None)
-    i1_beta = op(21, old[I1_BETA], 16, [(-1, old[VC_BETA], c[9]), (1, vi_beta, c[9])], None)
-    vc_alpha = op(22, old[VC_ALPHA], 16, [(-1, old[I2_ALPHA], c[10]), (1, i1_alpha, c[10])], None)
-    vc_beta = op(23, old[VC_BETA], 16, [(-1, old[I2_BETA], c[11]), (1, i1_beta, c[11])], None)
-    i2_alpha = op(24, old[I2_ALPHA], 16, [(-1, vga, c[12]), (1, vc_alpha, c[12])], None)
-    i2_beta = op(25, old[I2_BETA], 16, [(-1, vgb, c[13]), (1, vc_beta, c[13])], None)
-    idc = op(26, c[14] << 8, 12, [(-1, old[I1_ALPHA], view(m_alpha)), (-1, old[I1_BETA], view(m_beta)),
+    i1_alpha_half = op(20, old[I1_ALPHA], 16, [(-1, old[VC_ALPHA], c[8]), (1, vi_alpha, c[8])], None)
+    i1_beta_half = op(21, old[I1_BETA], 16, [(-1, old[VC_BETA], c[9]), (1, vi_beta, c[9])], None)
+    i2_alpha_half = op(22, old[I2_ALPHA], 16, [(-1, vga, c[12]), (1, old[VC_ALPHA], c[12])], None)
+    i2_beta_half = op(23, old[I2_BETA], 16, [(-1, vgb, c[13]), (1, old[VC_BETA], c[13])], None)
+    vc_alpha = op(24, old[VC_ALPHA], 16, [(-1, i2_alpha_half, c[10]), (1, i1_alpha_half, c[10])], None)
+    vc_beta = op(25, old[VC_BETA], 16, [(-1, i2_beta_half, c[11]), (1, i1_beta_half, c[11])], None)
+    i1_alpha = op(26, i1_alpha_half, 16, [(1, vi_alpha, c[8]), (-1, vc_alpha, c[8])], None)
+    i1_beta = op(27, i1_beta_half, 16, [(1, vi_beta, c[9]), (-1, vc_beta, c[9])], None)
+    i2_alpha = op(28, i2_alpha_half, 16, [(-1, vga, c[12]), (1, vc_alpha, c[12])], None)
+    i2_beta = op(29, i2_beta_half, 16, [(-1, vgb, c[13]), (1, vc_beta, c[13])], None)
+    idc = op(30, c[14] << 8, 12, [(-1, old[I1_ALPHA], view(m_alpha)), (-1, old[I1_BETA], view(m_beta)),
                                   (-1, old[VDC], g_bleed)], None)
-    vdc = op(27, old[VDC], 16, [(1, old[IDC_HIST], c[15]), (1, idc, c[15])], lim_vdc)
+    vdc = op(31, old[VDC], 16, [(1, old[IDC_HIST], c[15]), (1, idc, c[15])], lim_vdc)
 
     new = [i1_alpha, i1_beta, vc_alpha, vc_beta, i2_alpha, i2_beta,
            vdc, idc, theta_new, omega_new, xd_new, xq_new]
@@ -263,7 +268,7 @@ class Bank:
 
         channel_coefs maps a channel to the four coefficient words that its
         computation uses in this step, where they differ from the memory.
-        Returns the injections and the 28 results of every channel.
+        Returns the injections and the 32 results of every channel.
         """
         read_bank = self.write_bank
         self.write_bank ^= 1
@@ -291,6 +296,15 @@ def _float_sine(table, phase):
     _, fraction, base, slope = sine_operands(table, phase)
     acc = mac(0, base, 14, [(1, fraction, slope)])
     return readout(0, acc, 14, UNIT)
+
+
+def _solve3(matrix, vector):
+    def det(m):
+        return (m[0][0] * (m[1][1] * m[2][2] - m[1][2] * m[2][1]) - m[0][1] * (m[1][0] * m[2][2] - m[1][2] * m[2][0])
+                + m[0][2] * (m[1][0] * m[2][1] - m[1][1] * m[2][0]))
+    whole = det(matrix)
+    return [det([[vector[row] if col == k else matrix[row][col] for col in range(3)] for row in range(3)]) / whole
+            for k in range(3)]
 
 
 def self_check():
@@ -348,14 +362,24 @@ def self_check():
         if abs(r[number] / scale - value) > tolerance:
             print(f"op {number} {RESULT_NAMES[number]} {r[number] / scale:.6f} float {value:.6f}")
             failures += 1
+    # LCL filter by the trapezoidal rule, (I - A/2) x' = (I + A/2) x + B u, solved directly
     vi = [r[18] / scale, r[19] / scale]
-    i1 = [f[0] + coefs[8] / 65536 * (vi[0] - f[2]), f[1] + coefs[9] / 65536 * (vi[1] - f[3])]
-    vc = [f[2] + coefs[10] / 65536 * (i1[0] - f[4]), f[3] + coefs[11] / 65536 * (i1[1] - f[5])]
-    i2 = [f[4] + coefs[12] / 65536 * (vc[0] - fv_alpha), f[5] + coefs[13] / 65536 * (vc[1] - fv_beta)]
-    for number, value in ((20, i1[0]), (21, i1[1]), (22, vc[0]), (23, vc[1]), (24, i2[0]), (25, i2[1])):
-        if abs(r[number] / scale - value) > tolerance:
-            print(f"op {number} {RESULT_NAMES[number]} {r[number] / scale:.6f} float {value:.6f}")
-            failures += 1
+    vg = [fv_alpha, fv_beta]
+    for axis in range(2):
+        g1 = 2 * coefs[8 + axis] / 65536
+        g2 = 2 * coefs[12 + axis] / 65536
+        reduced = coefs[10 + axis] / 65536
+        gc = reduced / (1 - reduced * (g1 + g2) / 4)
+        a = [[0.0, -g1, 0.0], [gc, 0.0, -gc], [0.0, g2, 0.0]]
+        x = [f[axis], f[2 + axis], f[4 + axis]]
+        u = [g1 * vi[axis], 0.0, -g2 * vg[axis]]
+        left = [[(row == col) - a[row][col] / 2 for col in range(3)] for row in range(3)]
+        right = [x[row] + sum(a[row][col] * x[col] for col in range(3)) / 2 + u[row] for row in range(3)]
+        solved = _solve3(left, right)
+        for number, value in ((26 + axis, solved[0]), (24 + axis, solved[1]), (28 + axis, solved[2])):
+            if abs(r[number] - value * scale) > 4:
+                print(f"op {number} {RESULT_NAMES[number]} {r[number] / scale:.6f} float {value:.6f}")
+                failures += 1
     phase_step = new[THETA] - theta
     expected_step = 4194 + 3000 / 256 + vq * coefs[2] * 64
     if abs(phase_step - expected_step) > 2:

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from avm_model import (  # noqa: E402
     Bank, channel_step, quarter_wave_table, sign_extend32, signed,
-    MASK24, MASK32, NCHAN_MAX, NSTATES,
+    MASK24, MASK32, NCHAN_MAX, NSTATES, OPERATIONS,
     OMEGA_NOM, I_SCALE, G_BLEED, LIM_OMEGA, LIM_CURRENT, LIM_INTEGRATOR, LIM_MODULATION,
     LIM_VDC, NCHAN, PROBE_SEL, THETA, OMEGA_INT, VDC, XD, XQ, I1_ALPHA, I1_BETA,
     VC_ALPHA, VC_BETA, I2_ALPHA, I2_BETA, IDC_HIST)
@@ -143,7 +143,7 @@ class Case:
                 self.state[s][chan] = self.rng.getrandbits(32)
 
     def spread_probes(self):
-        selection = [(self.rng.randrange(min(self.nchan)) << 8) | self.rng.randrange(28) for _ in range(4)]
+        selection = [(self.rng.randrange(min(self.nchan)) << 8) | self.rng.randrange(OPERATIONS) for _ in range(4)]
         self.probe_sel = [list(selection) for _ in range(self.steps)]
 
     def new_bank(self):
@@ -270,7 +270,7 @@ def case_probe():
     case.regs.update({I_SCALE: sig(-0.9) & MASK24, G_BLEED: (-41) & 0xFFFF})
     case.fill_plant(20)
     case.fill_unused(20, NCHAN_MAX - 20)
-    quantities = list(range(28))
+    quantities = list(range(OPERATIONS))
     case.rng.shuffle(quantities)
     for k in range(7):
         for p in range(4):

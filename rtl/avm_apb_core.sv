@@ -177,7 +177,6 @@ module avm_apb_core (
       5'd12: reg_rdata = {9'h0, lim_vdc};
       5'd16, 5'd17, 5'd18, 5'd19: begin
         reg_rdata     = {17'h0, probe_field[11:5], 3'h0, probe_field[4:0]};
-        reg_value_bad = (wdata[4:0] > 5'd27);
       end
       default: reg_mapped = 1'b0;
     endcase
@@ -336,11 +335,13 @@ module avm_apb_core (
   // COEFFICIENT STAGING
   // A lower half waits here, and the upper half of the same word writes both
   // halves in one access, so the engine never reads a half-written word.
+  // The register empties at the grant edge, where the macro takes the word,
+  // because presetn can clear the sequence at that same edge.
   logic stage_load;
   logic stage_commit;
 
   assign stage_load   = (state == DECODE) && req_sync && in_coef && write && !coef_half;
-  assign stage_commit = (state == MEM_REQUEST) && granted_q && target[COEF] && write;
+  assign stage_commit = granted && target[COEF] && mem_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

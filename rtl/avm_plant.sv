@@ -38,6 +38,10 @@ module avm_plant
   assign formed[PL_C15]          = {8'b0, coef_rdata[63:48]};
   assign formed[PL_VI_ALPHA] = readout[OP_LANE[OP_VI_ALPHA]];
   assign formed[PL_VI_BETA]  = readout[OP_LANE[OP_VI_BETA]];
+  assign formed[PL_I1_ALPHA_HALF] = readout[OP_LANE[OP_I1_ALPHA_HALF]];
+  assign formed[PL_I1_BETA_HALF]  = readout[OP_LANE[OP_I1_BETA_HALF]];
+  assign formed[PL_I2_ALPHA_HALF] = readout[OP_LANE[OP_I2_ALPHA_HALF]];
+  assign formed[PL_I2_BETA_HALF]  = readout[OP_LANE[OP_I2_BETA_HALF]];
   assign formed[PL_I1_ALPHA] = readout[OP_LANE[OP_I1_ALPHA]];
   assign formed[PL_I1_BETA]  = readout[OP_LANE[OP_I1_BETA]];
   assign formed[PL_VC_ALPHA] = readout[OP_LANE[OP_VC_ALPHA]];

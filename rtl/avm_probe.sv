@@ -39,7 +39,7 @@ module avm_probe
     always_comb begin
       hit  = 1'b0;
       lane = '0;
-      for (int q = 0; q < 28; q++) begin
+      for (int q = 0; q < OPERATIONS; q++) begin
         if (quantity == 5'(q)) begin
           hit  = (phase == PHASE_BITS'(PROBE_PHASE[q])) && chan_valid[PROBE_OFFSET[q]]
                  && (chan[PROBE_OFFSET[q]] == channel);

@@ -6,9 +6,9 @@ module avm_bank_tb;
   localparam real PCLK_PERIOD = 20.0;
   localparam int MAX_STEPS = 8;
   localparam int MAX_BRANCHES = 16;
-  localparam int DRAIN = 42;                 // strobe edge to channel 0 beat
-  localparam int BUSY = 41;                  // strobe edge to the end of busy with one channel
-  localparam int WRITE_BACK = 38;            // strobe edge to last state write-back of channel 0
+  localparam int DRAIN = 41;                 // strobe edge to channel 0 beat
+  localparam int BUSY = 40;                  // strobe edge to the end of busy with one channel
+  localparam int WRITE_BACK = 39;            // strobe edge to last state write-back of channel 0
   localparam logic [31:0] SENTINEL = 32'h5ea1_0bad;
   localparam logic [31:0] LIST_END = 32'hffff_ffff;
 
@@ -17,8 +17,12 @@ module avm_bank_tb;
   localparam logic [15:0] A_NCHAN = 16'h0008;
   localparam logic [15:0] A_STEP_COUNT = 16'h000c;
   localparam logic [15:0] A_OMEGA_NOM = 16'h0010;
+  localparam logic [15:0] A_I_SCALE = 16'h0014;
   localparam logic [15:0] A_G_BLEED = 16'h0018;
   localparam logic [15:0] A_LIM_OMEGA = 16'h0020;
+  localparam logic [15:0] A_LIM_CURRENT = 16'h0024;
+  localparam logic [15:0] A_LIM_INTEGRATOR = 16'h0028;
+  localparam logic [15:0] A_LIM_MODULATION = 16'h002c;
   localparam logic [15:0] A_LIM_VDC = 16'h0030;
   localparam logic [15:0] A_PROBE_SEL = 16'h0040;
   localparam logic [15:0] A_SINE = 16'h1000;
@@ -474,6 +478,8 @@ module avm_bank_tb;
   // APB MASTER
   int apb_issue_edge = 0;
   int apb_done_edge = 0;
+  realtime apb_select_time = 0.0;
+  realtime apb_done_time = 0.0;
   int apb_transfers = 0;            // completed since the APB side last left reset
   logic [31:0] last_rdata;
   bit last_error;
@@ -502,6 +508,7 @@ module avm_bank_tb;
     last_error = 1'b0;
     last_rdata = '0;
     apb_issue_edge = clk_edge;
+    apb_select_time = $realtime;
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = request_write;
@@ -534,6 +541,7 @@ module avm_bank_tb;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
     apb_done_edge = clk_edge;
+    apb_done_time = $realtime;
     if (!last_aborted) begin
       apb_transfers++;
       if (last_error && last_rdata !== '0)
@@ -954,9 +962,11 @@ module avm_bank_tb;
       7: return 8;
       12: return 10;
       13: return 11;
-      20, 21, 22, 23, 24, 25: return quantity - 20;
-      26: return 7;
-      27: return 6;
+      24, 25: return quantity - 22;
+      26, 27: return quantity - 26;
+      28, 29: return quantity - 24;
+      30: return 7;
+      31: return 6;
       default: return -1;
     endcase
   endfunction
@@ -964,7 +974,7 @@ module avm_bank_tb;
   // All four probes select the same result for one more step each, so they must show one word. That
   // word must also match the state written back or the injection sent for that channel.
   task automatic sweep_probes(input int n);
-    for (int q = 0; q < 28; q++) begin
+    for (int q = 0; q < 32; q++) begin
       int chan;
       logic [23:0] word;
       chan = (5 * q + 1) % n;
@@ -979,9 +989,9 @@ module avm_bank_tb;
         if (probe_data[24*p +: 24] !== word)
           fail($sformatf("quantity %0d of channel %0d: probe %0d shows %06h, probe 0 %06h", q, chan, p,
                          probe_data[24*p +: 24], word));
-      if (q == 24 && word !== beat_alpha[chan])
+      if (q == 28 && word !== beat_alpha[chan])
         fail($sformatf("probe of i2_alpha of channel %0d is %06h, beat %06h", chan, word, beat_alpha[chan]));
-      if (q == 25 && word !== beat_beta[chan])
+      if (q == 29 && word !== beat_beta[chan])
         fail($sformatf("probe of i2_beta of channel %0d is %06h, beat %06h", chan, word, beat_beta[chan]));
       if (written_state(q) >= 0) begin
         apb_read(state_address(written_state(q), chan));
@@ -1073,15 +1083,16 @@ module avm_bank_tb;
     reg_expect[2] = 32'd77;
     apb_expect(A_NCHAN, 32'd77);
 
-    // QUANTITY range
+    // QUANTITY range, every id taken
     for (int p = 0; p < 4; p++) begin
-      apb_write(A_PROBE_SEL + 16'(4 * p), 32'h0000_1b00 | 32'(p) << 8 | 32'd27);
-      reg_expect[16 + p] = 32'h0000_1b1b | 32'(p) << 8;
-      apb_expect(A_PROBE_SEL + 16'(4 * p), reg_expect[16 + p]);
-      apb_write_error(A_PROBE_SEL + 16'(4 * p), 32'h0000_4c1c);
-      apb_write_error(A_PROBE_SEL + 16'(4 * p), 32'h0000_001f);
-      apb_write_error(A_PROBE_SEL + 16'(4 * p), 32'h0000_7f1d);
-      apb_expect(A_PROBE_SEL + 16'(4 * p), reg_expect[16 + p]);
+      logic [31:0] selection [0:4];
+      selection = '{32'h0000_1b00 | 32'(p) << 8 | 32'd27, 32'h0000_4c1c, 32'h0000_001f, 32'h0000_7f1d,
+                    32'hffff_ffde ^ 32'(p) << 8};
+      for (int j = 0; j < 5; j++) begin
+        apb_write(A_PROBE_SEL + 16'(4 * p), selection[j]);
+        reg_expect[16 + p] = selection[j] & field_mask(16 + p);
+        apb_expect(A_PROBE_SEL + 16'(4 * p), reg_expect[16 + p]);
+      end
     end
 
     // read-only registers and bits [1:0] of the address
@@ -1901,6 +1912,262 @@ module avm_bank_tb;
     close_step();
   endtask
 
+  // RUN: TRAPEZOID
+  localparam real PI = 3.14159265358979323846;
+
+  // filter h/L1, h/C and h/L2
+  localparam real G1 = 0.25;
+  localparam real HC = 0.25;
+  localparam real G2 = 0.125;
+
+  function automatic int sine_base(input int index);
+    if (index == 256)
+      return 16384;
+    return $rtoi(16384.0 * $sin(PI * index / 512.0) + 0.5);
+  endfunction
+
+  task automatic load_sine_table();
+    for (int i = 0; i < 256; i++)
+      apb_write(A_SINE + 16'(4 * i), {16'(sine_base(i + 1) - sine_base(i)), 16'(sine_base(i))});
+  endtask
+
+  function automatic real determinant(input real m [0:2][0:2]);
+    return m[0][0] * (m[1][1] * m[2][2] - m[1][2] * m[2][1])
+         - m[0][1] * (m[1][0] * m[2][2] - m[1][2] * m[2][0])
+         + m[0][2] * (m[1][0] * m[2][1] - m[1][1] * m[2][0]);
+  endfunction
+
+  // Entry row of x' for x = (i1, vc, i2), from (I - hA/2) x' = (I + hA/2) x + h B u by Cramer's rule.
+  function automatic real trapezoid_exact(input int row, input real i1, input real vc, input real i2,
+                                          input real vi, input real vg);
+    real step_matrix [0:2][0:2];
+    real left [0:2][0:2];
+    real right [0:2];
+    real x [0:2];
+    real with_right [0:2][0:2];
+    step_matrix = '{'{0.0, -G1, 0.0}, '{HC, 0.0, -HC}, '{0.0, G2, 0.0}};
+    x = '{i1, vc, i2};
+    for (int i = 0; i < 3; i++) begin
+      right[i] = x[i];
+      for (int j = 0; j < 3; j++) begin
+        left[i][j] = (i == j ? 1.0 : 0.0) - step_matrix[i][j] / 2.0;
+        right[i] += step_matrix[i][j] / 2.0 * x[j];
+      end
+    end
+    right[0] += G1 * vi;
+    right[2] -= G2 * vg;
+    with_right = left;
+    for (int i = 0; i < 3; i++)
+      with_right[i][row] = right[i];
+    return determinant(with_right) / determinant(left);
+  endfunction
+
+  function automatic real signal_real(input logic [31:0] word);
+    int value;
+    value = sext24(word[23:0]);
+    return $itor(value);
+  endfunction
+
+  task automatic run_trapezoid();
+    logic [31:0] state_init [0:11];
+    logic [31:0] state_expect [0:5];
+    logic [31:0] state_word [0:5];
+    logic [23:0] volt_alpha;
+    logic [23:0] volt_beta;
+    string names [0:5];
+    names = '{"i1_alpha", "i1_beta", "vc_alpha", "vc_beta", "i2_alpha", "i2_beta"};
+    state_init = '{32'h0001_999a, 32'hffff_3333, 32'h0003_3333, 32'h0001_999a, 32'hfffe_6666, 32'h0000_cccd,
+                   32'h0010_0000, 32'h0, 32'h0, 32'h0, 32'h0008_0000, 32'h0004_0000};
+    state_expect = '{32'h0002_ae51, 32'hffff_d6f6, 32'h0004_2716, 32'h0001_484e, 32'hfffe_4271, 32'h0000_c7b8};
+    volt_alpha = 24'h04cccd;
+    volt_beta = 24'h01999a;
+    power_up();
+
+    // sine table
+    load_sine_table();
+
+    // coefficients of channel 0
+    // k1 is 0.125 and k2 0.0625; kc = 0x3e89 is 0.25 / (1 + 0.25 * 0.1875 / 2) rounded at a shift of 16.
+    for (int w = 0; w < 2; w++)
+      for (int h = 0; h < 2; h++)
+        apb_write(coef_address(0, w, h), 32'h0);
+    apb_write(coef_address(0, 2, 0), 32'h2000_2000);
+    apb_write(coef_address(0, 2, 1), 32'h3e89_3e89);
+    apb_write(coef_address(0, 3, 0), 32'h1000_1000);
+    apb_write(coef_address(0, 3, 1), 32'h0000_0000);
+
+    // states of channel 0
+    for (int s = 0; s < 12; s++)
+      apb_write(state_address(s, 0), state_init[s]);
+
+    // global registers
+    set_nchan(1);
+    apb_write(A_LIM_INTEGRATOR, 32'h007f_ffff);
+    apb_write(A_LIM_MODULATION, 32'h007f_ffff);
+    apb_write(A_LIM_VDC, 32'h007f_ffff);
+    apb_write(A_OMEGA_NOM, 32'h0);
+    apb_write(A_I_SCALE, 32'h0);
+    apb_write(A_G_BLEED, 32'h0);
+    apb_write(A_LIM_OMEGA, 32'h0);
+    apb_write(A_LIM_CURRENT, 32'h0);
+
+    // one solver beat and one step
+    drive_beat_now(0, volt_alpha, volt_beta);
+    apb_write(A_CTRL, 32'h1);
+    apb_write(A_PROBE_SEL, 32'd18);
+    apb_write(A_PROBE_SEL + 16'h4, 32'd19);
+    strobe_at(clk_edge + 4, 1'b1, -1);
+    wait_edge(busy_end + 4);
+    close_step();
+    if (probe_data[23:0] !== 24'h080000 || probe_data[47:24] !== 24'h040000)
+      fail($sformatf("vi_alpha and vi_beta probe as %06h %06h, expected 080000 040000", probe_data[23:0],
+                     probe_data[47:24]));
+
+    // new states against the program and the rule
+    for (int s = 0; s < 6; s++) begin
+      apb_read(state_address(s, 0));
+      state_word[s] = last_rdata;
+      if (last_error)
+        fail($sformatf("state %0d of channel 0: read ended with apb_pslverr", s));
+    end
+    for (int s = 0; s < 6; s++) begin
+      int axis;
+      real exact;
+      axis = s % 2;
+      exact = trapezoid_exact(s / 2, signal_real(state_init[axis]), signal_real(state_init[2 + axis]),
+                              signal_real(state_init[4 + axis]),
+                              signal_real(axis == 0 ? 32'h0008_0000 : 32'h0004_0000),
+                              signal_real({8'h0, axis == 0 ? volt_alpha : volt_beta}));
+      $display("NOTE %s new reads %08h, program %08h, trapezoidal rule %0.3f LSB (%08h)", names[s], state_word[s],
+               state_expect[s], exact, 32'($rtoi(exact + (exact < 0.0 ? -0.5 : 0.5))));
+      if (state_word[s] !== state_expect[s])
+        fail($sformatf("%s new reads %08h, program gives %08h", names[s], state_word[s], state_expect[s]));
+      if (signal_real(state_word[s]) - exact > 1.0 || exact - signal_real(state_word[s]) > 1.0)
+        fail($sformatf("%s new reads %08h, more than 1 LSB from the trapezoidal rule (%0.3f)", names[s],
+                       state_word[s], exact));
+    end
+    if (beat_alpha[0] !== state_word[4][23:0] || beat_beta[0] !== state_word[5][23:0] ||
+        beat_alpha[0] !== state_expect[4][23:0] || beat_beta[0] !== state_expect[5][23:0])
+      fail($sformatf("injection of channel 0 is %06h %06h, i2 new reads %06h %06h", beat_alpha[0], beat_beta[0],
+                     state_word[4][23:0], state_word[5][23:0]));
+  endtask
+
+  // RUN: STAGE_RESET
+  localparam logic [15:0] STAGE_LOWER = 16'h2028;
+  localparam logic [15:0] STAGE_UPPER = 16'h202c;
+
+  int stage_reached = 0;
+  int stage_performed = 0;
+  int stage_lone_taken = 0;
+  real stage_first = -1.0;
+  real stage_last = -1.0;
+
+  // One attempt: presetn falls at offset ns after the select of the upper-half write.
+  task automatic stage_attempt(input real offset);
+    bit aborted;
+    bit refused;
+    logic [31:0] upper;
+    logic [31:0] lower;
+
+    // set-up
+    apb_write(STAGE_LOWER, 32'h0);
+    apb_write(STAGE_UPPER, 32'h0);
+    core_reset_assert();
+    wait_clk(10);
+    core_reset_release();
+    wait_clk(4);
+    apb_expect(STAGE_LOWER, 32'h0);
+    apb_expect(STAGE_UPPER, 32'h0);
+    apb_write(STAGE_LOWER, 32'h1111_2222);
+
+    // upper half against presetn
+    fork
+      apb(1'b1, STAGE_UPPER, 32'h3333_4444);
+      begin
+        @(posedge apb_psel);
+        #(offset);
+        presetn = 1'b0;
+        #(3.0 * PCLK_PERIOD);
+        presetn = 1'b1;
+      end
+    join
+    aborted = last_aborted;
+    refused = last_error;
+    apb_transfers = 0;
+
+    // outcome at the ports
+    apb_read(STAGE_UPPER);
+    upper = last_rdata;
+    apb_read(STAGE_LOWER);
+    lower = last_rdata;
+    if (!aborted && refused)
+      fail($sformatf("offset %0.1f ns: staged upper-half write ended with apb_pslverr", offset));
+    if (upper === 32'h3333_4444) begin
+      stage_performed++;
+      if (aborted) begin
+        stage_reached++;
+        if (stage_first < 0.0)
+          stage_first = offset;
+        stage_last = offset;
+      end
+      if (lower !== 32'h1111_2222)
+        fail($sformatf("offset %0.1f ns: upper half written, lower half reads %08h", offset, lower));
+      apb(1'b1, STAGE_UPPER, 32'h5555_6666);
+      if (!last_error && aborted)
+        fail($sformatf("offset %0.1f ns: upper-half write performed without a response, staging register still full",
+                       offset));
+      else if (!last_error)
+        fail($sformatf("offset %0.1f ns: upper-half write performed with a response, staging register still full",
+                       offset));
+      apb_expect(STAGE_UPPER, 32'h3333_4444);
+      apb_expect(STAGE_LOWER, 32'h1111_2222);
+    end else if (upper === 32'h0 && lower === 32'h0) begin
+      if (!aborted)
+        fail($sformatf("offset %0.1f ns: upper-half write ended OKAY and wrote nothing", offset));
+      // presetn keeps the staging register, so the staged lower half is still there
+      apb(1'b1, STAGE_UPPER, 32'h5555_6666);
+      if (last_error)
+        fail($sformatf("offset %0.1f ns: upper-half write not performed, yet the staging register was emptied",
+                       offset));
+      else
+        stage_lone_taken++;
+      apb_expect(STAGE_UPPER, 32'h5555_6666);
+      apb_expect(STAGE_LOWER, 32'h1111_2222);
+    end else begin
+      fail($sformatf("offset %0.1f ns: word reads %08h %08h after presetn", offset, upper, lower));
+    end
+  endtask
+
+  // Sweep presetn over the whole upper-half transfer in 1 ns steps, so that its clk copy meets every clk
+  // edge of the transfer, the one at which the memory takes the word among them.
+  task automatic run_stage_reset();
+    real span;
+    int attempts;
+    power_up();
+
+    // the probes cleared in the reset while the monitors were off
+    for (int p = 0; p < 4; p++)
+      probe_held[p] = probe_data[24*p +: 24];
+
+    // length of an undisturbed upper-half write
+    apb_write(STAGE_LOWER, 32'h1111_2222);
+    apb_write(STAGE_UPPER, 32'h3333_4444);
+    span = apb_done_time - apb_select_time;
+
+    // sweep
+    attempts = 0;
+    for (int offset = 0; offset <= $rtoi(span); offset++) begin
+      stage_attempt($itor(offset));
+      attempts++;
+    end
+    $display("NOTE %0d attempts over %0.1f ns: %0d performed, %0d of them without a response (offsets %0.1f to %0.1f ns)",
+             attempts, span, stage_performed, stage_reached, stage_first, stage_last);
+    $display("NOTE %0d not performed, a lone upper half then taken in %0d", attempts - stage_performed,
+             stage_lone_taken);
+    if (stage_reached == 0)
+      fail("no attempt had its upper-half write performed and its transfer abandoned by presetn");
+  endtask
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -1911,13 +2178,17 @@ module avm_bank_tb;
       "workload96": run_workload("workload96", "step96", "drain96_cycles");
       "apb": run_apb();
       "reset_core": run_reset_core();
-      "reset_apb": run_reset_apb();
+      "reset_apb": begin
+        run_reset_apb();
+        run_stage_reset();
+      end
       "collide": run_collide();
       "coef_rewrite": run_coef_rewrite();
       "overrun": run_overrun();
       "edges": run_edges();
       "limits": run_plain("limits");
       "probe": run_probe();
+      "trapezoid": run_trapezoid();
       default: fail({"unknown run ", test_name});
     endcase
     wait_clk(20);

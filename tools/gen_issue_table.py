@@ -7,7 +7,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-TERMS = 48
 MAX_DRAIN = 48
 NODE_LIMIT = 200000
 
@@ -34,12 +33,16 @@ PROGRAM = [
     ("m_beta", "ZERO", [("md", "sin"), ("mq", "cos")], 14, "SAT"),
     ("vi_alpha", "ZERO", [("m_alpha", "view:vdc_old")], 12, "SAT"),
     ("vi_beta", "ZERO", [("m_beta", "view:vdc_old")], 12, "SAT"),
-    ("i1_alpha", "i1_alpha_old", [("-vc_alpha_old", "c8"), ("vi_alpha", "c8")], 16, "SAT"),
-    ("i1_beta", "i1_beta_old", [("-vc_beta_old", "c9"), ("vi_beta", "c9")], 16, "SAT"),
-    ("vc_alpha", "vc_alpha_old", [("-i2_alpha_old", "c10"), ("i1_alpha", "c10")], 16, "SAT"),
-    ("vc_beta", "vc_beta_old", [("-i2_beta_old", "c11"), ("i1_beta", "c11")], 16, "SAT"),
-    ("i2_alpha", "i2_alpha_old", [("-vg_alpha", "c12"), ("vc_alpha", "c12")], 16, "SAT"),
-    ("i2_beta", "i2_beta_old", [("-vg_beta", "c13"), ("vc_beta", "c13")], 16, "SAT"),
+    ("i1_alpha_half", "i1_alpha_old", [("-vc_alpha_old", "c8"), ("vi_alpha", "c8")], 16, "SAT"),
+    ("i1_beta_half", "i1_beta_old", [("-vc_beta_old", "c9"), ("vi_beta", "c9")], 16, "SAT"),
+    ("i2_alpha_half", "i2_alpha_old", [("-vg_alpha", "c12"), ("vc_alpha_old", "c12")], 16, "SAT"),
+    ("i2_beta_half", "i2_beta_old", [("-vg_beta", "c13"), ("vc_beta_old", "c13")], 16, "SAT"),
+    ("vc_alpha", "vc_alpha_old", [("-i2_alpha_half", "c10"), ("i1_alpha_half", "c10")], 16, "SAT"),
+    ("vc_beta", "vc_beta_old", [("-i2_beta_half", "c11"), ("i1_beta_half", "c11")], 16, "SAT"),
+    ("i1_alpha", "i1_alpha_half", [("vi_alpha", "c8"), ("-vc_alpha", "c8")], 16, "SAT"),
+    ("i1_beta", "i1_beta_half", [("vi_beta", "c9"), ("-vc_beta", "c9")], 16, "SAT"),
+    ("i2_alpha", "i2_alpha_half", [("-vg_alpha", "c12"), ("vc_alpha", "c12")], 16, "SAT"),
+    ("i2_beta", "i2_beta_half", [("-vg_beta", "c13"), ("vc_beta", "c13")], 16, "SAT"),
     ("idc", "view:c14", [("-i1_alpha_old", "view:m_alpha"), ("-i1_beta_old", "view:m_beta"),
                          ("-vdc_old", "G_BLEED")], 12, "SAT"),
     ("vdc", "vdc_old", [("idc_hist_old", "c15"), ("idc", "c15")], 16, "VDC"),
@@ -49,6 +52,7 @@ MODES = {"SAT": (0, 0), "WRAP": (2, 0), "OMEGA": (1, 0), "CURRENT": (1, 1), "INT
          "MODULATION": (1, 3), "VDC": (1, 4), "UNIT": (1, 5)}
 CONSTANTS = ["ZERO", "ONE", "C64", "I_SCALE", "G_BLEED"]
 K = [len(op[2]) for op in PROGRAM]
+TERMS = sum(K)
 PRODUCER = {op[0]: i for i, op in enumerate(PROGRAM)}
 
 # MEMORIES
@@ -72,7 +76,8 @@ UNITS = {
     "CT": ["theta_pre", "omega_int_old", "xd_old", "xq_old"] + [f"c{i}" for i in range(8)]
           + ["omega_int", "theta", "idr", "iqr", "ed", "eq", "xd", "xq", "md", "mq"],
     "PL": [f"{s}_old" for s in STATES[:8]] + ["vg_alpha", "vg_beta"] + [f"c{i}" for i in range(8, 16)]
-          + ["vi_alpha", "vi_beta", "i1_alpha", "i1_beta", "vc_alpha", "vc_beta", "i2_alpha", "i2_beta",
+          + ["vi_alpha", "vi_beta", "i1_alpha_half", "i1_beta_half", "i2_alpha_half", "i2_beta_half",
+             "i1_alpha", "i1_beta", "vc_alpha", "vc_beta", "i2_alpha", "i2_beta",
              "idc", "vdc"],
 }
 WIDTH = {**{f"c{i}": 16 for i in range(16)}, "cos_base": 16, "cos_slope": 16, "sin_base": 16, "sin_slope": 16,
@@ -137,8 +142,8 @@ class Table:
 
 
 # SCHEDULE
-# List scheduling in cycle order with the longest remaining path first. Lanes are filled completely at
-# eight lanes, so the scheduler backtracks over the cycle and lane of each operation against a target
+# List scheduling in cycle order with the longest remaining path first. Lanes are filled to all but four
+# slots at ten lanes, so the scheduler backtracks over the cycle and lane of each operation against a target
 # read-back cycle, trying the most constrained operation first, and raises the target until a table fits.
 
 def tile(table, start):
@@ -303,6 +308,15 @@ def stage_flops(table):
     return sum(WIDTH.get(v, 24) * n for v, n in table.regs.items())
 
 
+def as_soon_as_possible(memory_ready):
+    asap = {}
+    for op in range(len(PROGRAM)):
+        times = [0] + [asap[PRODUCER[v]] + K[PRODUCER[v]] + 2 - j if v in PRODUCER
+                       else memory_ready[DERIVED.get(v, v)] - j for v, j in operand_uses(op)]
+        asap[op] = max(times)
+    return asap
+
+
 def build(lanes):
     # the phase is read first and the sine address is formed in the cycle the phase is ready
     table = Table(lanes)
@@ -312,11 +326,25 @@ def build(lanes):
     for index, words in enumerate(SINE_READS.values()):
         table.reads[("sine", words[0])] = 3 + index
         memory_ready.update({w: 5 + index for w in words})
-    asap = {}
+    asap = as_soon_as_possible(memory_ready)
+
+    # words that share a port arrive one cycle apart, in the order of their earliest use
+    first_use = {}
     for op in range(len(PROGRAM)):
-        times = [0] + [asap[PRODUCER[v]] + K[PRODUCER[v]] + 2 - j if v in PRODUCER
-                       else memory_ready[DERIVED.get(v, v)] - j for v, j in operand_uses(op)]
-        asap[op] = max(times)
+        for value, j in operand_uses(op):
+            value = DERIVED.get(value, value)
+            if value not in PRODUCER:
+                first_use[value] = min(first_use.get(value, 10 ** 6), asap[op] + j)
+    for port in {port for port, _ in READS}:
+        groups = [words for name, words in READS if name == port and any(w in first_use for w in words)]
+        groups.sort(key=lambda words: min(first_use.get(w, 10 ** 6) for w in words))
+        taken = 1 if port == "state_a4" else 0
+        for rank, words in enumerate(groups):
+            if "theta_old" in words:
+                continue
+            memory_ready.update({w: 2 + taken for w in words})
+            taken += 1
+    asap = as_soon_as_possible(memory_ready)
     readback = max(asap[PRODUCER[v]] + K[PRODUCER[v]] + 2 for v in INJECTION) + 2
     while not (search(table, readback, memory_ready) and finish(table)):
         readback += 1
@@ -543,7 +571,7 @@ def package(table, command):
                   f"  localparam int {unit}_LOAD [{unit}_VALUES] = "
                   f"{sv_array([event_cycle(table.ready(v)) % ii for v in values])};", ""]
     count = len(PROGRAM)
-    lines.append("  // OPERATIONS")
+    lines += ["  // OPERATIONS", f"  localparam int OPERATIONS = {count};"]
     lines += [f"  localparam int OP_{op[0].upper()} = {i};" for i, op in enumerate(PROGRAM)]
     # destination register of the result that each lane formed in the cycle before
     fresh = [[None] * ii for _ in range(lanes)]
@@ -639,7 +667,7 @@ def self_test(lanes):
 
 def main():
     parser = argparse.ArgumentParser(description="Build the issue table of avm_bank.")
-    parser.add_argument("--lanes", type=int, default=8)
+    parser.add_argument("--lanes", type=int, default=10)
     parser.add_argument("--package", type=Path, default=ROOT / "rtl" / "avm_issue_pkg.sv")
     parser.add_argument("--report", type=Path, default=ROOT / "tools" / "issue_table.txt")
     parser.add_argument("--check", action="store_true", help="fail unless both files match a fresh build")
@@ -656,7 +684,7 @@ def main():
         table.regs[args.drop_stage] -= 1
     if check(table):
         return 1
-    command = "tools/gen_issue_table.py" + (f" --lanes {args.lanes}" if args.lanes != 8 else "")
+    command = "tools/gen_issue_table.py" + (f" --lanes {args.lanes}" if args.lanes != 10 else "")
     outputs = {args.package: package(table, command), args.report: report(table, command)}
     for path, text in outputs.items():
         if args.check:
