@@ -50,8 +50,8 @@ set_output_delay {*}$clk_outside -max 3.6 [get_ports {probe_data[*]}]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports {probe_data[*]}]
 
 # CLK: SCAN
-set scan_inputs [get_ports {scan_en scan_mode scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
+set scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set scan_budget [expr {0.25 * $shift_period}]
 set_input_delay {*}$clk_outside -max $scan_budget $scan_inputs
 set_input_delay {*}$clk_outside -min 0.0 $scan_inputs
@@ -67,6 +67,12 @@ set_input_delay {*}$pclk_outside -min 0.0 $apb_inputs
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 set_output_delay {*}$pclk_outside -max 8.0 $apb_outputs
 set_output_delay {*}$pclk_outside -min 0.0 $apb_outputs
+
+# PCLK: SCAN
+set_input_delay {*}$pclk_outside -max $scan_budget [get_ports {scan_in[7]}]
+set_input_delay {*}$pclk_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$pclk_outside -max $scan_budget [get_ports {scan_out[7]}]
+set_output_delay {*}$pclk_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # RESETS
 # rst_n reaches the flops directly while scan_mode bypasses the synchronizers, so only its flight
