@@ -46,6 +46,11 @@ set die_height [microns [$die dy]]
 set aspect [expr {$die_width / $die_height}]
 verdict [expr {abs($aspect / $die_aspect - 1) <= 0.02}] die_aspect \
     [format "%.1f x %.1f um, %.3f against %.2f" $die_width $die_height $aspect $die_aspect]
+if {[info exists die_outline]} {
+    lassign $die_outline outline_width outline_height
+    verdict [expr {abs($die_width - $outline_width) < 0.005 && abs($die_height - $outline_height) < 0.005}] die_outline \
+        [format "%.2f x %.2f um against %.2f x %.2f" $die_width $die_height $outline_width $outline_height]
+}
 set margins [list [microns [expr {[$core xMin] - [$die xMin]}]] [microns [expr {[$core yMin] - [$die yMin]}]] \
     [microns [expr {[$die xMax] - [$core xMax]}]] [microns [expr {[$die yMax] - [$core yMax]}]]]
 set margin_ok 1
@@ -79,9 +84,16 @@ while {[gets $netlist line] >= 0} {
 close $netlist
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {$synthesized_area / $core_area}]
-verdict [expr {$unknown == 0 && abs($utilization - $target_utilization) <= 0.01}] floorplan_utilization \
-    [format "%.1f %% of %.0f um2 against %.0f %% (%d unknown cells)" [expr {100 * $utilization}] $core_area \
-        [expr {100 * $target_utilization}] $unknown]
+# A fixed outline takes the place of the utilization target, which then only sized that outline.
+if {[info exists die_outline]} {
+    verdict [expr {$unknown == 0}] floorplan_cells "$unknown unknown cells"
+    puts [format "INFO utilization at the floorplan: %.1f %% of %.0f um2 (the outline was fixed at %.0f %%)" \
+        [expr {100 * $utilization}] $core_area [expr {100 * $target_utilization}]]
+} else {
+    verdict [expr {$unknown == 0 && abs($utilization - $target_utilization) <= 0.01}] floorplan_utilization \
+        [format "%.1f %% of %.0f um2 against %.0f %% (%d unknown cells)" [expr {100 * $utilization}] $core_area \
+            [expr {100 * $target_utilization}] $unknown]
+}
 set placed_area 0.0
 foreach inst [$block getInsts] {
     set placed_area [expr {$placed_area + [dict get $masters [[$inst getMaster] getName]]}]

@@ -37,8 +37,10 @@ set abc_delay_target 4000 ;# ps of mapped logic, the rest of 8.333 ns is wire, b
 set clock_gate_cell sg13g2_slgcp_1
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze for 52% utilization and is kept for later netlists.
 set target_utilization 0.52
 set die_aspect 1.5
+set die_outline {2394.72 1595.16}
 set core_margin 20.0
 set site CoreSite
 set macro_halo 20.0

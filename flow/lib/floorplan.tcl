@@ -8,6 +8,7 @@ check_constraints $report_dir/floorplan_check_setup.txt
 # DIE SIZE
 # The core holds the synthesized cells and the macros at the target utilization. Its corner sits
 # on the site grid at least the core margin inside the die, and the die keeps the aspect ratio.
+# A fixed outline, where the block has one, replaces the size derived from the utilization.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -34,6 +35,10 @@ set linear [expr {2 * $margin_x + 2 * $die_aspect * $margin_y}]
 set die_height [expr {($linear + sqrt($linear ** 2 - 4 * $die_aspect * (4 * $margin_x * $margin_y - $core_target))) / (2 * $die_aspect)}]
 set core_width [expr {round(($die_aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
 set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
+if {[info exists die_outline]} {
+    set core_width [expr {round(([lindex $die_outline 0] - 2 * $margin_x) / $site_width) * $site_width}]
+    set core_height [expr {round(([lindex $die_outline 1] - 2 * $margin_y) / $row_height) * $row_height}]
+}
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site \
