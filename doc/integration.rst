@@ -661,11 +661,11 @@ time, and the SDC bounds each one from its pin to the synchronizers (8.0 ns, no
 hold), so no phase relation to either clock is needed.
 
 - ``rst_n`` alone stops the engine, abandons the step in progress and returns
-  the registers to their reset values. Every APB transfer that is in progress or
-  starts while the core is in reset ends with ``apb_pslverr``. After release,
-  the first transfer and the first strobe are served normally.
+  the registers to their reset values. What it does to APB transfers is given
+  in the interface document (Resets).
 - ``presetn`` alone returns the APB side and both ends of the handshake to
-  idle, while the engine keeps stepping. After release, the first transfer is
+  idle, while the engine keeps stepping and the registers and the coefficient
+  staging register keep their values. After release, the first transfer is
   served normally.
 - Neither reset touches the memories.
 

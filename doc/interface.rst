@@ -22,7 +22,8 @@ Ports
      - in
      - 1
      -
-     - core clock, 120 MHz (125 MHz in the ECO revision)
+     - core clock, 120 MHz (125 MHz in the ECO revision); may stop while no
+       step is busy, and APB transfers then wait for it
    * - ``rst_n``
      - in
      - 1
@@ -72,7 +73,7 @@ Ports
      - in
      - 1
      -
-     - APB clock, 50 MHz, asynchronous to ``clk``
+     - APB clock, 50 MHz, asynchronous to ``clk``; may stop between transfers
    * - ``presetn``
      - in
      - 1
@@ -135,8 +136,8 @@ bank is bank 0.
 Injections
 ~~~~~~~~~~
 
-Each step sends one beat per channel, channels 0 to ``NCHAN`` - 1 in order, six
-cycles apart. ``inj_valid`` is 1 for one cycle per beat, with ``inj_chan``,
+Each step sends one beat per channel, channels 0 to ``NCHAN`` - 1 in order, II
+cycles apart (six with the block's ten lanes, specification, Sizes). ``inj_valid`` is 1 for one cycle per beat, with ``inj_chan``,
 ``inj_alpha`` and ``inj_beta`` valid in that cycle. Between beats the data
 outputs hold their last values.
 
@@ -145,20 +146,24 @@ Timing of a step
 
 The strobe is sampled at a rising edge (edge 0). If ``CTRL.RUN`` is 1 and no
 step is busy, the step starts. A testbench that samples at rising edges sees
-channel 0's beat at edge 42 and channel c's at edge 42 + 6c, so a step of 92
-channels ends its stream at edge 588 and one of 96 at edge 612. The drain of 42
-edges is within the limit of 48. A step stays busy for 41 + 6 (``NCHAN`` - 1)
-edges, until its last injection has been read back, so a strobe sampled at that
-edge or later starts the next step. A strobe while a step is busy sets
+channel 0's beat at edge D and channel c's at edge D + II c, where D is the
+drain and II the initiation interval that the issue table's generator reports
+(specification, Schedule). The block's ten lanes give D = 41 and II = 6, so a
+step of 92 channels ends its stream at edge 587 and one of 96 at edge 611, and
+the drain is within the limit of 48. A step stays busy for B + II (``NCHAN`` -
+1) edges, with B = 40 for ten lanes, until its last injection has been read
+back, so a strobe sampled at that edge or later starts the next step. A strobe while a step is busy sets
 ``STATUS.OVERRUN`` and is otherwise ignored, and the running step ends
-normally. A strobe while ``CTRL.RUN`` is 0 is ignored.
+normally. A strobe that sets ``STATUS.OVERRUN`` in the cycle in which a write
+clears it leaves it set. A strobe while ``CTRL.RUN`` is 0 is ignored.
 
 Probes
 ~~~~~~
 
 Probe k shows the result of operation ``PROBE_SELk.QUANTITY`` (the id in the
 program table) for channel ``PROBE_SELk.CHANNEL``. The word is loaded one cycle
-after the engine forms that result and holds until the engine forms it again
+after the engine forms that result, before that channel's injection beat, and
+holds until the engine forms it again
 for that channel, in the next step. A change of selection takes effect at the
 next matching result. Probe words are cleared by a core reset.
 
@@ -235,8 +240,8 @@ Signed fields are returned as stored, without sign extension.
      - [7:0]
      - rw
      - 1
-     - channels per step, 1 to 128; another value ends with
-       ``apb_pslverr`` and is not taken
+     - channels per step, 1 to 128, taken when a strobe starts a step;
+       another value ends with ``apb_pslverr`` and is not taken
    * - 0x000C
      - ``STEP_COUNT``
      - [31:0]
@@ -296,8 +301,7 @@ Signed fields are returned as stored, without sign extension.
      - [4:0] QUANTITY, [14:8] CHANNEL
      - rw
      - 0
-     - what probe k shows; a QUANTITY above 27 ends with ``apb_pslverr``
-       and is not taken
+     - what probe k shows; every QUANTITY from 0 to 31 is a result id
 
 The global registers are read by the engine in every operation that uses them,
 so a write takes effect from the next operation of any channel, and a step can
@@ -315,7 +319,8 @@ macro port. It never stalls the engine.
   write to the upper half (h = 1) of the same word then writes the whole 64-bit
   word to the memory in one access and empties the staging register. A write to
   an upper half when the staging register is empty or holds another word ends
-  with ``apb_pslverr`` and writes nothing. A lower-half write to another word
+  with ``apb_pslverr``, writes nothing and leaves the staging register as it
+  is. A lower-half write to another word
   replaces the staged one. Reads return the memory's half and do not touch the
   staging register. A core reset empties it. The engine never sees a word with
   one new and one old half, but a step can use new words and old words of one
@@ -328,9 +333,10 @@ macro port. It never stalls the engine.
   and a read of a channel in flight can return the old or the new value.
 - **Voltage banks** return the word as the stream wrote it.
 - **Injections** return the bank of the most recent step that has completed,
-  so a stopped engine shows the injections of its last step together with the
-  states that step wrote. Before the first step completes after a core reset,
-  bank 0 is read.
+  as 24-bit values sign-extended to 32 bits, so a stopped engine shows the
+  injections of its last step together with the states that step wrote. Before
+  the first step completes after a core reset, bank 0 is read. That step
+  writes bank 1.
 
 Where an APB access and the engine meet on one address of a two-port macro in
 one cycle (an APB read on port A of the word that port B writes, or an APB
@@ -351,13 +357,15 @@ assertion and release alike, and must be held low for at least four cycles of
   ``probe_data`` is 0 and beats on ``sv_valid`` are ignored. A memory write
   already issued completes with its own address and data. Every APB transfer
   that is in progress or starts while the core is in reset ends with
-  ``apb_pslverr``, and the core drops it. After release, the first transfer and
-  the first strobe are served normally.
+  ``apb_pslverr``, and the core drops it. A transfer whose setup phase is
+  sampled at the last ``pclk`` edge before ``rst_n`` rises can instead wait and
+  be served normally after release. After release, the first transfer and the
+  first strobe are served normally.
 
 ``presetn`` alone
   The APB side and both ends of the handshake return to idle, and a transfer in
-  progress is abandoned without a response. The engine keeps stepping and the
-  registers keep their values. A transfer that the core had already performed
+  progress is abandoned without a response. The engine keeps stepping, and the
+  registers and the coefficient staging register keep their values. A transfer that the core had already performed
   stays performed. After release, the first transfer is served normally.
 
 Both resets leave the memories as they were.

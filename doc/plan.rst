@@ -840,3 +840,16 @@ Changes after the freeze:
        the in-flight compare and the grant into the load enable of 40 flops
        (worst -0.775 ns); the macro takes its port B inputs only in a cycle
        whose enable register is set
+   * - 50fcf19
+     - the LCL filter is integrated by the trapezoidal rule (ids 20 to 29),
+       the program has 56 terms on ten lanes, and every ``PROBE_SEL``
+       quantity is a result id; both revisions are built again from this
+       commit
+     - the requirements integrate each channel with trapezoidal companion
+       models, and the program updated the filter by semi-implicit Euler
+       (testbench run ``trapezoid``)
+   * - 50fcf19
+     - the coefficient staging register empties at the grant edge of an
+       upper-half write, not one cycle later
+     - a ``presetn`` whose ``clk`` copy met the grant edge left the staging
+       register full after a performed write (testbench run ``reset_apb``)
