@@ -335,13 +335,21 @@ module avm_apb_core (
   // COEFFICIENT STAGING
   // A lower half waits here, and the upper half of the same word writes both
   // halves in one access, so the engine never reads a half-written word.
-  // The register empties at the grant edge, where the macro takes the word,
-  // because presetn can clear the sequence at that same edge.
+  // The grant of the upper half is registered here on the core reset alone:
+  // presetn can clear the sequence at the very edge at which the macro takes
+  // the word, and the performed write must still empty the register.
   logic stage_load;
   logic stage_commit;
 
-  assign stage_load   = (state == DECODE) && req_sync && in_coef && write && !coef_half;
-  assign stage_commit = granted && target[COEF] && mem_write;
+  assign stage_load = (state == DECODE) && req_sync && in_coef && write && !coef_half;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_commit <= 1'b0;
+    end else begin
+      stage_commit <= granted && target[COEF] && mem_write;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
