@@ -848,8 +848,11 @@ Changes after the freeze:
      - the requirements integrate each channel with trapezoidal companion
        models, and the program updated the filter by semi-implicit Euler
        (testbench run ``trapezoid``)
-   * - 50fcf19
-     - the coefficient staging register empties at the grant edge of an
-       upper-half write, not one cycle later
+   * - f25f7aa
+     - the grant of an upper-half coefficient write is registered in a flop
+       of its own, cleared by the core reset only, and empties the staging
+       register
      - a ``presetn`` whose ``clk`` copy met the grant edge left the staging
-       register full after a performed write (testbench run ``reset_apb``)
+       register full after a performed write (testbench run ``reset_apb``);
+       emptying it from the combinational grant (50fcf19) put the engine's
+       grant path back into the APB core (-0.29 ns after the clock tree)
