@@ -726,33 +726,48 @@ run uses 96 channels with a strobe every 625 cycles, for the 125 MHz revision,
 whose sign-off configuration must hold its figures to at least 96 channels and at
 most 625 cycles.
 
-Five mutants of the sign-off draw survive the testbench. We found no port
-behaviour of this specification that they change, so no test can catch them,
-and they stay listed:
+Seven mutants of the sign-off draw survive the testbench, four of the 30 drawn
+over all modules and three of the 20 in control logic, within the sign-off
+bars. We found no port behaviour of this specification that they change, so no
+test can catch them, and they stay listed:
 
 - Mutant 5 leaves ``u_seq.strobe_q`` without reset. It feeds only the step
   start and OVERRUN, both gated by RUN, and RUN is cleared by the same core
   reset and stays 0 in the first cycle after release, the only cycle in which
   the mutant differs.
-- Mutant 9 loads the second stage of the old DC-link voltage chain in every
-  phase. Only lane 4 reads that stage, in phase 5, and the first stage changes
-  only at the phase 4 edge, so both versions hold the same value when it is
-  read.
 - Mutant 15 leaves the first stage of the request synchronizer in the core
   without reset. Either reset holds the ``pclk`` end of the handshake from
   before the core end enters reset until after it leaves, so ``req`` is 0 at
   the release edge in both versions.
-- Control mutant 92 takes the core's request as present in the register write
-  decode. The request can fall during decode only when the ``pclk`` end is
-  reset, and the core end is then already held in reset.
 - Mutant 17 clocks the register file on the falling edge, so a register write
   lands one cycle earlier inside its APB transfer, before the acknowledge. The
   cycle in which a write lands inside a transfer is not fixed at the ports.
+- Mutant 30 acknowledges register reads and refused transfers from the DONE
+  state, one cycle later. Their data and error flag are still taken at decode,
+  and the number of wait states is not fixed.
+- Control mutant 90 lets the core's copy of the transfer direction fall after
+  decode, so a memory write ends like a read, two cycles later, with the read
+  register's word in the response. The response to a write has no data that
+  the interface fixes, and its error flag is decided at decode.
+- Control mutant 92 takes the core's request as present in the register write
+  decode. The request can fall during decode only when the ``pclk`` end is
+  reset, and the core end is then already held in reset.
+- Control mutant 93 marks a channel as having left flight one phase earlier. A
+  state write that waited for the channel is then granted one cycle earlier,
+  when every write-back of that macro has already been made, or, on the port
+  of states 0 and 1, is still held by the engine's own write in that cycle, so
+  the stored word is the same and only ``apb_pready`` can rise one ``pclk``
+  cycle earlier.
 
-Port traces of every testbench run, and of 16 seeds of random resets, strobes
-and register transfers in a harness outside the project, showed no difference
-for 5, 9, 15 and 92. For 17 the random run showed a step starting one cycle
-earlier when a strobe met the cycle in which the RUN write landed.
+The ``collide`` run sweeps a state write to each of the twelve states of one
+channel over every ``clk`` edge from before its state reads to after its last
+write-back (432 writes), and checks each word after the step and in the next
+step's results against a twin channel. It catches a channel that leaves flight
+one slot early (91 lost writes) or a write that is not held at all (156), but
+not mutant 93. For mutants 30 and 90 port traces of every run were compared
+with the unmutated design: they differ only in wait states, in outcomes that
+the interface leaves open (a ``presetn`` offset that now performs a write), and
+for 90 in ``apb_prdata`` during a write.
 
 125 MHz revision
 ----------------

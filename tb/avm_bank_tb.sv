@@ -9,6 +9,8 @@ module avm_bank_tb;
   localparam int DRAIN = 41;                 // strobe edge to channel 0 beat
   localparam int BUSY = 40;                  // strobe edge to the end of busy with one channel
   localparam int WRITE_BACK = 39;            // strobe edge to last state write-back of channel 0
+  localparam int FIRST_WRITE_BACK = 22;      // strobe edge to first state write-back of channel 0
+  localparam int READS_ISSUED = 20;          // strobe edge by which channel 0 has issued its state reads
   localparam logic [31:0] SENTINEL = 32'h5ea1_0bad;
   localparam logic [31:0] LIST_END = 32'hffff_ffff;
 
@@ -232,6 +234,7 @@ module avm_bank_tb;
   // CLOCK EDGE BOOKKEEPING
   int clk_edge = 0;                 // number of the last rising clk edge
   realtime clk_rise_time = 0.0;
+  realtime first_clk_rise_time = 0.0;
   realtime pclk_rise_time = 0.0;
   bit core_in_reset = 1'b1;
   int core_reset_edge = 0;
@@ -315,6 +318,8 @@ module avm_bank_tb;
   always @(posedge clk) begin
     clk_edge = clk_edge + 1;
     clk_rise_time = $realtime;
+    if (clk_edge == 1)
+      first_clk_rise_time = $realtime;
     if (!rst_n) begin
       if (!core_in_reset) begin
         core_in_reset = 1'b1;
@@ -590,6 +595,10 @@ module avm_bank_tb;
 
   task automatic apb_read(input logic [15:0] address);
     apb_request(1'b0, address, '0, EXPECT_NOTHING, '0, 1'b0);
+  endtask
+
+  task automatic apb_read_okay(input logic [15:0] address);
+    apb_request(1'b0, address, '0, EXPECT_OKAY, '0, 1'b0);
   endtask
 
   task automatic apb_expect(input logic [15:0] address, input logic [31:0] expected);
@@ -1517,6 +1526,161 @@ module avm_bank_tb;
       end
       $display("NOTE state writes seen in their own step %0d, in the next step %0d", early, late);
     end
+    sweep_flight(n);
+  endtask
+
+  // FLIGHT SWEEP
+  // One state write of SWEEP_CHAN per step, its setup phase sampled a set number of clk edges after the
+  // strobe. TWIN_CHAN holds the same coefficients, voltages and states and takes each word between steps,
+  // so the two must inject and probe alike in every step.
+  localparam int SWEEP_NCHAN = 10;
+  localparam int SWEEP_CHAN = 4;
+  localparam int TWIN_CHAN = 9;
+
+  // A request reaches the core about six edges after its setup phase, so the sweep starts twelve edges
+  // before the first write-back.
+  localparam int SWEEP_FIRST = FIRST_WRITE_BACK + 6 * SWEEP_CHAN - 12;
+  localparam int SWEEP_LAST = WRITE_BACK + 6 * SWEEP_CHAN + 6;
+
+  // The probes show vdc and omega_int new, since idc_hist and omega_int reach no injection of the step
+  // that reads them.
+  localparam int TWIN_QUANTITY [2] = '{31, 6};
+
+  int sweep_writes = 0;
+  int sweep_end_first = 1000;
+  int sweep_end_last = 0;
+
+  // Number of the last clk edge at or before a moment, from the edges seen so far.
+  function automatic int edge_at(input realtime moment);
+    real period;
+    period = (clk_rise_time - first_clk_rise_time) / real'(clk_edge - 1);
+    return clk_edge + $rtoi((moment - clk_rise_time) / period);
+  endfunction
+
+  function automatic void check_twins(input string label);
+    if (beat_alpha[SWEEP_CHAN] !== beat_alpha[TWIN_CHAN] || beat_beta[SWEEP_CHAN] !== beat_beta[TWIN_CHAN])
+      fail($sformatf("%s: channel %0d injects %06h %06h, its twin %0d %06h %06h", label, SWEEP_CHAN,
+                     beat_alpha[SWEEP_CHAN], beat_beta[SWEEP_CHAN], TWIN_CHAN, beat_alpha[TWIN_CHAN],
+                     beat_beta[TWIN_CHAN]));
+    for (int p = 0; p < 4; p += 2)
+      if (probe_data[24*p +: 24] !== probe_data[24*(p+1) +: 24])
+        fail($sformatf("%s: quantity %0d of channel %0d probes as %06h, of its twin %06h", label,
+                       TWIN_QUANTITY[p/2], SWEEP_CHAN, probe_data[24*p +: 24], probe_data[24*(p+1) +: 24]));
+  endfunction
+
+  task automatic twin_step(input string label);
+    strobe_at(clk_edge + 3, 1'b1, -1);
+    wait_edge(busy_end + 4);
+    close_step();
+    check_twins(label);
+  endtask
+
+  // The setup edge is chosen first and the strobe placed offset edges before it, because pclk edges
+  // fall in only five of every twelve clk cycles.
+  task automatic flight_write(input int state, input int offset, input logic [31:0] value, output int start);
+    realtime setup_time;
+    int strobe_edge;
+    int end_offset;
+
+    // setup edge and strobe
+    @(negedge pclk);
+    setup_time = pclk_rise_time + PCLK_PERIOD;
+    while (edge_at(setup_time) - offset < clk_edge + 3)
+      setup_time += PCLK_PERIOD;
+    strobe_edge = edge_at(setup_time) - offset;
+    strobe_at(strobe_edge, 1'b1, -1);
+
+    // write in flight
+    while ($realtime < setup_time - PCLK_PERIOD / 2.0 - 0.5)
+      @(negedge pclk);
+    fork
+      apb_request(1'b1, state_address(state, SWEEP_CHAN), value, EXPECT_OKAY, '0, 1'b1);
+      begin
+        @(posedge pclk);
+        start = clk_edge - strobe_edge;
+        wait (apb_pready === 1'b1 || !apb_go);
+        end_offset = clk_edge - strobe_edge;
+      end
+    join
+    sweep_writes++;
+    if (end_offset < sweep_end_first)
+      sweep_end_first = end_offset;
+    if (end_offset > sweep_end_last)
+      sweep_end_last = end_offset;
+    if (start >= READS_ISSUED + 6 * SWEEP_CHAN && end_offset <= WRITE_BACK + 6 * SWEEP_CHAN)
+      fail($sformatf("state %0d write to channel %0d in flight, set up at edge %0d, ended at edge %0d, %s",
+                     state, SWEEP_CHAN, start, end_offset, "before its last write-back"));
+    wait_edge(busy_end + 4);
+    close_step();
+    check_twins($sformatf("step with a write at edge %0d", start));
+
+    // readback and twin word
+    apb_read(state_address(state, SWEEP_CHAN));
+    if (last_error || last_rdata !== value)
+      fail($sformatf("state %0d of channel %0d written from edge %0d of a step reads %08h after it, written %08h",
+                     state, SWEEP_CHAN, start, last_rdata, value));
+    apb_read_okay(state_address(state, TWIN_CHAN));
+    if (last_rdata === value)
+      fail($sformatf("bench: state %0d written from edge %0d equals the write-back %08h", state, start, value));
+    apb_write(state_address(state, TWIN_CHAN), value);
+  endtask
+
+  task automatic sweep_flight(input int n);
+    bit covered;
+    int start;
+
+    // twin channel
+    set_nchan(SWEEP_NCHAN);
+    for (int w = 0; w < 4; w++) begin
+      logic [31:0] half [0:1];
+      for (int h = 0; h < 2; h++) begin
+        apb_read_okay(coef_address(SWEEP_CHAN, w, h));
+        half[h] = last_rdata;
+      end
+      for (int h = 0; h < 2; h++)
+        apb_write(coef_address(TWIN_CHAN, w, h), half[h]);
+    end
+    for (int s = 0; s < 12; s++) begin
+      apb_read_okay(state_address(s, SWEEP_CHAN));
+      apb_write(state_address(s, TWIN_CHAN), last_rdata);
+    end
+    for (int p = 0; p < 4; p++)
+      apb_write(A_PROBE_SEL + 16'(4 * p), 32'(p % 2 == 0 ? SWEEP_CHAN : TWIN_CHAN) << 8 | 32'(TWIN_QUANTITY[p/2]));
+
+    // both voltage banks
+    for (int bank = 0; bank < 2; bank++) begin
+      drive_beat_now(SWEEP_CHAN, volt_file[SWEEP_CHAN][23:0], volt_file[128 + SWEEP_CHAN][23:0]);
+      drive_beat_now(TWIN_CHAN, volt_file[SWEEP_CHAN][23:0], volt_file[128 + SWEEP_CHAN][23:0]);
+      twin_step("twin set-up");
+    end
+
+    // sweep
+    for (int state = 0; state < 12; state++)
+      for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+        logic [31:0] value;
+        value = final_expect(0, state, (7 * offset + state) % n);
+        covered = 1'b0;
+        for (int attempt = 0; attempt < 3 && !covered; attempt++) begin
+          flight_write(state, offset, value, start);
+          covered = (start == offset);
+        end
+        if (!covered)
+          fail($sformatf("bench: no state %0d write set up at edge %0d of a step", state, offset));
+      end
+
+    // last word and final states
+    twin_step("step after the sweep");
+    for (int s = 0; s < 12; s++) begin
+      logic [31:0] word;
+      apb_read_okay(state_address(s, SWEEP_CHAN));
+      word = last_rdata;
+      apb_read_okay(state_address(s, TWIN_CHAN));
+      if (word !== last_rdata)
+        fail($sformatf("after the sweep state %0d of channel %0d reads %08h, of its twin %08h", s, SWEEP_CHAN, word,
+                       last_rdata));
+    end
+    $display("NOTE flight sweep: %0d state writes set up at edges %0d to %0d of a step, ended at edges %0d to %0d",
+             sweep_writes, SWEEP_FIRST, SWEEP_LAST, sweep_end_first, sweep_end_last);
   endtask
 
   // RUN: COEF_REWRITE
