@@ -193,7 +193,11 @@ foreach pair $pairs {
         verdict $halo_ok macro_halo "[$inst getName] halo $halo_sizes um"
     }
     set channel [microns [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
-    verdict [expr {abs($channel - $pair_channel) < 0.01}] pin_channel [format "%s: %.2f um" $pair $channel]
+    if {[info exists wide_channel_pairs] && [lsearch -exact $wide_channel_pairs $west_wrapper] >= 0} {
+        verdict [expr {$channel >= $pair_channel - 0.01}] pin_channel [format "%s: %.2f um, widened" $pair $channel]
+    } else {
+        verdict [expr {abs($channel - $pair_channel) < 0.01}] pin_channel [format "%s: %.2f um" $pair $channel]
+    }
     if {$previous_east ne ""} {
         set gap [microns [expr {[[$west getBBox] xMin] - [[$previous_east getBBox] xMax]}]]
         verdict [expr {abs($gap - $pair_gap) < 0.01}] pair_gap [format "%s to %s: %.2f um" \

@@ -103,6 +103,12 @@ if {$wall_width > $core_width} {
 # the wall left a row segment of about 27 um at each end, narrower than the TopMetal1 pitch, and
 # in run R24's first floorplan the east one had no VSS strap (PSM-0038). Flush west there is no
 # west segment, and the east one is over twice the pitch wide.
+# The width left over beyond the east space widens the channels of the pairs named in the settings.
+set channel_extra 0.0
+if {[info exists wall_east_space] && [llength $wide_channel_pairs]} {
+    set channel_extra [expr {max(0.0, floor(($core_width - $wall_width - $wall_east_space) \
+        / [llength $wide_channel_pairs] / 0.48) * 0.48)}]
+}
 set x $core_llx
 set channels {}
 foreach pair $wall_pairs {
@@ -115,6 +121,9 @@ foreach pair $wall_pairs {
     set channel_bottom [expr {$core_ury - $height}]
     set channel_west $x
     set x [expr {$x + $pair_channel}]
+    if {[lsearch -exact $wide_channel_pairs $west_wrapper] >= 0} {
+        set x [expr {$x + $channel_extra}]
+    }
     lassign [macro_size $east_macro] width height
     place_macro_facing $east_macro west $x [expr {$core_ury - $height}]
     set channel_bottom [expr {max($channel_bottom, $core_ury - $height)}]

@@ -46,6 +46,10 @@ set site CoreSite
 set macro_halo 20.0
 set pair_channel 80.0
 set pair_gap 20.0
+# The wall ends this far from the core's east edge, less than a halo and a minimum row, so that no
+# logic stands east of it among the macros; the width so gained widens the east pairs' channels.
+set wall_east_space 30.0
+set wide_channel_pairs {u_vin_alpha u_inj_alpha}
 set min_row_height 14.0
 set signal_layers {Metal2 Metal3 Metal4 Metal5}
 set pin_layer_horizontal Metal3
