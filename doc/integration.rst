@@ -22,6 +22,13 @@ handed over, and the chip takes one of them:
      - run R33, a timing ECO on the base in three rounds
      - S29 (its figures recorded): SIGNOFF PASS, 30 checks passed; at release, S31: SIGNOFF PASS, 31 checks passed
 
+These notes describe release 1.1, the eight-lane design. The head of the
+repository has ten lanes and the trapezoidal LCL filter, empties the
+coefficient staging register from a registered grant, and times chain 7
+against ``pclk`` in shift; its ports and pin order are release 1.1's, but it
+has no routed database or views yet, so none of the layout figures below is
+its own (README, Status).
+
 Release 1.1 is commit 95c0637; the release before it, 1.0, is commit ae98687.
 To build a release again, check out its commit in a clone, empty ``build/`` and
 run ``make signoff THREADS=8``; for 1.1 add ``SIGNOFF_REVISION_ARGS=--record``,
@@ -693,9 +700,15 @@ in both revisions:
      - ``pclk``
      - 95
 
-The scan ports have a quarter of the period as their budget in both modes. In
-shift they keep at least 26.5 ns of setup slack and 0.057 ns of hold slack
-(``scan_in``) in both revisions. S13 ran the shift simulation through all eight
+The scan ports have a quarter of the period as their budget in both modes,
+against the clock of their chain's registers: ``clk`` for chains 0 to 6 and
+``pclk`` for chain 7. Release 1.1's shift constraints put chain 7's ports on
+the ``clk`` reference as well, so its shift figures for ``scan_in[7]`` and
+``scan_out[7]`` are measured against the wrong clock (with release 1.1's mean
+arrivals, the setup requirement of ``scan_out[7]`` 0.94 ns too loose at slow
+and the hold requirements of both 0.33 ns off at fast); the head's constraints
+time them against ``pclk``. In shift release 1.1 keeps at least 26.5 ns of
+setup slack and 0.057 ns of hold slack (``scan_in``) in both revisions. S13 ran the shift simulation through all eight
 chains on R27.
 
 Equivalence

@@ -94,6 +94,10 @@ in a scratch clone with no lock beside it. R33 is ``make signoff`` at commit
 (revision, recorded) are its sign-off runs, and S30 and S31 are ``signoff run
 --release`` on its databases. See the run record of R33.
 
+S32 is the function group of sign-off on the ten-lane RTL at f25f7aa. R34 is
+``make signoff`` at f25f7aa, which stopped in global route; T31 and T32 are
+trials at global route that followed it. See the run record of R34.
+
 The target ``make antenna-strict``, whose results the run record of R31 gives,
 was removed later. It ran the kit's antenna deck with the diffusion credit
 edited out. That is not a rule of the process, so its markers do not judge the
@@ -867,6 +871,56 @@ and detailed routing run.
      - 0
      - 1,178,155
      - r33_release_1_1.rst
+   * - S32
+     - f25f7aa
+     - sign-off function group (lock, design, bench, coverage, mutants) of the ten-lane RTL: 5 passed; bench 16 of 16, 92 channels in 587 cycles, drain 41, 96 in 611; lines 98.8%, branches 98.2%; mutants 26 of 30, control 17 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - r34_ten_lanes.rst
+   * - R34
+     - f25f7aa
+     - make signoff from an empty folder, ten lanes: stopped in global route (GRT-0116) after 100 extra iterations; clock tree stage setup -1.246 ns
+     - -1.246
+     - -5.223
+     - +0.039
+     - 1,582
+     -
+     -
+     - r34_ten_lanes.rst
+   * - T31
+     - f25f7aa
+     - global route of R34's clock-tree database with less held back on Metal2, Metal3 and Metal5 (40 iterations)
+     -
+     -
+     -
+     - 1,059
+     -
+     -
+     - r34_ten_lanes.rst
+   * - T32
+     - 168dd77
+     - wall to the east edge, east channels widened, 4 threads, through global route
+     - -0.399 (tree)
+     - -0.399 (tree)
+     - +0.022 (tree)
+     - 0
+     -
+     -
+     - r34_ten_lanes.rst
+   * - C23
+     - 7506cdd
+     - CI from a fresh clone with an empty HOME, ten-lane RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21 passed, 0 failed, 12 minutes
    * - C22
      - 4c3d58e
      - CI from a fresh clone with an empty HOME, with release 1.1's records and documents

@@ -1,0 +1,87 @@
+R34: the ten-lane design in global route
+========================================
+
+The LCL filter is now integrated by the trapezoidal rule, which takes the
+program from 48 to 56 terms and the block from eight lanes to ten (commit
+50fcf19, specification, Program and LCL filter). The same change set empties
+the coefficient staging register from a registered grant (f25f7aa) and times
+chain 7's ports against ``pclk`` in shift (cc733f5). The synthesized netlist
+grew from 49,726 to 57,995 cells. The outline stays as fixed at RTL freeze
+(10e93a6), so the floorplan starts at 54.9% where the eight-lane netlist
+started at 52.0%.
+
+R34 is ``make signoff THREADS=8 SIGNOFF_ARGS=--record
+SIGNOFF_REVISION_ARGS=--record`` at f25f7aa in a fresh clone with an empty
+build folder and the lock beside it. It stopped in the global route after
+1,973 s::
+
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+    ...
+    Metal3          564208        342762           60.75%             2 /  0 / 694
+    Metal4          691401        150887           21.82%             1 /  2 / 430
+    Metal5          722291        193081           26.73%             3 /  1 / 442
+    Total          2432934        930807           38.26%             6 /  4 / 1582
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Before that, the clock tree stage had left setup at -1.246 ns (TNS
+-5.223 ns) and hold at +0.039 ns. The worst endpoints were the APB core's
+response register, ``u_apb.u_core.ack_rdata[28]`` at -1.09 ns by placement
+estimate with ideal clocks, reached from ``u_state_1``'s read register at
+x = 650 um across the wall to x = 2,200 um.
+
+Diagnosis
+---------
+
+Every overflow lay in the macro band (y above 900 um), and 1,373 of the 1,551
+in the congestion report lay in gcells with no capacity at all, most of them
+over the voltage and injection pairs (x = 1,800 to 2,300 um). Over a macro only
+Metal5 runs horizontally, and the via stacks from the macros' Metal4 supply
+bars to the TopMetal1 straps leave whole gcells of it without a track. Such
+gcells overflow only when a net has to cross the wall sideways.
+
+The floorplan had placed the wall flush with the core's west edge, leaving a
+strip of rows 74 um wide east of the injection pair. Logic in that strip, and
+8,031 cells in the band in all (1,727 long-wire repeaters, 1,427 unnamed logic
+cells, 329 of the APB core among them), reached the injection pair's channel
+only across a macro. The eight-lane netlist had routed the same floorplan
+with no overflow; the ten-lane one has more nets in the same channels.
+
+Two trials, each judged at global route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - T31
+     - R34's clock-tree database, global route with Metal2 0.2, Metal3 0.15,
+       Metal4 and Metal5 0 held back (was 0.3, 0.3, 0, 0.1), 40 iterations
+     - 1,059 overflows, 956 of them in gcells of no capacity, over the same
+       pairs: more capacity elsewhere does not open those gcells
+   * - T32
+     - the wall ends 30 um from the core's east edge, so that no rows stand
+       east of it, and the 64.3 um gained widens the channels of the voltage
+       and injection pairs from 80 to 112.16 um (4 threads, from synthesis)
+     - after the clock tree: setup -0.399 ns on one endpoint, hold +0.022 ns;
+       global route with no overflow after 13 extra iterations
+
+T32's change is commit 168dd77. The floorplan check reads the two widened
+channels as such; the power feed points did not change.
+
+The outline check
+-----------------
+
+The floorplan check now holds the die to the outline fixed at RTL freeze. On
+the first trial floorplan, which the flow still sized for 52% (2458.08 x
+1636.74 um, above the locked die area), it failed as it must::
+
+    FAIL die_outline: 2458.08 x 1636.74 um against 2394.72 x 1595.16
+    INFO utilization at the floorplan: 52.1 % of 3847575 um2 (the outline was fixed at 52 %)
+
+Not run
+-------
+
+R34 ran nothing after the global route: no detailed route, no revision, no
+sign-off of the layout, no hand-off views. The function group of sign-off ran
+on the RTL of f25f7aa by itself (S32).
