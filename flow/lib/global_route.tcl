@@ -37,9 +37,13 @@ if {$electrical} {
     puts [format "after electrical repair: setup %.3f ns" $setup_slack]
 }
 # Setup repair on global routes is slow, so it runs only when the miss is small. A larger miss
-# goes back to the netlist and the placement repair.
+# goes back to the netlist and the placement repair. The repair sizes and swaps only: with
+# buffering it strung single-strength buffers on paths with room and then failed on them: in a trial of the ten-lane design 26 in a row took 4.4 ns of
+# the stream output's enable (-0.817 ns against -0.246 ns by sizing alone). Taking such chains out
+# here is not possible, because remove_buffers stops with a segmentation fault in
+# GlobalRouter::removeNet once the router holds routes.
 if {$setup_slack < $setup_margin && $setup_slack > $setup_margin - $grt_repair_window} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
     set repaired 1
 } elseif {$setup_slack < $setup_margin} {
     puts [format "setup repair skipped: %.3f ns is more than %.2f ns below the margin" $setup_slack $grt_repair_window]
