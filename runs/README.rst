@@ -96,7 +96,9 @@ in a scratch clone with no lock beside it. R33 is ``make signoff`` at commit
 
 S32 is the function group of sign-off on the ten-lane RTL at f25f7aa. R34 is
 ``make signoff`` at f25f7aa, which stopped in global route; T31 and T32 are
-trials at global route that followed it. See the run record of R34.
+trials at global route that followed it, R35 the run at T32's floorplan, and
+T33 and T34 trials of the global route stage's repair. See the run record of
+R34 and R35.
 
 The target ``make antenna-strict``, whose results the run record of R31 gives,
 was removed later. It ran the kit's antenna deck with the diffusion credit
@@ -880,7 +882,7 @@ and detailed routing run.
      -
      -
      -
-     - r34_ten_lanes.rst
+     - r34_r35_ten_lanes.rst
    * - R34
      - f25f7aa
      - make signoff from an empty folder, ten lanes: stopped in global route (GRT-0116) after 100 extra iterations; clock tree stage setup -1.246 ns
@@ -890,7 +892,7 @@ and detailed routing run.
      - 1,582
      -
      -
-     - r34_ten_lanes.rst
+     - r34_r35_ten_lanes.rst
    * - T31
      - f25f7aa
      - global route of R34's clock-tree database with less held back on Metal2, Metal3 and Metal5 (40 iterations)
@@ -900,7 +902,7 @@ and detailed routing run.
      - 1,059
      -
      -
-     - r34_ten_lanes.rst
+     - r34_r35_ten_lanes.rst
    * - T32
      - 168dd77
      - wall to the east edge, east channels widened, 4 threads, through global route
@@ -910,7 +912,37 @@ and detailed routing run.
      - 0
      -
      -
-     - r34_ten_lanes.rst
+     - r34_r35_ten_lanes.rst
+   * - R35
+     - 168dd77
+     - make signoff from an empty folder: global route with no overflow, then stopped by hand in the detailed route
+     - -0.817
+     - -20.671
+     - +0.054
+     - 0
+     -
+     -
+     - r34_r35_ten_lanes.rst
+   * - T33
+     - 168dd77
+     - global route stage with the repair's buffer chains taken out: segmentation fault in remove_buffers
+     -
+     -
+     -
+     -
+     -
+     -
+     - r34_r35_ten_lanes.rst
+   * - T34
+     - 168dd77
+     - global route stage with setup repair by sizing only (4 threads)
+     - -0.246
+     - -2.097
+     - +0.037
+     - 0
+     -
+     -
+     - r34_r35_ten_lanes.rst
    * - C23
      - 7506cdd
      - CI from a fresh clone with an empty HOME, ten-lane RTL

@@ -1,5 +1,5 @@
-R34: the ten-lane design in global route
-========================================
+R34 and R35: the ten-lane design in global route
+===============================================
 
 The LCL filter is now integrated by the trapezoidal rule, which takes the
 program from 48 to 56 terms and the block from eight lanes to ten (commit
@@ -69,6 +69,42 @@ Two trials, each judged at global route:
 T32's change is commit 168dd77. The floorplan check reads the two widened
 channels as such; the power feed points did not change.
 
+R35 and the global route's setup repair
+---------------------------------------
+
+R35 is ``make signoff`` at 168dd77 from an empty build folder, 8 threads. Its
+stages up to the global route read exactly as T32's at 4 threads. The global
+route had no overflow, but the stage's setup repair left::
+
+    setup worst slack -0.817 ns
+    setup total negative slack -20.671 ns
+    hold worst slack 0.054 ns
+
+where the clock tree had left -0.399 ns on one endpoint. The worst paths ran
+into the stream output registers ``u_stream_out.inj_alpha[*]`` from
+``u_seq.phase[0]`` through 26 ``sg13g2_buf_1`` in a row (``rebuffer27496`` to
+``rebuffer27543``, 4.4 ns), which the repair had strung on that enable; the
+stage left 84 such chain links, where the clock tree stage left none. R35 was
+stopped by hand in its detailed route.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change to the global route stage (4 threads, on T32's clock tree)
+     - result
+   * - T33
+     - after the repair, take out the chain links with ``remove_buffers`` and
+       repair again by sizing, as the clock tree stage does
+     - ``remove_buffers`` stopped with a segmentation fault in
+       ``grt::GlobalRouter::removeNet``, called from ``odb::dbNet::mergeNet``
+   * - T34
+     - setup repair by sizing and pin swaps only (``-skip_buffering``)
+     - setup -0.246 ns, TNS -2.097 ns, hold +0.037 ns
+
+T34's change is commit b396194. Release 1.1's base read -0.283 ns and TNS
+-0.314 ns at this stage, with buffering.
+
 The outline check
 -----------------
 
@@ -82,6 +118,6 @@ the first trial floorplan, which the flow still sized for 52% (2458.08 x
 Not run
 -------
 
-R34 ran nothing after the global route: no detailed route, no revision, no
-sign-off of the layout, no hand-off views. The function group of sign-off ran
-on the RTL of f25f7aa by itself (S32).
+R34 ran nothing after the global route, and R35 nothing after its detailed
+route began: no revision, no sign-off of the layout, no hand-off views. The
+function group of sign-off ran on the RTL of f25f7aa by itself (S32).

@@ -46,10 +46,12 @@ Its RTL passes the function group of sign-off (S32 at f25f7aa: bench 16 of 16,
 coverage, mutants) and CI (C23 at 7506cdd). Its first layout run, R34 (`make
 signoff` at f25f7aa from an empty folder), stopped in global route with 1,582
 overflows over the east macro pairs. The floorplan now ends the wall at the
-core's east edge and widens the east pairs' channels (168dd77), and a trial
-of it (T32) routed globally with no overflow (run record of R34). A clean
-`make signoff` from that commit, which builds the base, the 125 MHz revision
-and their ECO rounds anew and signs both off, has not completed. Until it has,
+core's east edge and widens the east pairs' channels (168dd77), which routed
+globally with no overflow (T32, R35), and the global route stage now repairs
+setup by sizing only (b396194), after its buffering strung 26 single-strength
+buffers on one path in R35 (run record of R34 and R35). A `make signoff` that
+builds the base, the 125 MHz revision and their ECO rounds and signs both off
+has not completed on the ten-lane design. Until it has,
 the layout, ECO, sign-off and hand-off figures below are release 1.1's, of the
 eight-lane design, and say nothing of the head. `signoff/pending` is empty
 because no sign-off run of the head's layout has failed a check; the layout
@@ -115,7 +117,8 @@ unless a cell names another run.
 | mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 17 of 20 (S32); survivors 5, 15, 17, 30, 90, 92 and 93 change no port behaviour that the documents fix (specification, Test) | 26 of 30, control 19 of 20 (S07) | met |
 | size | about 33,000 instances (plan) | 57,995 synthesized cells | 49,726 synthesized, 76,416 placed | planned size corrected |
 | outline (goal at RTL freeze) | die area <= 3,820,000 um2 | 2394.72 x 1595.16 um, 54.9% at floorplan (R34) | the same outline, 52.0% | outline met; 52% start missed (Status) |
-| global route overflow | none | 1,582 (R34); 0 with the east channels widened (T32) | 0 | open |
+| global route overflow | none | 1,582 (R34); 0 with the east channels widened (T32, R35) | 0 | met at global route (R35) |
+| core clock at global route (estimate) | WNS >= 0 | -0.246 ns, TNS -2.097 ns, hold +0.037 ns (T34) | -0.283 ns, TNS -0.314 ns | missed before routing, as in release 1.1 |
 | core clock, setup and hold at sign-off, base | WNS >= 0, hold >= 0 | no routed database | S28: setup +0.014 ns at slow, hold +0.013 ns at fast | open |
 | core clock at 8.0 ns, 125 MHz revision by ECO | WNS >= 0, hold >= 0, within 4% of cells | no routed database | S29: setup +0.039 ns, hold +0.013 ns, 0.232% of cells added or moved | open |
 | each ECO round proved equivalent to the frozen RTL | proof | not run | rounds proved pairwise (15 of 15); against the RTL 272 of 19,769 points on random cycles | open |
