@@ -943,6 +943,16 @@ and detailed routing run.
      -
      -
      - r34_r35_ten_lanes.rst
+   * - C24
+     - e506629
+     - CI from a fresh clone with an empty HOME, with the widened east channels and the outline check
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21 passed, 0 failed, 10 minutes
    * - C23
      - 7506cdd
      - CI from a fresh clone with an empty HOME, ten-lane RTL

@@ -43,7 +43,7 @@ shows it:
   reference (cc733f5).
 
 Its RTL passes the function group of sign-off (S32 at f25f7aa: bench 16 of 16,
-coverage, mutants) and CI (C23 at 7506cdd). Its first layout run, R34 (`make
+coverage, mutants) and CI (C23 at 7506cdd, C24 at e506629). Its first layout run, R34 (`make
 signoff` at f25f7aa from an empty folder), stopped in global route with 1,582
 overflows over the east macro pairs. The floorplan now ends the wall at the
 core's east edge and widens the east pairs' channels (168dd77), which routed
@@ -247,7 +247,8 @@ minutes at fd5ab73 and f73d8b4 (runs C15 and C16, 20 passed, 0 failed),
 and 11 to 19 minutes at 423c53e, 18ef906 and 2996cc6 with the kit-deck cases
 (runs C17 to C19, 21 passed, 0 failed), 10 minutes at ea2140c and at
 95c0637, the release 1.1 commit (C20 and C21), 9 minutes at 4c3d58e with
-its records (C22), and 12 minutes at 7506cdd with the ten-lane RTL (C23; 21
-passed, 0 failed in each). CI does
+its records (C22), 12 minutes at 7506cdd with the ten-lane RTL (C23), and 10
+minutes at e506629 with the widened east channels (C24; 21 passed, 0 failed in
+each). CI does
 not run the stages from the clock tree on; `make signoff` does, in about
 four hours and twenty minutes at 8 threads for release 1.1 (R33).
