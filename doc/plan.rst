@@ -47,10 +47,10 @@ and 96 in 625.
 
 Lane count follows from the program's 56 terms. Eight or nine lanes give an
 II of 7, at which 92 channels take 644 issue cycles, more than a step has, and
-ten lanes give an II of 6 with four issue slots idle. The requirements plan eight lanes for 48 terms;
-the trapezoidal LCL filter takes 20 terms where an explicit update takes 12
-(LCL filter below), so the block has ten lanes, within the accepted range of 6
-to 10.
+ten lanes give an II of 6 with four issue slots idle. The requirements plan
+eight lanes for 48 terms; the trapezoidal LCL filter takes 20 terms where an
+explicit update takes 12 (LCL filter below), so the block has ten lanes,
+within the accepted range of 6 to 10.
 
 Number formats
 --------------
@@ -615,18 +615,24 @@ interface. ``pclk`` clocks only the APB side. The two are asynchronous.
 Floorplan
 ---------
 
-The die is a 1.5:1 rectangle, wide east to west, 2394.72 x 1595.16 um. It was
-sized for 52% utilization with macros included at the floorplan of the
-eight-lane netlist, and the ten-lane netlist starts at 54.9% in it, with the core 20 um inside the die.
+The die is a 1.5:1 rectangle, wide east to west, 2394.72 x 1595.16 um, with
+the core 20 um inside it. It was sized for 52% utilization with macros
+included at the floorplan of the eight-lane netlist, and the ten-lane netlist
+starts at 54.9% in it.
 
 - The twelve macros form a wall along the north edge, in six face-to-face
   pairs with 20 um between the backs of neighbouring pairs. The wall starts at
-  the core's west edge and the rest of the core width lies east of it: a
-  centred wall left a row segment of about 27 um at each end, narrower than
-  the TopMetal1 strap pitch, and one of them got no strap of one net. Each macro has its
+  the core's west edge and ends 30 um from its east edge, less than a halo
+  and a minimum row, so no row stands east of it: logic there reached the
+  injection pair's channel only across a macro, and the ten-lane netlist's
+  global route overflowed over the east pairs (run R34). A centred wall had
+  left a row segment of about 27 um at each end, narrower than the TopMetal1
+  strap pitch, and one of them got no strap of one net. Each macro has its
   pins on one long edge, so it is turned upright (R90 in the west half of a
-  pair, MXR90 in the east half) with its pins facing the 80 um channel of its
-  pair, which opens south into the logic. The mirror keeps the bit order of
+  pair, MXR90 in the east half) with its pins facing the channel of its pair,
+  which opens south into the logic. The channels are 80 um wide, and the
+  width that the wall gains at the east widens those of the voltage and
+  injection pairs to 112.16 um. The mirror keeps the bit order of
   both macros of a pair the same across the channel. From west to east: coefficient and
   sine, the three state pairs, the voltage pair and the injection pair.
 - The read registers of each macro stand in its channel, in one column along
