@@ -141,7 +141,8 @@ $(BUILD)/5_2_eco.spef: $(KEYS)/5_2_eco_extract.key | $(BUILD)/5_2_eco.odb
 	$(call STAGE,5_2_eco_extract,env EXTRACT_DB=$(BUILD)/5_2_eco.odb EXTRACT_STEM=$(BUILD)/5_2_eco $(OPENROAD) $(LIB_DIR)/extract.tcl)
 
 ROUND2_ENV := ECO_SETTINGS=flow/$(BLOCK)/eco_round2.tcl
-$(eval $(call KEY_RULE,5_3_eco,5_2_eco_extract,$(ROUND2_ENV),$(ECO_FILES) flow/$(BLOCK)/eco_round2.tcl))
+$(eval $(call KEY_RULE,5_3_eco,5_2_eco_extract,$(ROUND2_ENV),$(ECO_FILES) flow/$(BLOCK)/eco_round2.tcl \
+	$(LIB_DIR)/eco_unbuffer.tcl $(LIB_DIR)/eco_move.tcl))
 $(BUILD)/5_3_eco.odb: $(KEYS)/5_3_eco.key | $(BUILD)/5_2_eco.spef
 	$(call STAGE,5_3_eco,env $(ROUND2_ENV) $(OPENROAD) $(LIB_DIR)/eco.tcl)
 

@@ -11,3 +11,9 @@ set eco_electrical 1
 set eco_setup_args {}
 set eco_hold_buffer_percent 1
 set eco_keep_placement 1
+# The first round's buffering can string single-strength buffers on a failing path: on the
+# ten-lane base (R36) 31 sg13g2_buf_1 in a row took 5.3 ns of the stream output's enable and left
+# -2.198 ns extracted. The links of such chains on failing paths come out first
+# (flow/lib/eco_unbuffer.tcl).
+set eco_buffer_chains 1
+set eco_unbuffer_sizes {sg13g2_buf_1 sg13g2_buf_2}
