@@ -97,8 +97,9 @@ in a scratch clone with no lock beside it. R33 is ``make signoff`` at commit
 S32 is the function group of sign-off on the ten-lane RTL at f25f7aa. R34 is
 ``make signoff`` at f25f7aa, which stopped in global route; T31 and T32 are
 trials at global route that followed it, R35 the run at T32's floorplan, and
-T33 and T34 trials of the global route stage's repair. See the run record of
-R34 and R35.
+T33 and T34 trials of the global route stage's repair; R36 is ``make
+signoff`` at b396194 on R35's stages through the clock tree. See the run
+record of R34 to R36.
 
 The target ``make antenna-strict``, whose results the run record of R31 gives,
 was removed later. It ran the kit's antenna deck with the diffusion credit
@@ -941,6 +942,16 @@ and detailed routing run.
      - +0.037
      - 0
      -
+     -
+     - r34_r35_ten_lanes.rst
+   * - R36
+     - b396194
+     - make signoff on R35's stages through the clock tree: detailed route clean, base round one -0.506 ns before and -2.198 ns after (extracted), stopped by hand in round two
+     - -2.198
+     - -94.3
+     - +0.049
+     - 0
+     - 0
      -
      - r34_r35_ten_lanes.rst
    * - C24

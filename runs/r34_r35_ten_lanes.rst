@@ -1,5 +1,5 @@
-R34 and R35: the ten-lane design in global route
-===============================================
+R34 to R36: the ten-lane design through its first routed round
+==============================================================
 
 The LCL filter is now integrated by the trapezoidal rule, which takes the
 program from 48 to 56 terms and the block from eight lanes to ten (commit
@@ -105,6 +105,28 @@ stopped by hand in its detailed route.
 T34's change is commit b396194. Release 1.1's base read -0.283 ns and TNS
 -0.314 ns at this stage, with buffering.
 
+R36 and the first routed round
+------------------------------
+
+R36 is ``make signoff`` at b396194 in a fresh clone whose build folder held
+R35's stages through the clock tree, whose keys were unchanged. Its global
+route stage read exactly as T34, and its detailed route ended with no
+violation after 2,879 s. The base's first routed round then read::
+
+    functional mode before: setup -0.506 ns, tns -17.7 ns, hold 0.021 ns
+    functional mode after repair (estimate): setup 0.163 ns, tns 0.0 ns, hold 0.052 ns
+
+and the second round, on the first round's extraction::
+
+    functional mode before: setup -2.198 ns, tns -94.3 ns, hold 0.049 ns
+
+The first round's buffering had strung 31 ``sg13g2_buf_1`` in a row
+(``rebuffer27401`` to ``rebuffer27445``, 5.3 ns) on the same enable of the
+stream output registers. Release 1.1's base had read -0.537 ns at the same
+point. R36 was stopped by hand in the second round, and the second round now
+takes the links of buffer chains on failing paths out before its repair
+(commit 9dcc4d8), with the step that the revision's third round uses.
+
 The outline check
 -----------------
 
@@ -118,6 +140,7 @@ the first trial floorplan, which the flow still sized for 52% (2458.08 x
 Not run
 -------
 
-R34 ran nothing after the global route, and R35 nothing after its detailed
-route began: no revision, no sign-off of the layout, no hand-off views. The
+R34 ran nothing after the global route, R35 nothing after its detailed route
+began, and R36 nothing after the base's second round began: no revision, no
+sign-off of the layout, no hand-off views. The
 function group of sign-off ran on the RTL of f25f7aa by itself (S32).

@@ -49,9 +49,11 @@ overflows over the east macro pairs. The floorplan now ends the wall at the
 core's east edge and widens the east pairs' channels (168dd77), which routed
 globally with no overflow (T32, R35), and the global route stage now repairs
 setup by sizing only (b396194), after its buffering strung 26 single-strength
-buffers on one path in R35 (run record of R34 and R35). A `make signoff` that
-builds the base, the 125 MHz revision and their ECO rounds and signs both off
-has not completed on the ten-lane design. Until it has,
+buffers on one path in R35, and the base's second routed round takes out such
+chains on failing paths first (9dcc4d8), after the first round strung 31 on
+the same path in R36 (run record of R34 to R36). A `make signoff` that builds
+the base, the 125 MHz revision and their ECO rounds and signs both off has not
+completed on the ten-lane design. Until it has,
 the layout, ECO, sign-off and hand-off figures below are release 1.1's, of the
 eight-lane design, and say nothing of the head. `signoff/pending` is empty
 because no sign-off run of the head's layout has failed a check; the layout
