@@ -98,8 +98,8 @@ S32 is the function group of sign-off on the ten-lane RTL at f25f7aa. R34 is
 ``make signoff`` at f25f7aa, which stopped in global route; T31 and T32 are
 trials at global route that followed it, R35 the run at T32's floorplan, and
 T33 and T34 trials of the global route stage's repair; R36 is ``make
-signoff`` at b396194 on R35's stages through the clock tree. See the run
-record of R34 to R36.
+signoff`` at b396194 on R35's stages through the clock tree, and R37 at 9dcc4d8 on R36's stages through the first routed round.
+See the run record of R34 to R37.
 
 The target ``make antenna-strict``, whose results the run record of R31 gives,
 was removed later. It ran the kit's antenna deck with the diffusion credit
@@ -950,6 +950,16 @@ and detailed routing run.
      - -2.198
      - -94.3
      - +0.049
+     - 0
+     - 0
+     -
+     - r34_r35_ten_lanes.rst
+   * - R37
+     - 9dcc4d8
+     - make signoff on R36's stages through round one: round two took out 42 chain buffers (-2.198 to -0.171 ns) and read -0.078 ns extracted; round three estimated -0.061 ns (gen_lane[8].ctl_subtract_low)
+     - -0.078
+     - -0.9
+     - +0.051
      - 0
      - 0
      -

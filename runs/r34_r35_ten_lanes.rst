@@ -1,5 +1,5 @@
-R34 to R36: the ten-lane design through its first routed round
-==============================================================
+R34 to R37: the ten-lane design through its routed rounds
+========================================================
 
 The LCL filter is now integrated by the trapezoidal rule, which takes the
 program from 48 to 56 terms and the block from eight lanes to ten (commit
@@ -137,10 +137,40 @@ the first trial floorplan, which the flow still sized for 52% (2458.08 x
     FAIL die_outline: 2458.08 x 1636.74 um against 2394.72 x 1595.16
     INFO utilization at the floorplan: 52.1 % of 3847575 um2 (the outline was fixed at 52 %)
 
+R37: the base's second and third rounds
+---------------------------------------
+
+R37 is ``make signoff`` at 9dcc4d8 in a fresh clone whose build folder held
+R36's stages through the first routed round, whose keys were unchanged. The
+second round took the chain links out first and then repaired::
+
+    buffer chains: setup -2.198 ns, hold 0.049 ns before
+    buffer chains: 42 buffers taken out, 6 put back; setup -0.171 ns, hold 0.049 ns
+    functional mode after repair (estimate): setup 0.076 ns, tns 0.0 ns, hold 0.051 ns
+
+Its detailed route took 3,983 s for the stage, most of it in late passes that
+held two to 28 markers, and ended with none. The third round (sizing) then
+read on the second round's extraction::
+
+    functional mode before: setup -0.078 ns, tns -0.9 ns, hold 0.051 ns
+    functional mode after repair (estimate): setup -0.061 ns, tns -0.3 ns, hold 0.051 ns
+
+against -0.094 ns before and +0.215 ns after in release 1.1's base. The worst
+endpoint is lane 8's control register ``gen_lane[8].ctl_subtract_low``,
+reached from ``u_seq.phase[2]`` through the phase decode and about 15 wire
+repeaters across the block (7.6 ns of data path at slow, extracted on the
+second round's routes): the lanes register their controls from the next
+phase, and the sequencer's phase reaches the tenth lane's corner of the block
+only just in time. Sizing cannot take much from a path of ``sg13g2_buf_16``
+repeaters. A copy of the phase register nearer the lanes, or more margin for
+these paths before routing, would be the next change; neither is made.
+
 Not run
 -------
 
 R34 ran nothing after the global route, R35 nothing after its detailed route
-began, and R36 nothing after the base's second round began: no revision, no
-sign-off of the layout, no hand-off views. The
+began, and R36 nothing after the base's second round began. R37 had not
+finished the base when this record was written: no revision of the ten-lane
+design has been built, and no sign-off of its layout or hand-off views has
+run. The
 function group of sign-off ran on the RTL of f25f7aa by itself (S32).
