@@ -165,12 +165,23 @@ only just in time. Sizing cannot take much from a path of ``sg13g2_buf_16``
 repeaters. A copy of the phase register nearer the lanes, or more margin for
 these paths before routing, would be the next change; neither is made.
 
+The third round's routes, extracted, and the finish stage left the base's
+final database (flow's own extraction, slow corner, 8.333 ns)::
+
+    setup worst slack -0.103 ns
+    setup total negative slack -2.218 ns
+    hold worst slack 0.051 ns
+    setup endpoints below +0.323 ns: 192
+
+The base's final database and GDS were written (``6_finish`` 83 s, ``6_gds``
+234 s), and R37 went on to the base's sign-off.
+
 Not run
 -------
 
 R34 ran nothing after the global route, R35 nothing after its detailed route
-began, and R36 nothing after the base's second round began. R37 had not
-finished the base when this record was written: no revision of the ten-lane
-design has been built, and no sign-off of its layout or hand-off views has
-run. The
+began, and R36 nothing after the base's second round began. R37 had written
+the base's final database and started its sign-off when this record was
+written: no revision of the ten-lane design has been built, and no sign-off
+of its layout or hand-off views has completed. The
 function group of sign-off ran on the RTL of f25f7aa by itself (S32).

@@ -55,8 +55,9 @@ the same path in R36. In R37 the base's second round read -0.078 ns extracted
 and its third round -0.061 ns by estimate, on lane 8's control register fed
 from the sequencer's phase across the block (run record of R34 to R37). A
 `make signoff` that builds the base, the 125 MHz revision and their ECO rounds
-and signs both off has not completed on the ten-lane design, and the base's
-setup at 8.333 ns is not closed. Until it has,
+and signs both off has not completed on the ten-lane design. R37's base final
+database reads setup -0.103 ns (TNS -2.218 ns) and hold +0.051 ns at 8.333 ns
+in the flow's own extraction, so the base's setup is not closed. Until it has,
 the layout, ECO, sign-off and hand-off figures below are release 1.1's, of the
 eight-lane design, and say nothing of the head. `signoff/pending` is empty
 because no sign-off run of the head's layout has failed a check; the layout
@@ -124,7 +125,7 @@ unless a cell names another run.
 | outline (goal at RTL freeze) | die area <= 3,820,000 um2 | 2394.72 x 1595.16 um, 54.9% at floorplan (R34) | the same outline, 52.0% | outline met; 52% start missed (Status) |
 | global route overflow | none | 1,582 (R34); 0 with the east channels widened (T32, R35) | 0 | met at global route (R35) |
 | core clock at global route (estimate) | WNS >= 0 | -0.246 ns, TNS -2.097 ns, hold +0.037 ns (T34) | -0.283 ns, TNS -0.314 ns | missed before routing, as in release 1.1 |
-| core clock, setup and hold at sign-off, base | WNS >= 0, hold >= 0 | no sign-off yet; R37 routed rounds: -0.078 ns extracted after round two, -0.061 ns by estimate after round three, hold +0.051 ns | S28: setup +0.014 ns at slow, hold +0.013 ns at fast | open |
+| core clock, setup and hold at sign-off, base | WNS >= 0, hold >= 0 | no sign-off yet; R37 final database (flow's extraction): setup -0.103 ns, TNS -2.218 ns, hold +0.051 ns | S28: setup +0.014 ns at slow, hold +0.013 ns at fast | open |
 | core clock at 8.0 ns, 125 MHz revision by ECO | WNS >= 0, hold >= 0, within 4% of cells | no routed database | S29: setup +0.039 ns, hold +0.013 ns, 0.232% of cells added or moved | open |
 | each ECO round proved equivalent to the frozen RTL | proof | not run | rounds proved pairwise (15 of 15); against the RTL 272 of 19,769 points on random cycles | open |
 | clock insertion and skew | <= 3.0 ns, <= 0.6 ns | not run | clk 2.144 ns, 0.302 ns at slow | open |
