@@ -964,6 +964,16 @@ and detailed routing run.
      - 0
      -
      - r34_r35_ten_lanes.rst
+   * - S33
+     - 9dcc4d8
+     - sign-off of R37's base, unfinished when recorded: 25 checks passed, slack failed (setup -0.103 ns, 49 endpoints, TNS -2.218 ns), clocks failed (one clock pin at 159.85 ps at typ); DRC and record not ended
+     - -0.103
+     - -2.218
+     -
+     -
+     -
+     -
+     - r34_r35_ten_lanes.rst
    * - C24
      - e506629
      - CI from a fresh clone with an empty HOME, with the widened east channels and the outline check

@@ -176,6 +176,23 @@ final database (flow's own extraction, slow corner, 8.333 ns)::
 The base's final database and GDS were written (``6_finish`` 83 s, ``6_gds``
 234 s), and R37 went on to the base's sign-off.
 
+S33 is that sign-off (8 jobs, ``--record``). When this record was written it
+had not finished: the DRC and record checks were still running, so it has no
+verdict. Of the checks that had ended, 25 passed (lock, design, size, bench,
+structure, placement, grid, antenna, crossings, coverage, parasitics, equiv,
+electrical, corners, constrained, exceptions, sdc, macros, gatesim, power,
+routing, mutants, ir, lvs, rtl) and two failed::
+
+    FAIL  slack        38 of 39 items passed
+      fail setup/func/slow_1p08V_125C: -0.10315 ns (at least 0), u_seq.phase[2]$_DFF_PN0_/Q
+      to gen_lane[0].ctl_limit_high[7]$_SDFFE_PP1P_/D; 49 of 18638 endpoints miss, by 2.218 ns in all
+    FAIL  clocks       14 of 16 items passed
+      fail slew/func/typ_1p20V_25C: 159.85 ps (at most 150), u_coef.din[44]$_DFFE_PP_/CLK; 1 of 6005 pins over
+
+The setup miss is the lane control path above. The clock slew miss is one
+register of the coefficient macro's write data at typical; release 1.1's
+worst clock pin read 114.51 ps.
+
 Not run
 -------
 

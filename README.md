@@ -57,7 +57,12 @@ from the sequencer's phase across the block (run record of R34 to R37). A
 `make signoff` that builds the base, the 125 MHz revision and their ECO rounds
 and signs both off has not completed on the ten-lane design. R37's base final
 database reads setup -0.103 ns (TNS -2.218 ns) and hold +0.051 ns at 8.333 ns
-in the flow's own extraction, so the base's setup is not closed. Until it has,
+in the flow's own extraction, so the base's setup is not closed. Its sign-off
+(S33) had not ended when this was written; of its checks, 25 had passed and
+two had failed: setup (-0.103 ns on 49 endpoints, lane control registers fed
+from the sequencer's phase) and clock slew (one pin at 159.85 ps at typical,
+limit 150 ps). LVS, IR drop, equivalence with the RTL and the synthesized
+netlist, routing and antennas passed. Until it has,
 the layout, ECO, sign-off and hand-off figures below are release 1.1's, of the
 eight-lane design, and say nothing of the head. `signoff/pending` is empty
 because no sign-off run of the head's layout has failed a check; the layout
