@@ -168,15 +168,13 @@ cover marked *open* has not run yet.
      - ``workload96`` run; 125 MHz configuration goals passed in S17 (R30):
        96 channels in 612 cycles, period 8.0 ns, 0.114% of cells changed.
    * - A1
-     - The ten-lane netlist (58,082 cells) starts at 54.9% in the outline
-       that was fixed for 52% at RTL freeze; the requirement asks for a
-       starting utilization of 52%.
+     - The ten-lane netlist (58,082 cells) started at 54.9% in the outline
+       that was fixed for 52% of the eight-lane netlist; the requirement asks
+       for a starting utilization of 52%.
      - high
-     - None in the design: the outline is a locked limit and stays. The
-       utilization is a deviation from the requirements, listed in the
-       README.
-     - Floorplan check (outline, utilization printed); the run of the
-       ten-lane layout.
+     - The outline is sized again for 52% of the netlist at the new freeze
+       (2469.60 x 1648.08 um, 4,070,098 um2), within the die-area limit.
+     - Floorplan check (outline, utilization printed).
    * - A2
      - The RTL freeze named a commit before the change, and the revision's
        figures and the surviving mutants came from the eight-lane netlist.
@@ -197,19 +195,22 @@ cover marked *open* has not run yet.
        averages come from the old states, so the rule lags by half a step
        (a ramp of 1, 2, 3 gives 1.5 where the rule gives 2.5).
      - medium
-     - The specification states the rule as built. Forming the DC current
-       from the new states would take two of the four idle issue slots and
-       is not made; it stays a listed weakness against the requirements.
-     - *open*
+     - The DC link takes the trapezoidal rule with the states at both ends
+       of the step: a second DC-side current from the new inverter currents
+       (id 31) and kdc = gdc / (1 + gdc G) in c15, which solves the implicit
+       bleed term (specification, DC link). Three more terms, 59 of 60
+       slots.
+     - ``trapezoid`` run (two steps of the DC link to the LSB); the model's
+       self-check against the implicit rule.
    * - A5
      - The requirements state 48 multiply-accumulates and eight lanes; the
-       program has 56 terms on ten lanes, and the two extra lanes add no
+       program has 59 terms on ten lanes, and the two extra lanes add no
        throughput at II 6.
      - low
      - A deviation listed in the README: the trapezoidal filter takes 20
-       terms where the explicit one took 12, and no 48-term or 54-term form
-       was found.
-     - Generator report (56 terms, 60 slots, drain 41).
+       terms where the explicit one took 12, the trapezoidal DC link 8 where
+       the explicit one took 5, and no 48-term or 54-term form was found.
+     - Generator report (59 terms, 60 slots, drain 41).
    * - A6
      - Text still named the old schedule (a mutant note naming lane 4, the
        generator's comment on eight full lanes).

@@ -151,8 +151,9 @@ drain and II the initiation interval that the issue table's generator reports
 (specification, Schedule). The block's ten lanes give D = 41 and II = 6, so a
 step of 92 channels ends its stream at edge 587 and one of 96 at edge 611, and
 the drain is within the limit of 48. A step stays busy for B + II (``NCHAN`` -
-1) edges, with B = 40 for ten lanes, until its last injection has been read
-back, so a strobe sampled at that edge or later starts the next step. A strobe while a step is busy sets
+1) edges, with B = 44 for ten lanes, until the last state of its last channel
+has been written back, so a strobe sampled at that edge or later starts the
+next step. A strobe while a step is busy sets
 ``STATUS.OVERRUN`` and is otherwise ignored, and the running step ends
 normally. A strobe that sets ``STATUS.OVERRUN`` in the cycle in which a write
 clears it leaves it set. A strobe while ``CTRL.RUN`` is 0 is ignored.
@@ -298,10 +299,12 @@ Signed fields are returned as stored, without sign extension.
      - limit of ``vdc``
    * - 0x0040 + 4k
      - ``PROBE_SELk`` (k = 0 to 3)
-     - [4:0] QUANTITY, [14:8] CHANNEL
+     - [5:0] QUANTITY, [14:8] CHANNEL
      - rw
      - 0
-     - what probe k shows; every QUANTITY from 0 to 31 is a result id
+     - what probe k shows, QUANTITY being a result id from 0 to 32; a
+       write with a QUANTITY above 32 ends with ``apb_pslverr`` and is not
+       taken
 
 The global registers are read by the engine in every operation that uses them,
 so a write takes effect from the next operation of any channel, and a step can

@@ -5,7 +5,7 @@ The converter model bank (``avm_bank``) advances up to 128 grid-tied inverter
 models once per 5 us step of the plant simulator. In each step it reads the
 twelve states of every channel, integrates them over one fixed step and writes
 them back, and it returns the grid-side current of every channel to the network
-solver. Ten MAC lanes run a fixed program of 56 multiply-accumulates per
+solver. Ten MAC lanes run a fixed program of 59 multiply-accumulates per
 channel, and one channel issues every six cycles. States, coefficients, the sine
 table and the two stream buffers are kit SRAMs.
 
@@ -32,7 +32,7 @@ Sizes
    * - initiation interval (II)
      - 6 cycles per channel
    * - terms per channel
-     - 56, in 32 operations
+     - 59, in 33 operations
    * - states per channel
      - 12 words of 24 bits, stored in 32-bit words
    * - coefficients per channel
@@ -45,12 +45,13 @@ The drain (strobe to channel 0 on ``inj_valid``) is derived in the section on
 the schedule and must be at most 48 cycles, so 92 channels fit in 600 cycles
 and 96 in 625.
 
-Lane count follows from the program's 56 terms. Eight or nine lanes give an
-II of 7, at which 92 channels take 644 issue cycles, more than a step has, and
-ten lanes give an II of 6 with four issue slots idle. The requirements plan
-eight lanes for 48 terms; the trapezoidal LCL filter takes 20 terms where an
-explicit update takes 12 (LCL filter below), so the block has ten lanes,
-within the accepted range of 6 to 10.
+Lane count follows from the program's 59 terms. Eight lanes give an II of 8
+and nine an II of 7, at which 92 channels take 644 issue cycles, more than a
+step has, and ten lanes give an II of 6 with one issue slot idle. The
+requirements plan eight lanes for 48 terms; the trapezoidal rule takes 20 terms
+for the LCL filter where an explicit update takes 12 (LCL filter below), and 8
+for the DC link where the explicit form takes 5 (DC link below), so the block
+has ten lanes, within the accepted range of 6 to 10.
 
 Number formats
 --------------
@@ -146,7 +147,7 @@ the next operation's first term is accumulated.
 Program
 -------
 
-Every channel runs the same 32 operations. ``old`` values come from the state
+Every channel runs the same 33 operations. ``old`` values come from the state
 memories, ``c0`` to ``c15`` are the channel's coefficients, and upper-case
 names are global registers (interface document, *Registers*). A minus sign
 marks a subtracted term. ``ONE`` is the constant 16384 and ``C64`` the constant
@@ -349,25 +350,31 @@ marks a subtracted term. ``ONE`` is the constant 16384 and ``C64`` the constant
      - 12
      - SAT
    * - 31
+     - ``idc_end``
+     - view of c14 (i_src)
+     - -vdc old x G_BLEED, -i1_alpha new x view(m_alpha),
+       -i1_beta new x view(m_beta)
+     - 12
+     - SAT
+   * - 32
      - ``vdc`` new
      - vdc old
-     - idc_hist old x c15 (gdc), idc x c15
+     - idc x c15 (kdc), idc_end x c15
      - 16
      - LIM(VDC)
 
 The split is 14 terms of transform (ids 0 to 5, 16, 17), 15 of controller
-(ids 6 to 15) and 27 of plant (ids 18 to 31). New states are written back, and
-``idc_hist`` new is ``idc``. The injection of the channel is ``i2_alpha`` new
-and ``i2_beta`` new.
+(ids 6 to 15) and 30 of plant (ids 18 to 32). New states are written back, and
+``idc_hist`` new is ``idc``, which software and the probes can read; the engine
+does not read ``idc_hist``. The injection of the channel is ``i2_alpha`` new and
+``i2_beta`` new.
 
 Some choices that the arithmetic fixes:
 
 - The current loop uses the old integrator in ``md`` and ``mq``, with
   ``kpi`` = Kp + Ki, so the modulation does not wait for the integrator update.
-- The LCL filter is integrated by the trapezoidal rule (LCL filter below).
-  The DC link adds the mean of the DC-side currents of the last two steps,
-  ``idc_hist`` and ``idc``, both formed from the old states. It is the
-  trapezoidal rule taken half a step late, and first-order accurate.
+- The LCL filter and the DC link are integrated by the trapezoidal rule
+  (LCL filter and DC link below).
 - The modulation limit applies to each axis alone, a square limit in the
   rotating frame.
 - The PLL phase wraps, and every other result saturates or is limited, so the
@@ -419,6 +426,37 @@ which is the trapezoidal rule solved for vc', and the third gives
 i1' = i1 + k1 (2 vi - vc - vc') and i2' = i2 + k2 (vc + vc' - 2 vg), the rule
 for each current. The results differ from the exact solution only by the
 rounding of each readout and of the three coefficients.
+
+DC link
+~~~~~~~
+
+The DC link has the state vdc, the source current i_src (c14), the bleed
+conductance G and the capacitance Cdc:
+
+.. code-block:: text
+
+   Cdc dvdc/dt = idc        idc = i_src - m_alpha i1_alpha - m_beta i1_beta - G vdc
+
+With the modulation and i_src held over the step, as the filter holds vi and
+vg, the trapezoidal rule is vdc' = vdc + gdc (idc + idc'), with gdc = h / (2 Cdc)
+and idc' formed from the new states. The bleed term of idc' holds vdc', so the
+rule is implicit; solved for vdc' it is
+
+.. code-block:: text
+
+   vdc' = vdc + kdc (idc + idc_end)        kdc = gdc / (1 + gdc G)
+   idc_end = i_src - m_alpha i1_alpha' - m_beta i1_beta' - G vdc
+
+where idc_end is the DC-side current at the end of the step with the bleed
+taken at the old voltage. Id 30 forms idc from the old states, id 31 forms
+idc_end from the new inverter currents of ids 26 and 27, and id 32 adds both
+with c15 = kdc. Software precomputes kdc for each channel from Cdc and the
+global G = ``G_BLEED`` / 4096 per unit, and writes it again when it changes
+``G_BLEED``. c14 is read at 4096 = 1.0 per unit and c15 at 65536 = 1.0, so
+kdc must be below 0.5: Cdc above h, for any G at or above 0. The modulation
+and i1 enter through the 16-bit view of the modulation, as in id 30. The
+result differs from the exact rule only by the rounding of the two readouts
+and of kdc.
 
 Sine and cosine
 ---------------
@@ -481,7 +519,7 @@ Memories
    * - 1
      - ``i1_beta``
      - 7
-     - ``idc_hist`` DC-side current of the last step
+     - ``idc_hist`` DC-side current at the start of the last step
    * - 2
      - ``vc_alpha`` capacitor voltage
      - 8
@@ -526,7 +564,7 @@ Memories
      - c12 ``k2_alpha``
      - c13 ``k2_beta``
      - c14 ``i_src``
-     - c15 ``gdc``
+     - c15 ``kdc``
 
 The engine writes a state as its 24-bit value sign-extended to 32 bits and uses
 bits [23:0] of what it reads. The stream writes a voltage the same way.
@@ -585,9 +623,12 @@ is the cycle between edges 1 and 2. If the injection of channel 0 is read back
 in program cycle r, ``inj_valid`` rises at edge r + 4, and a testbench that
 samples at rising edges sees it at edge r + 5. The drain is therefore r + 5 and
 the step length ``r + 5 + II (NCHAN - 1)``. The generator prints both and fails
-if the drain exceeds 48. A step is busy until the read registers hold the
-injection of its last channel (program cycle r + 2), which comes after the last
-state write-back, and the generator reports that length too.
+if the drain exceeds 48. A step is busy until its last channel's last state
+write-back, probe load and injection read-back are done; the last of them is
+the write-back of ``vdc`` (program cycle 42 at ten lanes), and the generator
+reports the busy length too. The sequencer forms the end of a step from a
+last-channel compare registered one cycle earlier, so the generator fails if
+that end falls in phase 0 or in the first slot.
 
 Clocks and resets
 -----------------
@@ -615,10 +656,9 @@ interface. ``pclk`` clocks only the APB side. The two are asynchronous.
 Floorplan
 ---------
 
-The die is a 1.5:1 rectangle, wide east to west, 2394.72 x 1595.16 um, with
-the core 20 um inside it. It was sized for 52% utilization with macros
-included at the floorplan of the eight-lane netlist, and the ten-lane netlist
-starts at 54.9% in it.
+The die is a 1.5:1 rectangle, wide east to west, 2469.60 x 1648.08 um, with
+the core 20 um inside it. It is sized for 52% utilization of the netlist at
+RTL freeze, macros included (2,022,854 um2), and later netlists keep it.
 
 - The twelve macros form a wall along the north edge, in six face-to-face
   pairs with 20 um between the backs of neighbouring pairs. The wall starts at
@@ -632,7 +672,7 @@ starts at 54.9% in it.
   pair, MXR90 in the east half) with its pins facing the channel of its pair,
   which opens south into the logic. The channels are 80 um wide, and the
   width that the wall gains at the east widens those of the voltage and
-  injection pairs to 112.16 um. The mirror keeps the bit order of
+  injection pairs to 149.6 um. The mirror keeps the bit order of
   both macros of a pair the same across the channel. From west to east: coefficient and
   sine, the three state pairs, the voltage pair and the injection pair.
 - The read registers of each macro stand in its channel, in one column along
@@ -732,8 +772,8 @@ run uses 96 channels with a strobe every 625 cycles, for the 125 MHz revision,
 whose sign-off configuration must hold its figures to at least 96 channels and at
 most 625 cycles.
 
-Seven mutants of the sign-off draw survive the testbench, four of the 30 drawn
-over all modules and three of the 20 in control logic, within the sign-off
+Six mutants of the sign-off draw survive the testbench, four of the 30 drawn
+over all modules and two of the 20 in control logic, within the sign-off
 bars. We found no port behaviour of this specification that they change, so no
 test can catch them, and they stay listed:
 
@@ -748,32 +788,28 @@ test can catch them, and they stay listed:
 - Mutant 17 clocks the register file on the falling edge, so a register write
   lands one cycle earlier inside its APB transfer, before the acknowledge. The
   cycle in which a write lands inside a transfer is not fixed at the ports.
-- Mutant 30 acknowledges register reads and refused transfers from the DONE
+- Mutant 32 acknowledges register reads and refused transfers from the DONE
   state, one cycle later. Their data and error flag are still taken at decode,
   and the number of wait states is not fixed.
 - Control mutant 90 lets the core's copy of the transfer direction fall after
   decode, so a memory write ends like a read, two cycles later, with the read
   register's word in the response. The response to a write has no data that
   the interface fixes, and its error flag is decided at decode.
-- Control mutant 92 takes the core's request as present in the register write
+- Control mutant 93 takes the core's request as present in the register write
   decode. The request can fall during decode only when the ``pclk`` end is
   reset, and the core end is then already held in reset.
-- Control mutant 93 marks a channel as having left flight one phase earlier. A
-  state write that waited for the channel is then granted one cycle earlier,
-  when every write-back of that macro has already been made, or, on the port
-  of states 0 and 1, is still held by the engine's own write in that cycle, so
-  the stored word is the same and only ``apb_pready`` can rise one ``pclk``
-  cycle earlier.
 
 The ``collide`` run sweeps a state write to each of the twelve states of one
 channel over every ``clk`` edge from before its state reads to after its last
-write-back (432 writes), and checks each word after the step and in the next
-step's results against a twin channel. It catches a channel that leaves flight
-one slot early (91 lost writes) or a write that is not held at all (156), but
-not mutant 93. For mutants 30 and 90 port traces of every run were compared
-with the unmutated design: they differ only in wait states, in outcomes that
-the interface leaves open (a ``presetn`` offset that now performs a write), and
-for 90 in ``apb_prdata`` during a write.
+write-back (480 writes), and checks each word after the step and in the next
+step's results against a twin channel. It also reads idle channels back to
+back through twelve steps, started at twelve offsets from the strobe, which
+catches a state macro whose APB read takes the engine's word (mutant 4 of the
+draw). For mutants 32 and 90 port traces of every run were compared with the
+unmutated design in an earlier draw (as mutants 30 and 90): they differ only
+in wait states, in outcomes that the interface leaves open (a ``presetn``
+offset that now performs a write), and for 90 in ``apb_prdata`` during a
+write.
 
 125 MHz revision
 ----------------

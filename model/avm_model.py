@@ -27,7 +27,7 @@ STATE_NAMES = ["i1_alpha", "i1_beta", "vc_alpha", "vc_beta", "i2_alpha", "i2_bet
 RESULT_NAMES = ["sin", "cos", "vd", "vq", "id", "iq", "omega_int", "theta", "idr", "iqr",
                 "ed", "eq", "xd", "xq", "md", "mq", "m_alpha", "m_beta", "vi_alpha",
                 "vi_beta", "i1_alpha_half", "i1_beta_half", "i2_alpha_half", "i2_beta_half",
-                "vc_alpha", "vc_beta", "i1_alpha", "i1_beta", "i2_alpha", "i2_beta", "idc", "vdc"]
+                "vc_alpha", "vc_beta", "i1_alpha", "i1_beta", "i2_alpha", "i2_beta", "idc", "idc_end", "vdc"]
 OPERATIONS = len(RESULT_NAMES)
 
 # REGISTER ADDRESSES
@@ -49,7 +49,7 @@ REGISTER_MASKS = {
     CTRL: 0x1, STATUS: 0x3, NCHAN: 0xFF, STEP_COUNT: MASK32, OMEGA_NOM: MASK24,
     I_SCALE: MASK24, G_BLEED: MASK16, LIM_OMEGA: 0x7FFFFF, LIM_CURRENT: 0x7FFFFF,
     LIM_INTEGRATOR: 0x7FFFFF, LIM_MODULATION: 0x7FFFFF, LIM_VDC: 0x7FFFFF,
-    PROBE_SEL + 0: 0x7F1F, PROBE_SEL + 4: 0x7F1F, PROBE_SEL + 8: 0x7F1F, PROBE_SEL + 12: 0x7F1F,
+    PROBE_SEL + 0: 0x7F3F, PROBE_SEL + 4: 0x7F3F, PROBE_SEL + 8: 0x7F3F, PROBE_SEL + 12: 0x7F3F,
 }
 
 REGISTER_RESET = {address: 0 for address in REGISTER_MASKS}
@@ -162,7 +162,7 @@ def channel_step(states, coefs, vg_alpha, vg_beta, regs, table, stats=None):
 
     states: 12 words as stored (bits [23:0] used), coefs: 16 signed values,
     vg_alpha and vg_beta: words as streamed (bits [23:0] used), regs: register values.
-    Returns the 12 new states (24-bit signed, theta unsigned) and the 32 results.
+    Returns the 12 new states (24-bit signed, theta unsigned) and the 33 results.
     """
     old = [signed(word, 24) for word in states]
     theta_old = states[THETA] & MASK24
@@ -231,7 +231,9 @@ def channel_step(states, coefs, vg_alpha, vg_beta, regs, table, stats=None):
     i2_beta = op(29, i2_beta_half, 16, [(-1, vgb, c[13]), (1, vc_beta, c[13])], None)
     idc = op(30, c[14] << 8, 12, [(-1, old[I1_ALPHA], view(m_alpha)), (-1, old[I1_BETA], view(m_beta)),
                                   (-1, old[VDC], g_bleed)], None)
-    vdc = op(31, old[VDC], 16, [(1, old[IDC_HIST], c[15]), (1, idc, c[15])], lim_vdc)
+    idc_end = op(31, c[14] << 8, 12, [(-1, old[VDC], g_bleed), (-1, i1_alpha, view(m_alpha)),
+                                      (-1, i1_beta, view(m_beta))], None)
+    vdc = op(32, old[VDC], 16, [(1, idc, c[15]), (1, idc_end, c[15])], lim_vdc)
 
     new = [i1_alpha, i1_beta, vc_alpha, vc_beta, i2_alpha, i2_beta,
            vdc, idc, theta_new, omega_new, xd_new, xq_new]
@@ -268,7 +270,7 @@ class Bank:
 
         channel_coefs maps a channel to the four coefficient words that its
         computation uses in this step, where they differ from the memory.
-        Returns the injections and the 32 results of every channel.
+        Returns the injections and the 33 results of every channel.
         """
         read_bank = self.write_bank
         self.write_bank ^= 1
@@ -380,6 +382,19 @@ def self_check():
             if abs(r[number] - value * scale) > 4:
                 print(f"op {number} {RESULT_NAMES[number]} {r[number] / scale:.6f} float {value:.6f}")
                 failures += 1
+    # DC link by the trapezoidal rule with the modulation and i_src held over the step and the bleed taken at
+    # both ends; c15 holds kdc = gdc / (1 + gdc G), so gdc = kdc / (1 - kdc G)
+    kdc = coefs[15] / 65536
+    bleed = regs[G_BLEED] / 4096
+    gdc = kdc / (1 - kdc * bleed)
+    source = coefs[14] / 4096
+    m = [view(r[16]) / 4096, view(r[17]) / 4096]
+    start = source - m[0] * f[0] - m[1] * f[1] - bleed * f[VDC]
+    end = source - m[0] * r[26] / scale - m[1] * r[27] / scale
+    vdc_new = (f[VDC] + gdc * (start + end)) / (1 + gdc * bleed)
+    if abs(r[32] - vdc_new * scale) > 4:
+        print(f"op 32 vdc {r[32] / scale:.6f} float {vdc_new:.6f}")
+        failures += 1
     phase_step = new[THETA] - theta
     expected_step = 4194 + 3000 / 256 + vq * coefs[2] * 64
     if abs(phase_step - expected_step) > 2:

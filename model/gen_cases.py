@@ -12,7 +12,7 @@ from avm_model import (  # noqa: E402
     MASK24, MASK32, NCHAN_MAX, NSTATES, OPERATIONS,
     OMEGA_NOM, I_SCALE, G_BLEED, LIM_OMEGA, LIM_CURRENT, LIM_INTEGRATOR, LIM_MODULATION,
     LIM_VDC, NCHAN, PROBE_SEL, THETA, OMEGA_INT, VDC, XD, XQ, I1_ALPHA, I1_BETA,
-    VC_ALPHA, VC_BETA, I2_ALPHA, I2_BETA, IDC_HIST)
+    VC_ALPHA, VC_BETA, I2_ALPHA, I2_BETA, IDC_HIST, RESULT_NAMES)
 
 COMMAND = "python3 model/gen_cases.py"
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -179,7 +179,7 @@ class Case:
             injections.append(row)
             for p in range(4):
                 chan = (self.probe_sel[k][p] >> 8) & 0x7F
-                quantity = self.probe_sel[k][p] & 0x1F
+                quantity = self.probe_sel[k][p] & 0x3F
                 if chan < self.nchan[k]:
                     held[p] = results[chan][quantity] & MASK24
             probes.append(list(held))
@@ -340,6 +340,10 @@ def case_reset_core():
     case.write(branches, snapshots=[snaps for _, snaps in branches])
 
 
+# the engine does not read idc_hist, so a write to it cannot show in the next step
+READ_STATES = [s for s in range(NSTATES) if s != IDC_HIST]
+
+
 def case_collide():
     # branch 0: the state write lands before the channel reads it, branch 1: after its write-back
     case = plain_case("collide", 5, 92, 600, 1009)
@@ -347,7 +351,7 @@ def case_collide():
     spread = {THETA: 20000, OMEGA_INT: 2000, VDC: 40000}
     for k in (1, 2, 3):
         for index, chan in enumerate(range(3 + k, 92, 15)):
-            state = case.rng.randrange(NSTATES)
+            state = case.rng.choice(READ_STATES)
             delta = case.rng.randrange(spread.get(state, 30000) // 6, spread.get(state, 30000)) * case.rng.choice((-1, 1))
             value = (signed(case.state[state][chan], 32) + delta) & MASK32
             case.events.append((k, chan, state, value, offsets[index % len(offsets)] & MASK32))
@@ -484,7 +488,6 @@ def case_limits():
     set_coef(14, 3, 32767)
     case.state[OMEGA_INT][14] = 4990
     case.state[VDC][14] = sig(2.19)
-    case.state[IDC_HIST][14] = sig(7.9)
     set_coef(14, 15, 20000)
     set_coef(14, 14, 32000)
     # Park outputs above full scale, and a grid 90 degrees ahead of the phase for channels 2 and 3
@@ -504,8 +507,9 @@ def case_limits():
     stats = bank.stats
     needed = {"omega": stats.limited[6], "idr": stats.limited[8], "iqr": stats.limited[9],
               "xd": stats.limited[12], "xq": stats.limited[13], "md": stats.limited[14],
-              "mq": stats.limited[15], "vdc": stats.limited[27], "vd": stats.limited[2],
-              "sat40 order": sum(stats.sat40_order[20:26]), "wraps": stats.wrapped,
+              "mq": stats.limited[15], "vdc": stats.limited[RESULT_NAMES.index("vdc")], "vd": stats.limited[2],
+              "sat40 order": sum(stats.sat40_order[RESULT_NAMES.index("i1_alpha_half"):RESULT_NAMES.index("idc")]),
+              "wraps": stats.wrapped,
               "phase above": stats.phase_overflow[0], "phase below": stats.phase_overflow[1]}
     for label, count in needed.items():
         if count < (12 if label == "wraps" else 1):

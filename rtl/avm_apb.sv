@@ -31,7 +31,7 @@ module avm_apb (
   output logic [22:0]  lim_integrator,
   output logic [22:0]  lim_modulation,
   output logic [22:0]  lim_vdc,
-  output logic [47:0]  probe_sel,        // probe k: [12k+4:12k] quantity, [12k+11:12k+5] channel
+  output logic [51:0]  probe_sel,        // probe k: [13k+5:13k] quantity, [13k+12:13k+6] channel
 
   // sequencer status
   input  logic         busy,

@@ -27,7 +27,7 @@ module avm_apb_core (
   input  logic [22:0]  lim_integrator,
   input  logic [22:0]  lim_modulation,
   input  logic [22:0]  lim_vdc,
-  input  logic [47:0]  probe_sel,
+  input  logic [51:0]  probe_sel,
 
   // sequencer status
   input  logic         busy,
@@ -140,14 +140,14 @@ module avm_apb_core (
   logic [31:0] reg_rdata;
   logic        overrun;
   logic [31:0] step_count;
-  logic [11:0] probe_field;
+  logic [12:0] probe_field;
 
   always_comb begin
     case (index[1:0])
-      2'd0:    probe_field = probe_sel[11:0];
-      2'd1:    probe_field = probe_sel[23:12];
-      2'd2:    probe_field = probe_sel[35:24];
-      default: probe_field = probe_sel[47:36];
+      2'd0:    probe_field = probe_sel[12:0];
+      2'd1:    probe_field = probe_sel[25:13];
+      2'd2:    probe_field = probe_sel[38:26];
+      default: probe_field = probe_sel[51:39];
     endcase
   end
 
@@ -176,7 +176,8 @@ module avm_apb_core (
       5'd11: reg_rdata = {9'h0, lim_modulation};
       5'd12: reg_rdata = {9'h0, lim_vdc};
       5'd16, 5'd17, 5'd18, 5'd19: begin
-        reg_rdata     = {17'h0, probe_field[11:5], 3'h0, probe_field[4:0]};
+        reg_rdata     = {17'h0, probe_field[12:6], 2'h0, probe_field[5:0]};
+        reg_value_bad = (wdata[5:0] > 6'(avm_issue_pkg::OPERATIONS - 1));
       end
       default: reg_mapped = 1'b0;
     endcase

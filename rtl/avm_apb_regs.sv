@@ -16,7 +16,7 @@ module avm_apb_regs (
   output logic [22:0] lim_integrator,
   output logic [22:0] lim_modulation,
   output logic [22:0] lim_vdc,
-  output logic [47:0] probe_sel
+  output logic [51:0] probe_sel
 );
 
   logic gclk;
@@ -58,10 +58,10 @@ module avm_apb_regs (
         5'd10: lim_integrator <= wdata[22:0];
         5'd11: lim_modulation <= wdata[22:0];
         5'd12: lim_vdc        <= wdata[22:0];
-        5'd16: probe_sel[11:0]  <= {wdata[14:8], wdata[4:0]};
-        5'd17: probe_sel[23:12] <= {wdata[14:8], wdata[4:0]};
-        5'd18: probe_sel[35:24] <= {wdata[14:8], wdata[4:0]};
-        5'd19: probe_sel[47:36] <= {wdata[14:8], wdata[4:0]};
+        5'd16: probe_sel[12:0]  <= {wdata[14:8], wdata[5:0]};
+        5'd17: probe_sel[25:13] <= {wdata[14:8], wdata[5:0]};
+        5'd18: probe_sel[38:26] <= {wdata[14:8], wdata[5:0]};
+        5'd19: probe_sel[51:39] <= {wdata[14:8], wdata[5:0]};
         default: ;
       endcase
     end

@@ -57,7 +57,7 @@ module avm_bank
   logic [22:0]  lim_integrator;
   logic [22:0]  lim_modulation;
   logic [22:0]  lim_vdc;
-  logic [47:0]  probe_sel;
+  logic [51:0]  probe_sel;
   logic         busy;
   logic         overrun_set;
   logic         step_done;

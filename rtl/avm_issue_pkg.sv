@@ -4,7 +4,7 @@ package avm_issue_pkg;
   localparam int LANES = 10;
   localparam int II = 6;
   localparam int PHASE_BITS = 3;
-  localparam int DEPTH = 7;  // channel history, one entry per slot offset
+  localparam int DEPTH = 8;  // channel history, one entry per slot offset
 
   // Memory words are kept in the unit next to their macro: the sine words in the transform, coefficient
   // words 0 and 1 and the PLL and integrator states in the controller, all others in the plant.
@@ -17,11 +17,11 @@ package avm_issue_pkg;
   localparam int SRC_G_BLEED = 4;
   localparam int SRC_XF_FORMED = 5;
   localparam int SRC_XF_CHAIN = 21;
-  localparam int SRC_CT_FORMED = 36;
-  localparam int SRC_CT_CHAIN = 58;
-  localparam int SRC_PL_FORMED = 82;
-  localparam int SRC_PL_CHAIN = 114;
-  localparam int SOURCES = 160;
+  localparam int SRC_CT_FORMED = 39;
+  localparam int SRC_CT_CHAIN = 61;
+  localparam int SRC_PL_FORMED = 86;
+  localparam int SRC_PL_CHAIN = 118;
+  localparam int SOURCES = 170;
 
   // XF VALUES
   localparam int XF_COS_ADDR = 0;
@@ -41,9 +41,9 @@ package avm_issue_pkg;
   localparam int XF_M_ALPHA = 14;
   localparam int XF_M_BETA = 15;
   localparam int XF_VALUES = 16;
-  localparam int XF_CHAIN = 15;
-  localparam int XF_REGS [XF_VALUES] = '{1, 1, 1, 1, 0, 0, 0, 0, 2, 2, 1, 2, 1, 1, 1, 1};
-  localparam int XF_FIRST [XF_VALUES] = '{0, 1, 2, 3, 4, 4, 4, 4, 4, 6, 8, 9, 11, 12, 13, 14};
+  localparam int XF_CHAIN = 18;
+  localparam int XF_REGS [XF_VALUES] = '{1, 1, 1, 1, 0, 0, 0, 0, 2, 2, 1, 2, 1, 1, 2, 3};
+  localparam int XF_FIRST [XF_VALUES] = '{0, 1, 2, 3, 4, 4, 4, 4, 4, 6, 8, 9, 11, 12, 13, 15};
   localparam int XF_LOAD [XF_VALUES] = '{3, 3, 3, 3, 0, 0, 1, 1, 4, 3, 1, 1, 1, 1, 5, 5};
 
   // CT VALUES
@@ -70,10 +70,10 @@ package avm_issue_pkg;
   localparam int CT_MD = 20;
   localparam int CT_MQ = 21;
   localparam int CT_VALUES = 22;
-  localparam int CT_CHAIN = 24;
-  localparam int CT_REGS [CT_VALUES] = '{4, 0, 1, 1, 0, 0, 3, 2, 1, 1, 0, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
-  localparam int CT_FIRST [CT_VALUES] = '{0, 4, 4, 5, 6, 6, 6, 9, 11, 12, 13, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23};
-  localparam int CT_LOAD [CT_VALUES] = '{3, 5, 2, 1, 3, 3, 3, 3, 2, 2, 2, 2, 2, 3, 0, 0, 4, 4, 3, 3, 1, 1};
+  localparam int CT_CHAIN = 25;
+  localparam int CT_REGS [CT_VALUES] = '{4, 0, 1, 1, 0, 0, 3, 2, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+  localparam int CT_FIRST [CT_VALUES] = '{0, 4, 4, 5, 6, 6, 6, 9, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22, 23, 24};
+  localparam int CT_LOAD [CT_VALUES] = '{3, 0, 2, 3, 3, 3, 3, 3, 2, 2, 2, 2, 3, 3, 0, 0, 4, 4, 3, 3, 1, 2};
 
   // PL VALUES
   localparam int PL_I1_ALPHA_OLD = 0;
@@ -83,39 +83,39 @@ package avm_issue_pkg;
   localparam int PL_I2_ALPHA_OLD = 4;
   localparam int PL_I2_BETA_OLD = 5;
   localparam int PL_VDC_OLD = 6;
-  localparam int PL_IDC_HIST_OLD = 7;
-  localparam int PL_VG_ALPHA = 8;
-  localparam int PL_VG_BETA = 9;
-  localparam int PL_C8 = 10;
-  localparam int PL_C9 = 11;
-  localparam int PL_C10 = 12;
-  localparam int PL_C11 = 13;
-  localparam int PL_C12 = 14;
-  localparam int PL_C13 = 15;
-  localparam int PL_C14 = 16;
-  localparam int PL_C15 = 17;
-  localparam int PL_VI_ALPHA = 18;
-  localparam int PL_VI_BETA = 19;
-  localparam int PL_I1_ALPHA_HALF = 20;
-  localparam int PL_I1_BETA_HALF = 21;
-  localparam int PL_I2_ALPHA_HALF = 22;
-  localparam int PL_I2_BETA_HALF = 23;
-  localparam int PL_I1_ALPHA = 24;
-  localparam int PL_I1_BETA = 25;
-  localparam int PL_VC_ALPHA = 26;
-  localparam int PL_VC_BETA = 27;
-  localparam int PL_I2_ALPHA = 28;
-  localparam int PL_I2_BETA = 29;
-  localparam int PL_IDC = 30;
+  localparam int PL_VG_ALPHA = 7;
+  localparam int PL_VG_BETA = 8;
+  localparam int PL_C8 = 9;
+  localparam int PL_C9 = 10;
+  localparam int PL_C10 = 11;
+  localparam int PL_C11 = 12;
+  localparam int PL_C12 = 13;
+  localparam int PL_C13 = 14;
+  localparam int PL_C14 = 15;
+  localparam int PL_C15 = 16;
+  localparam int PL_VI_ALPHA = 17;
+  localparam int PL_VI_BETA = 18;
+  localparam int PL_I1_ALPHA_HALF = 19;
+  localparam int PL_I1_BETA_HALF = 20;
+  localparam int PL_I2_ALPHA_HALF = 21;
+  localparam int PL_I2_BETA_HALF = 22;
+  localparam int PL_I1_ALPHA = 23;
+  localparam int PL_I1_BETA = 24;
+  localparam int PL_VC_ALPHA = 25;
+  localparam int PL_VC_BETA = 26;
+  localparam int PL_I2_ALPHA = 27;
+  localparam int PL_I2_BETA = 28;
+  localparam int PL_IDC = 29;
+  localparam int PL_IDC_END = 30;
   localparam int PL_VDC = 31;
   localparam int PL_VALUES = 32;
-  localparam int PL_CHAIN = 46;
-  localparam int PL_REGS [PL_VALUES] = '{3, 3, 1, 1, 0, 1, 2, 0, 4, 4, 2, 2, 1, 1, 2, 2, 1, 2, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
-  localparam int PL_FIRST [PL_VALUES] = '{0, 3, 6, 7, 8, 8, 9, 11, 11, 15, 19, 21, 23, 24, 25, 27, 29, 30, 32, 33, 34, 35, 36, 37, 38, 39, 40, 41, 42, 43, 44, 45};
-  localparam int PL_LOAD [PL_VALUES] = '{3, 2, 5, 4, 4, 3, 4, 5, 3, 3, 1, 1, 1, 1, 4, 4, 4, 4, 2, 2, 5, 5, 2, 2, 0, 0, 2, 2, 5, 5, 4, 3};
+  localparam int PL_CHAIN = 52;
+  localparam int PL_REGS [PL_VALUES] = '{4, 4, 1, 1, 0, 1, 3, 4, 4, 2, 2, 1, 1, 2, 2, 2, 3, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1, 1};
+  localparam int PL_FIRST [PL_VALUES] = '{0, 4, 8, 9, 10, 10, 11, 14, 18, 22, 24, 26, 27, 28, 30, 32, 34, 37, 38, 39, 40, 41, 42, 43, 44, 45, 46, 47, 48, 49, 50, 51};
+  localparam int PL_LOAD [PL_VALUES] = '{3, 2, 0, 5, 5, 4, 5, 3, 3, 1, 1, 1, 1, 5, 5, 5, 5, 2, 2, 5, 5, 3, 3, 5, 0, 2, 2, 5, 5, 3, 3, 0};
 
   // OPERATIONS
-  localparam int OPERATIONS = 32;
+  localparam int OPERATIONS = 33;
   localparam int OP_SIN = 0;
   localparam int OP_COS = 1;
   localparam int OP_VD = 2;
@@ -147,52 +147,53 @@ package avm_issue_pkg;
   localparam int OP_I2_ALPHA = 28;
   localparam int OP_I2_BETA = 29;
   localparam int OP_IDC = 30;
-  localparam int OP_VDC = 31;
-  localparam int OP_LANE [32] = '{1, 3, 2, 3, 4, 5, 3, 1, 8, 9, 6, 7, 4, 5, 0, 1, 2, 3, 4, 5, 4, 5, 6, 7, 8, 9, 6, 7, 8, 9, 0, 2};
-  localparam int PROBE_PHASE [32] = '{5, 4, 2, 2, 2, 2, 3, 4, 1, 1, 5, 5, 4, 4, 2, 2, 0, 0, 3, 3, 0, 0, 3, 3, 3, 3, 1, 1, 0, 0, 5, 4};
-  localparam int PROBE_OFFSET [32] = '{1, 1, 2, 2, 2, 2, 3, 4, 2, 2, 2, 2, 3, 3, 3, 3, 4, 4, 4, 4, 5, 5, 4, 4, 5, 5, 6, 6, 6, 6, 4, 5};
-  localparam int FRESH_SRC [LANES][II] = '{'{80, 80, 80, 80, 80, 158}, '{81, 81, 81, 81, 73, 25}, '{34, 34, 29, 34, 159, 34}, '{35, 35, 30, 72, 27, 35}, '{148, 148, 32, 146, 78, 148}, '{149, 149, 33, 147, 79, 149}, '{152, 152, 152, 150, 152, 76}, '{153, 153, 153, 151, 153, 77}, '{156, 74, 156, 154, 156, 156}, '{157, 75, 157, 155, 157, 157}};
+  localparam int OP_IDC_END = 31;
+  localparam int OP_VDC = 32;
+  localparam int OP_LANE [33] = '{0, 1, 4, 5, 6, 7, 6, 0, 2, 3, 8, 9, 7, 8, 0, 1, 1, 2, 6, 7, 3, 4, 4, 5, 8, 9, 5, 8, 6, 7, 2, 3, 9};
+  localparam int PROBE_PHASE [33] = '{5, 4, 2, 2, 2, 2, 4, 4, 1, 1, 5, 5, 4, 4, 2, 3, 0, 0, 3, 3, 0, 0, 4, 4, 3, 3, 0, 1, 0, 0, 4, 4, 1};
+  localparam int PROBE_OFFSET [33] = '{1, 1, 2, 2, 2, 2, 3, 4, 2, 2, 2, 2, 3, 3, 3, 3, 4, 4, 4, 4, 5, 5, 4, 4, 5, 5, 6, 6, 6, 6, 5, 6, 7};
+  localparam int FRESH_SRC [LANES][II] = '{'{84, 84, 84, 84, 77, 25}, '{34, 34, 34, 85, 27, 34}, '{36, 78, 36, 36, 167, 36}, '{157, 79, 157, 157, 168, 157}, '{158, 158, 29, 158, 159, 158}, '{161, 161, 30, 161, 160, 161}, '{165, 165, 32, 155, 76, 165}, '{166, 166, 33, 156, 82, 166}, '{162, 162, 162, 163, 83, 80}, '{169, 169, 169, 164, 169, 81}};
 
   // LANES, by the phase in which each entry is used
-  localparam int A_SRC [LANES][II] = '{'{119, 123, 33, 29, 52, 116}, '{31, 24, 32, 30, 53, 72}, '{158, 56, 81, 90, 129, 89}, '{22, 56, 81, 91, 125, 30}, '{76, 120, 100, 82, 117, 19}, '{77, 121, 101, 117, 114, 20}, '{0, 17, 146, 154, 127, 84}, '{0, 18, 147, 155, 131, 121}, '{0, 128, 108, 3, 150, 102}, '{0, 132, 109, 3, 151, 103}};
-  localparam int B_SRC [LANES][II] = '{'{35, 4, 46, 71, 69, 19}, '{66, 12, 46, 71, 69, 2}, '{145, 28, 26, 14, 13, 145}, '{10, 26, 28, 14, 13, 68}, '{70, 92, 133, 14, 13, 123}, '{70, 93, 135, 14, 13, 123}, '{0, 1, 134, 134, 96, 139}, '{0, 1, 136, 136, 97, 141}, '{0, 140, 140, 40, 137, 137}, '{0, 142, 142, 41, 138, 138}};
-  localparam int B_VIEW [LANES][II] = '{'{1, 0, 0, 0, 0, 1}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 1}, '{0, 0, 0, 0, 0, 1}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}};
-  localparam int P_SRC [LANES][II] = '{'{143, 143, 38, 38, 38, 143}, '{61, 11, 63, 63, 63, 61}, '{124, 0, 0, 0, 0, 124}, '{9, 0, 0, 0, 0, 37}, '{62, 116, 116, 0, 0, 0}, '{63, 119, 119, 0, 0, 0}, '{0, 74, 148, 148, 86, 86}, '{0, 75, 149, 149, 122, 122}, '{0, 150, 150, 0, 120, 120}, '{0, 151, 151, 0, 121, 121}};
-  localparam int P_VIEW [LANES][II] = '{'{1, 1, 0, 0, 0, 1}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}};
-  localparam int ACC_FIRST [LANES][II] = '{'{0, 1, 0, 0, 1, 0}, '{0, 1, 0, 1, 1, 0}, '{0, 1, 0, 1, 0, 1}, '{0, 1, 1, 1, 0, 1}, '{0, 1, 1, 1, 0, 1}, '{0, 1, 1, 1, 0, 1}, '{1, 0, 1, 1, 1, 0}, '{1, 0, 1, 1, 1, 0}, '{1, 0, 1, 1, 0, 1}, '{1, 0, 1, 1, 0, 1}};
-  localparam int ACC_SUBTRACT [LANES][II] = '{'{0, 1, 1, 1, 1, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 1, 0}, '{1, 0, 0, 0, 0, 0}, '{0, 0, 0, 1, 0, 0}, '{1, 0, 0, 1, 0, 0}, '{1, 0, 0, 1, 0, 1}, '{1, 0, 0, 1, 0, 1}, '{1, 0, 0, 1, 0, 0}, '{1, 0, 0, 1, 0, 0}};
-  localparam int ACC_SHIFT [LANES][II] = '{'{1, 0, 0, 0, 1, 1}, '{1, 1, 1, 1, 1, 1}, '{1, 2, 2, 1, 1, 1}, '{1, 1, 1, 1, 1, 1}, '{1, 0, 2, 2, 2, 1}, '{1, 0, 2, 2, 2, 1}, '{2, 2, 0, 1, 2, 2}, '{2, 2, 0, 1, 2, 2}, '{2, 2, 0, 2, 2, 1}, '{2, 2, 0, 2, 2, 1}};
-  localparam int OUT_SHIFT [LANES][II] = '{'{0, 1, 0, 0, 0, 0}, '{0, 1, 0, 1, 1, 0}, '{0, 1, 0, 2, 0, 1}, '{0, 1, 1, 1, 0, 1}, '{0, 1, 0, 2, 0, 2}, '{0, 1, 0, 2, 0, 2}, '{2, 0, 2, 0, 1, 0}, '{2, 0, 2, 0, 1, 0}, '{1, 0, 2, 0, 0, 2}, '{1, 0, 2, 0, 0, 2}};
-  localparam int OUT_MODE [LANES][II] = '{'{0, 1, 0, 0, 0, 0}, '{0, 1, 0, 2, 1, 0}, '{0, 0, 0, 1, 0, 0}, '{0, 0, 1, 1, 0, 0}, '{0, 0, 0, 1, 0, 0}, '{0, 0, 0, 1, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{1, 0, 0, 0, 0, 0}, '{1, 0, 0, 0, 0, 0}};
-  localparam int OUT_LIMIT [LANES][II] = '{'{0, 3, 0, 0, 0, 0}, '{0, 3, 0, 0, 5, 0}, '{0, 0, 0, 4, 0, 0}, '{0, 0, 0, 5, 0, 0}, '{0, 0, 0, 2, 0, 0}, '{0, 0, 0, 2, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{1, 0, 0, 0, 0, 0}, '{1, 0, 0, 0, 0, 0}};
+  localparam int A_SRC [LANES][II] = '{'{31, 24, 33, 29, 55, 76}, '{22, 59, 60, 32, 30, 81}, '{130, 59, 60, 3, 121, 125}, '{110, 126, 103, 3, 130, 109}, '{88, 127, 104, 93, 136, 134}, '{127, 155, 111, 94, 132, 138}, '{30, 135, 111, 86, 122, 19}, '{80, 139, 112, 122, 118, 20}, '{81, 17, 156, 164, 159, 105}, '{0, 18, 167, 116, 160, 106}};
+  localparam int B_SRC [LANES][II] = '{'{69, 12, 49, 75, 72, 2}, '{10, 28, 26, 74, 75, 72}, '{4, 26, 28, 43, 34, 36}, '{38, 95, 140, 44, 4, 35}, '{146, 96, 142, 14, 13, 99}, '{148, 140, 141, 14, 13, 100}, '{71, 147, 147, 14, 13, 92}, '{73, 149, 149, 14, 13, 92}, '{73, 1, 143, 143, 144, 144}, '{0, 1, 154, 154, 145, 145}};
+  localparam int B_VIEW [LANES][II] = '{'{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 1, 1}, '{1, 0, 0, 0, 0, 1}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 1}, '{0, 0, 0, 0, 0, 1}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}};
+  localparam int P_SRC [LANES][II] = '{'{64, 11, 41, 41, 41, 64}, '{9, 0, 0, 42, 42, 42}, '{150, 0, 0, 0, 150, 150}, '{151, 120, 120, 0, 151, 151}, '{90, 124, 124, 0, 0, 90}, '{128, 157, 157, 0, 0, 128}, '{40, 159, 159, 0, 0, 0}, '{65, 160, 160, 0, 0, 0}, '{66, 78, 158, 158, 126, 126}, '{0, 79, 131, 131, 127, 127}};
+  localparam int P_VIEW [LANES][II] = '{'{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{1, 0, 0, 0, 1, 1}, '{1, 0, 0, 0, 1, 1}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}};
+  localparam int ACC_FIRST [LANES][II] = '{'{0, 1, 0, 1, 1, 0}, '{0, 0, 1, 1, 0, 1}, '{1, 0, 0, 1, 0, 1}, '{1, 0, 0, 1, 0, 1}, '{0, 1, 0, 1, 0, 1}, '{0, 1, 0, 1, 0, 1}, '{0, 1, 1, 1, 0, 1}, '{0, 1, 1, 1, 0, 1}, '{1, 0, 1, 1, 1, 0}, '{1, 0, 1, 1, 1, 0}};
+  localparam int ACC_SUBTRACT [LANES][II] = '{'{0, 0, 0, 0, 1, 0}, '{0, 0, 0, 0, 1, 0}, '{1, 1, 1, 0, 0, 0}, '{1, 1, 1, 1, 0, 0}, '{0, 1, 0, 1, 0, 0}, '{1, 1, 0, 0, 1, 0}, '{0, 0, 0, 1, 0, 0}, '{1, 0, 0, 1, 0, 0}, '{1, 0, 0, 1, 0, 1}, '{1, 0, 0, 1, 0, 0}};
+  localparam int ACC_SHIFT [LANES][II] = '{'{1, 1, 1, 1, 1, 1}, '{1, 1, 1, 1, 1, 1}, '{0, 0, 0, 1, 1, 1}, '{0, 0, 0, 2, 2, 1}, '{1, 2, 2, 2, 2, 1}, '{1, 2, 2, 2, 2, 1}, '{1, 0, 1, 2, 2, 1}, '{1, 0, 2, 2, 2, 1}, '{2, 2, 2, 1, 2, 2}, '{2, 2, 0, 1, 2, 2}};
+  localparam int OUT_SHIFT [LANES][II] = '{'{0, 1, 0, 1, 1, 0}, '{0, 0, 1, 1, 0, 1}, '{1, 0, 0, 0, 0, 1}, '{1, 0, 0, 0, 0, 2}, '{0, 1, 0, 2, 0, 2}, '{0, 1, 0, 2, 0, 2}, '{0, 1, 0, 1, 0, 2}, '{0, 1, 0, 2, 0, 2}, '{2, 0, 2, 2, 1, 0}, '{2, 0, 2, 0, 1, 0}};
+  localparam int OUT_MODE [LANES][II] = '{'{0, 1, 0, 2, 1, 0}, '{0, 0, 1, 1, 0, 0}, '{1, 0, 0, 0, 0, 0}, '{1, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 1, 0, 0}, '{0, 0, 0, 1, 0, 0}, '{0, 0, 0, 1, 0, 0}, '{1, 0, 0, 0, 0, 0}};
+  localparam int OUT_LIMIT [LANES][II] = '{'{0, 3, 0, 0, 5, 0}, '{0, 0, 3, 5, 0, 0}, '{1, 0, 0, 0, 0, 0}, '{1, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0}, '{0, 0, 0, 2, 0, 0}, '{0, 0, 0, 2, 0, 0}, '{4, 0, 0, 0, 0, 0}};
 
   // MEMORY REQUESTS, by the phase of the request
-  localparam int STATE_READ [6][II] = '{'{0, -1, -1, -1, -1, 1}, '{-1, 1, 0, -1, -1, -1}, '{1, 0, -1, -1, -1, -1}, '{-1, 0, 1, -1, -1, -1}, '{0, -1, 1, -1, -1, -1}, '{-1, -1, -1, -1, 1, 0}};
-  localparam int STATE_READ_OFFSET [6][II] = '{'{1, 0, 0, 0, 0, 0}, '{0, 3, 3, 0, 0, 0}, '{3, 3, 0, 0, 0, 0}, '{0, 3, 4, 0, 0, 0}, '{0, 0, 2, 0, 0, 0}, '{0, 0, 0, 0, 1, 1}};
+  localparam int STATE_READ [6][II] = '{'{0, -1, -1, -1, -1, 1}, '{-1, -1, 1, 0, -1, -1}, '{-1, 1, 0, -1, -1, -1}, '{-1, -1, 0, -1, -1, -1}, '{0, -1, -1, 1, -1, -1}, '{1, -1, -1, -1, -1, 0}};
+  localparam int STATE_READ_OFFSET [6][II] = '{'{1, 0, 0, 0, 0, 0}, '{0, 0, 3, 3, 0, 0}, '{0, 3, 3, 0, 0, 0}, '{0, 0, 3, 0, 0, 0}, '{0, 0, 0, 2, 0, 0}, '{2, 0, 0, 0, 0, 1}};
   localparam int SINE_READ [II] = '{-1, -1, -1, 1, 1, -1};
   localparam int SINE_READ_OFFSET [II] = '{0, 0, 0, 0, 0, 0};
   localparam int SINE_READ_SRC [II] = '{5, 5, 5, 5, 23, 5};
   localparam int COS_SIGN_SRC = 21;  // sine address when the word arrives
   localparam int SIN_SIGN_SRC = 23;  // sine address when the word arrives
-  localparam int COEF_READ [II] = '{0, 3, -1, -1, 2, 1};
-  localparam int COEF_READ_OFFSET [II] = '{1, 3, 0, 0, 3, 1};
+  localparam int COEF_READ [II] = '{0, -1, 3, -1, 2, 1};
+  localparam int COEF_READ_OFFSET [II] = '{1, 0, 3, 0, 3, 1};
   localparam int VIN_READ [2][II] = '{'{1, -1, -1, -1, -1, -1}, '{1, -1, -1, -1, -1, -1}};
   localparam int VIN_READ_OFFSET [2][II] = '{'{1, 0, 0, 0, 0, 0}, '{1, 0, 0, 0, 0, 0}};
-  localparam int STATE_WRITE [6][II] = '{'{0, 1, -1, -1, -1, -1}, '{-1, -1, 0, 1, -1, -1}, '{1, -1, -1, -1, -1, 0}, '{-1, -1, -1, 0, 1, -1}, '{-1, -1, 1, 0, -1, -1}, '{-1, -1, -1, 0, 1, -1}};
-  localparam int STATE_WRITE_OFFSET [6][II] = '{'{6, 6, 0, 0, 0, 0}, '{0, 0, 5, 5, 0, 0}, '{6, 0, 0, 0, 0, 5}, '{0, 0, 0, 5, 4, 0}, '{0, 0, 3, 4, 0, 0}, '{0, 0, 0, 3, 3, 0}};
-  localparam int STATE_WRITE_SRC [6][II] = '{'{106, 153, 106, 106, 106, 106}, '{108, 108, 108, 155, 108, 108}, '{157, 157, 157, 157, 157, 110}, '{113, 113, 113, 113, 112, 113}, '{48, 48, 48, 49, 48, 48}, '{54, 54, 54, 54, 79, 54}};
+  localparam int STATE_WRITE [6][II] = '{'{1, -1, -1, -1, -1, 0}, '{-1, -1, 0, 1, -1, -1}, '{1, -1, -1, -1, -1, 0}, '{0, -1, -1, 1, -1, -1}, '{-1, -1, -1, 1, 0, -1}, '{-1, -1, -1, 0, 1, -1}};
+  localparam int STATE_WRITE_OFFSET [6][II] = '{'{6, 0, 0, 0, 0, 5}, '{0, 0, 5, 5, 0, 0}, '{6, 0, 0, 0, 0, 5}, '{7, 0, 0, 5, 0, 0}, '{0, 0, 0, 3, 4, 0}, '{0, 0, 0, 3, 3, 0}};
+  localparam int STATE_WRITE_SRC [6][II] = '{'{110, 110, 110, 110, 110, 109}, '{111, 111, 111, 164, 111, 111}, '{166, 166, 166, 166, 166, 113}, '{117, 117, 117, 115, 117, 117}, '{51, 51, 51, 51, 77, 51}, '{57, 57, 57, 57, 83, 57}};
   localparam int INJ_WRITE [2][II] = '{'{-1, -1, -1, -1, -1, 1}, '{-1, -1, -1, -1, -1, 1}};
   localparam int INJ_WRITE_OFFSET [2][II] = '{'{0, 0, 0, 0, 0, 5}, '{0, 0, 0, 0, 0, 5}};
-  localparam int INJ_WRITE_SRC [2][II] = '{'{110, 110, 110, 110, 110, 110}, '{111, 111, 111, 111, 111, 111}};
+  localparam int INJ_WRITE_SRC [2][II] = '{'{113, 113, 113, 113, 113, 113}, '{114, 114, 114, 114, 114, 114}};
   localparam int INJ_READ [II] = '{1, -1, -1, -1, -1, -1};
   localparam int INJ_READ_OFFSET [II] = '{6, 0, 0, 0, 0, 0};
 
   // CHANNEL EVENTS: stream beat, last state write-back request, last event
   localparam int BEAT_PHASE = 3;
   localparam int BEAT_OFFSET = 6;
-  localparam int LEAVE_PHASE = 1;
-  localparam int LEAVE_OFFSET = 6;
-  localparam int END_PHASE = 3;
-  localparam int END_OFFSET = 6;
+  localparam int LEAVE_PHASE = 0;
+  localparam int LEAVE_OFFSET = 7;
+  localparam int END_PHASE = 1;
+  localparam int END_OFFSET = 7;
 
 endpackage

@@ -25,7 +25,6 @@ module avm_plant
   assign formed[PL_I2_ALPHA_OLD] = state_rdata[2];
   assign formed[PL_I2_BETA_OLD]  = state_rdata[2];
   assign formed[PL_VDC_OLD]      = state_rdata[3];
-  assign formed[PL_IDC_HIST_OLD] = state_rdata[3];
   assign formed[PL_VG_ALPHA]     = vin_alpha_rdata;
   assign formed[PL_VG_BETA]      = vin_beta_rdata;
   assign formed[PL_C8]           = {8'b0, coef_rdata[15:0]};
@@ -49,6 +48,7 @@ module avm_plant
   assign formed[PL_I2_ALPHA] = readout[OP_LANE[OP_I2_ALPHA]];
   assign formed[PL_I2_BETA]  = readout[OP_LANE[OP_I2_BETA]];
   assign formed[PL_IDC]      = readout[OP_LANE[OP_IDC]];
+  assign formed[PL_IDC_END]  = readout[OP_LANE[OP_IDC_END]];
   assign formed[PL_VDC]      = readout[OP_LANE[OP_VDC]];
 
   // SLOT STAGES

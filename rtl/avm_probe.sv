@@ -4,7 +4,7 @@ module avm_probe
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  input  logic [47:0]           probe_sel,         // probe k: [12k+4:12k] quantity, [12k+11:12k+5] channel
+  input  logic [51:0]           probe_sel,         // probe k: [13k+5:13k] quantity, [13k+12:13k+6] channel
   input  logic [PHASE_BITS-1:0] phase,
   input  logic [6:0]            chan [DEPTH],
   input  logic [DEPTH-1:0]      chan_valid,
@@ -28,19 +28,19 @@ module avm_probe
 
   // PROBES
   for (genvar k = 0; k < 4; k++) begin : gen_probe
-    logic [4:0] quantity;
+    logic [5:0] quantity;
     logic [6:0] channel;
     logic       hit;
     logic [$clog2(LANES)-1:0] lane;
 
-    assign quantity = probe_sel[12*k +: 5];
-    assign channel  = probe_sel[12*k + 5 +: 7];
+    assign quantity = probe_sel[13*k +: 6];
+    assign channel  = probe_sel[13*k + 6 +: 7];
 
     always_comb begin
       hit  = 1'b0;
       lane = '0;
       for (int q = 0; q < OPERATIONS; q++) begin
-        if (quantity == 5'(q)) begin
+        if (quantity == 6'(q)) begin
           hit  = (phase == PHASE_BITS'(PROBE_PHASE[q])) && chan_valid[PROBE_OFFSET[q]]
                  && (chan[PROBE_OFFSET[q]] == channel);
           lane = $clog2(LANES)'(OP_LANE[q]);

@@ -79,8 +79,35 @@ module avm_seq
     end
   end
 
-  assign step_end = busy && (phase == PHASE_BITS'(END_PHASE)) && valid_q[END_OFFSET]
-                    && ({1'b0, chan_q[END_OFFSET]} == nchan_q - 8'd1);
+  // STEP END
+  // The last-channel compare is registered one cycle ahead of the end phase, so the phase decode in every
+  // lane does not wait for it. The history moves only in the last phase of a slot and at a start, which
+  // leaves entry END_OFFSET empty, so the compare cannot change between the two cycles while the end phase
+  // and offset are not 0 (the issue table's generator checks both).
+  logic last_armed;
+  logic last_now;
+
+  assign last_now = valid_q[END_OFFSET] && ({1'b0, chan_q[END_OFFSET]} == nchan_q - 8'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_armed <= 1'b0;
+    end else begin
+      last_armed <= last_now;
+    end
+  end
+
+  assign step_end = busy && (phase == PHASE_BITS'(END_PHASE)) && last_armed;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && busy && (phase == PHASE_BITS'(END_PHASE))) begin
+      assert (last_armed == last_now)
+        else $error("last-channel compare %0b in the end phase, registered %0b", last_now, last_armed);
+    end
+  end
+`endif
+
   assign leave    = (phase == PHASE_BITS'(LEAVE_PHASE)) && chan_valid[LEAVE_OFFSET];
 
   always_ff @(posedge clk or negedge rst_n) begin

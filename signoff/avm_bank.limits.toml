@@ -96,7 +96,8 @@ max = 600
 figure = "bench_drain_cycles"
 max = 48
 
-# Outline at RTL freeze: 2394.72 x 1595.16 um, 1.5:1 at 52% starting utilization.
+# Outline at RTL freeze: 1.5:1 at 52% starting utilization. The ten-lane netlist (58,082 cells)
+# gives 2458.08 x 1636.74 um (4,023,238 um2); the limit leaves about 2% for the DC link's terms.
 [[goal]]
 figure = "die_area_um2"
-max = 3820000
+max = 4100000

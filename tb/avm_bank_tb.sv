@@ -7,10 +7,11 @@ module avm_bank_tb;
   localparam int MAX_STEPS = 8;
   localparam int MAX_BRANCHES = 16;
   localparam int DRAIN = 41;                 // strobe edge to channel 0 beat
-  localparam int BUSY = 40;                  // strobe edge to the end of busy with one channel
-  localparam int WRITE_BACK = 39;            // strobe edge to last state write-back of channel 0
-  localparam int FIRST_WRITE_BACK = 22;      // strobe edge to first state write-back of channel 0
+  localparam int BUSY = 44;                  // strobe edge to the end of busy with one channel
+  localparam int WRITE_BACK = 44;            // strobe edge to last state write-back of channel 0 (vdc)
+  localparam int FIRST_WRITE_BACK = 23;      // strobe edge to first state write-back of channel 0
   localparam int READS_ISSUED = 20;          // strobe edge by which channel 0 has issued its state reads
+  localparam int LAST_QUANTITY = 32;         // highest result id
   localparam logic [31:0] SENTINEL = 32'h5ea1_0bad;
   localparam logic [31:0] LIST_END = 32'hffff_ffff;
 
@@ -975,7 +976,7 @@ module avm_bank_tb;
       26, 27: return quantity - 26;
       28, 29: return quantity - 24;
       30: return 7;
-      31: return 6;
+      32: return 6;
       default: return -1;
     endcase
   endfunction
@@ -983,7 +984,7 @@ module avm_bank_tb;
   // All four probes select the same result for one more step each, so they must show one word. That
   // word must also match the state written back or the injection sent for that channel.
   task automatic sweep_probes(input int n);
-    for (int q = 0; q < 32; q++) begin
+    for (int q = 0; q <= LAST_QUANTITY; q++) begin
       int chan;
       logic [23:0] word;
       chan = (5 * q + 1) % n;
@@ -1025,7 +1026,7 @@ module avm_bank_tb;
       4, 5: return 32'h00ff_ffff;
       6: return 32'h0000_ffff;
       8, 9, 10, 11, 12: return 32'h007f_ffff;
-      16, 17, 18, 19: return 32'h0000_7f1f;
+      16, 17, 18, 19: return 32'h0000_7f3f;
       default: return 32'h0;
     endcase
   endfunction
@@ -1064,13 +1065,19 @@ module avm_bank_tb;
     check_register_holes();
 
     // field masks, read back as stored
+    // A PROBE_SEL pattern whose QUANTITY is above the last id is refused and leaves the register as it was,
+    // so the last two patterns cover every field bit with a QUANTITY that is taken.
     for (int i = 0; i < 20; i++)
       if (is_register(i) && i != 1 && i != 2 && i != 3) begin
-        logic [31:0] pattern [0:2];
-        pattern = '{32'hffff_fffb, 32'h5a5a_5a5a, 32'ha5a5_a5a5};
-        for (int j = 0; j < 3; j++) begin
-          apb_write(16'(4 * i), pattern[j]);
-          reg_expect[i] = pattern[j] & field_mask(i);
+        logic [31:0] pattern [0:4];
+        pattern = '{32'hffff_fffb, 32'h5a5a_5a5a, 32'ha5a5_a5a5, 32'hffff_ffe0, 32'hffff_ffdf};
+        for (int j = 0; j < (i >= 16 ? 5 : 3); j++) begin
+          if (i >= 16 && pattern[j][5:0] > LAST_QUANTITY) begin
+            apb_write_error(16'(4 * i), pattern[j]);
+          end else begin
+            apb_write(16'(4 * i), pattern[j]);
+            reg_expect[i] = pattern[j] & field_mask(i);
+          end
           apb_expect(16'(4 * i), reg_expect[i]);
         end
       end
@@ -1094,12 +1101,25 @@ module avm_bank_tb;
 
     // QUANTITY range, every id taken
     for (int p = 0; p < 4; p++) begin
-      logic [31:0] selection [0:4];
+      logic [31:0] selection [0:5];
       selection = '{32'h0000_1b00 | 32'(p) << 8 | 32'd27, 32'h0000_4c1c, 32'h0000_001f, 32'h0000_7f1d,
-                    32'hffff_ffde ^ 32'(p) << 8};
-      for (int j = 0; j < 5; j++) begin
+                    32'h0000_6a20, 32'hffff_ffde ^ 32'(p) << 8};
+      for (int j = 0; j < 6; j++) begin
         apb_write(A_PROBE_SEL + 16'(4 * p), selection[j]);
         reg_expect[16 + p] = selection[j] & field_mask(16 + p);
+        apb_expect(A_PROBE_SEL + 16'(4 * p), reg_expect[16 + p]);
+      end
+    end
+
+    // QUANTITY above the last id refused
+    for (int p = 0; p < 4; p++) begin
+      logic [31:0] refused [0:3];
+      refused = '{32'h0000_0021, 32'h0000_003f, 32'h0000_3321 ^ 32'(p) << 8, 32'hffff_ffff};
+      apb_write(A_PROBE_SEL + 16'(4 * p), 32'h0000_0520 | 32'(p) << 8);
+      reg_expect[16 + p] = 32'h0000_0520 | 32'(p) << 8;
+      apb_expect(A_PROBE_SEL + 16'(4 * p), reg_expect[16 + p]);
+      for (int j = 0; j < 4; j++) begin
+        apb_write_error(A_PROBE_SEL + 16'(4 * p), refused[j]);
         apb_expect(A_PROBE_SEL + 16'(4 * p), reg_expect[16 + p]);
       end
     end
@@ -1526,7 +1546,43 @@ module avm_bank_tb;
       end
       $display("NOTE state writes seen in their own step %0d, in the next step %0d", early, late);
     end
+    idle_state_reads();
     sweep_flight(n);
+  endtask
+
+  // IDLE STATE READS
+  // The first read of each step is set up a chosen number of edges after the strobe and the rest follow
+  // back to back, so reads of the channels above NCHAN meet the engine's state reads in every phase of a
+  // slot. A read that took the engine's word would show another channel's state.
+  task automatic idle_state_reads();
+    int reads;
+    reads = 0;
+    for (int offset = 60; offset < 72; offset++) begin
+      realtime setup_time;
+      int index;
+
+      // setup edge and strobe
+      @(negedge pclk);
+      setup_time = pclk_rise_time + PCLK_PERIOD;
+      while (edge_at(setup_time) - offset < clk_edge + 3)
+        setup_time += PCLK_PERIOD;
+      strobe_at(edge_at(setup_time) - offset, 1'b1, -1);
+      while ($realtime < setup_time - PCLK_PERIOD / 2.0 - 0.5)
+        @(negedge pclk);
+
+      // reads through the step
+      index = offset;
+      apb_request(1'b0, state_address(index % 12, 100 + index % 4), '0, EXPECT_VALUE,
+                  state_file[128*(index % 12) + 100 + index % 4], 1'b1);
+      while (clk_edge < busy_end - 20) begin
+        index++;
+        apb_expect(state_address(index % 12, 100 + index % 4), state_file[128*(index % 12) + 100 + index % 4]);
+        reads++;
+      end
+      wait_edge(busy_end + 4);
+      close_step();
+    end
+    $display("NOTE %0d state reads of idle channels in 12 steps", reads + 12);
   endtask
 
   // FLIGHT SWEEP
@@ -1542,9 +1598,9 @@ module avm_bank_tb;
   localparam int SWEEP_FIRST = FIRST_WRITE_BACK + 6 * SWEEP_CHAN - 12;
   localparam int SWEEP_LAST = WRITE_BACK + 6 * SWEEP_CHAN + 6;
 
-  // The probes show vdc and omega_int new, since idc_hist and omega_int reach no injection of the step
-  // that reads them.
-  localparam int TWIN_QUANTITY [2] = '{31, 6};
+  // The probes show vdc and omega_int new, since omega_int reaches no injection of the step that reads
+  // it. No operation reads idc_hist, so a write to it shows only in the read-back after the step.
+  localparam int TWIN_QUANTITY [2] = '{32, 6};
 
   int sweep_writes = 0;
   int sweep_end_first = 1000;
@@ -2132,6 +2188,38 @@ module avm_bank_tb;
     return $itor(value);
   endfunction
 
+  // FILTER CASE
+  // Channel 0 alone, the sine table, the filter coefficients and the given states, with the PLL, the
+  // current loop and the bleed off. k1 is 0.125 and k2 0.0625; kc = 0x3e89 is 0.25 / (1 + 0.25 * 0.1875 / 2)
+  // rounded at a shift of 16. The upper half of word 3 holds c14 and c15.
+  task automatic filter_case(input logic [31:0] states [0:11], input logic [31:0] word3_upper);
+    load_sine_table();
+
+    // coefficients of channel 0
+    for (int w = 0; w < 2; w++)
+      for (int h = 0; h < 2; h++)
+        apb_write(coef_address(0, w, h), 32'h0);
+    apb_write(coef_address(0, 2, 0), 32'h2000_2000);
+    apb_write(coef_address(0, 2, 1), 32'h3e89_3e89);
+    apb_write(coef_address(0, 3, 0), 32'h1000_1000);
+    apb_write(coef_address(0, 3, 1), word3_upper);
+
+    // states of channel 0
+    for (int s = 0; s < 12; s++)
+      apb_write(state_address(s, 0), states[s]);
+
+    // global registers
+    set_nchan(1);
+    apb_write(A_LIM_INTEGRATOR, 32'h007f_ffff);
+    apb_write(A_LIM_MODULATION, 32'h007f_ffff);
+    apb_write(A_LIM_VDC, 32'h007f_ffff);
+    apb_write(A_OMEGA_NOM, 32'h0);
+    apb_write(A_I_SCALE, 32'h0);
+    apb_write(A_G_BLEED, 32'h0);
+    apb_write(A_LIM_OMEGA, 32'h0);
+    apb_write(A_LIM_CURRENT, 32'h0);
+  endtask
+
   task automatic run_trapezoid();
     logic [31:0] state_init [0:11];
     logic [31:0] state_expect [0:5];
@@ -2147,45 +2235,24 @@ module avm_bank_tb;
     volt_beta = 24'h01999a;
     power_up();
 
-    // sine table
-    load_sine_table();
-
-    // coefficients of channel 0
-    // k1 is 0.125 and k2 0.0625; kc = 0x3e89 is 0.25 / (1 + 0.25 * 0.1875 / 2) rounded at a shift of 16.
-    for (int w = 0; w < 2; w++)
-      for (int h = 0; h < 2; h++)
-        apb_write(coef_address(0, w, h), 32'h0);
-    apb_write(coef_address(0, 2, 0), 32'h2000_2000);
-    apb_write(coef_address(0, 2, 1), 32'h3e89_3e89);
-    apb_write(coef_address(0, 3, 0), 32'h1000_1000);
-    apb_write(coef_address(0, 3, 1), 32'h0000_0000);
-
-    // states of channel 0
-    for (int s = 0; s < 12; s++)
-      apb_write(state_address(s, 0), state_init[s]);
-
-    // global registers
-    set_nchan(1);
-    apb_write(A_LIM_INTEGRATOR, 32'h007f_ffff);
-    apb_write(A_LIM_MODULATION, 32'h007f_ffff);
-    apb_write(A_LIM_VDC, 32'h007f_ffff);
-    apb_write(A_OMEGA_NOM, 32'h0);
-    apb_write(A_I_SCALE, 32'h0);
-    apb_write(A_G_BLEED, 32'h0);
-    apb_write(A_LIM_OMEGA, 32'h0);
-    apb_write(A_LIM_CURRENT, 32'h0);
+    filter_case(state_init, 32'h0000_0000);
 
     // one solver beat and one step
     drive_beat_now(0, volt_alpha, volt_beta);
     apb_write(A_CTRL, 32'h1);
     apb_write(A_PROBE_SEL, 32'd18);
     apb_write(A_PROBE_SEL + 16'h4, 32'd19);
+    apb_write(A_PROBE_SEL + 16'h8, 32'd16);
+    apb_write(A_PROBE_SEL + 16'hc, 32'd17);
     strobe_at(clk_edge + 4, 1'b1, -1);
     wait_edge(busy_end + 4);
     close_step();
     if (probe_data[23:0] !== 24'h080000 || probe_data[47:24] !== 24'h040000)
       fail($sformatf("vi_alpha and vi_beta probe as %06h %06h, expected 080000 040000", probe_data[23:0],
                      probe_data[47:24]));
+    if (probe_data[71:48] !== 24'h080000 || probe_data[95:72] !== 24'h040000)
+      fail($sformatf("m_alpha and m_beta probe as %06h %06h, expected 080000 040000", probe_data[71:48],
+                     probe_data[95:72]));
 
     // new states against the program and the rule
     for (int s = 0; s < 6; s++) begin
@@ -2214,6 +2281,117 @@ module avm_bank_tb;
         beat_alpha[0] !== state_expect[4][23:0] || beat_beta[0] !== state_expect[5][23:0])
       fail($sformatf("injection of channel 0 is %06h %06h, i2 new reads %06h %06h", beat_alpha[0], beat_beta[0],
                      state_word[4][23:0], state_word[5][23:0]));
+  endtask
+
+  // RUN: TRAPEZOID, DC LINK
+  // i_src is c14 = 0x0400 at a shift of 12, kdc is c15 = 0x1000 at a shift of 16, and the modulation comes
+  // from xd and xq old through a zero phase.
+  localparam real I_SRC = 0.25;
+  localparam real KDC = 0.0625;
+  localparam real M_ALPHA = 0.5;
+  localparam real M_BETA = 0.25;
+  localparam real SIGNAL_ONE = 1048576.0;
+  localparam logic [23:0] DC_VOLT_ALPHA = 24'h04cccd;
+  localparam logic [23:0] DC_VOLT_BETA = 24'h01999a;
+
+  // vdc new in LSB by the trapezoidal rule, with the DC-side current at both ends of the step
+  function automatic real dc_link_exact(input logic [31:0] vdc_old, input logic [31:0] i1_alpha_old,
+                                        input logic [31:0] i1_beta_old, input logic [31:0] i1_alpha_new,
+                                        input logic [31:0] i1_beta_new);
+    real start;
+    real finish;
+    start = I_SRC - (M_ALPHA * signal_real(i1_alpha_old) + M_BETA * signal_real(i1_beta_old)) / SIGNAL_ONE;
+    finish = I_SRC - (M_ALPHA * signal_real(i1_alpha_new) + M_BETA * signal_real(i1_beta_new)) / SIGNAL_ONE;
+    return signal_real(vdc_old) + KDC * (start + finish) * SIGNAL_ONE;
+  endfunction
+
+  // One step of channel 0 with probes 0 to 2 on idc, idc_end and vdc, and probe 3 on one modulation axis.
+  // The expected words are i1_alpha, i1_beta and vdc new as stored, then idc and idc_end.
+  task automatic dc_step(input string label, input int axis, input logic [31:0] expected [0:4],
+                         output logic [31:0] word [0:11]);
+    logic [31:0] start [0:11];
+    real exact;
+
+    // states at the start
+    for (int s = 0; s < 12; s++) begin
+      apb_read_okay(state_address(s, 0));
+      start[s] = last_rdata;
+    end
+
+    // probes and the step
+    for (int p = 0; p < 3; p++)
+      apb_write(A_PROBE_SEL + 16'(4 * p), 32'(30 + p));
+    apb_write(A_PROBE_SEL + 16'hc, 32'(16 + axis));
+    drive_beat_now(0, DC_VOLT_ALPHA, DC_VOLT_BETA);
+    apb_write(A_CTRL, 32'h1);
+    strobe_at(clk_edge + 4, 1'b1, -1);
+    wait_edge(busy_end + 4);
+    close_step();
+    apb_write(A_CTRL, 32'h0);
+
+    // probes
+    if (probe_data[23:0] !== expected[3][23:0])
+      fail($sformatf("%s: idc probes as %06h, program gives %06h", label, probe_data[23:0], expected[3][23:0]));
+    if (probe_data[47:24] !== expected[4][23:0])
+      fail($sformatf("%s: idc_end probes as %06h, program gives %06h", label, probe_data[47:24],
+                     expected[4][23:0]));
+    if (probe_data[71:48] !== expected[2][23:0])
+      fail($sformatf("%s: vdc new probes as %06h, program gives %06h", label, probe_data[71:48],
+                     expected[2][23:0]));
+    if (probe_data[95:72] !== (axis == 0 ? 24'h080000 : 24'h040000))
+      fail($sformatf("%s: %s probes as %06h, expected %06h", label, axis == 0 ? "m_alpha" : "m_beta",
+                     probe_data[95:72], axis == 0 ? 24'h080000 : 24'h040000));
+
+    // states after the step
+    for (int s = 0; s < 12; s++) begin
+      apb_read_okay(state_address(s, 0));
+      word[s] = last_rdata;
+    end
+    if (word[0] !== expected[0] || word[1] !== expected[1])
+      fail($sformatf("%s: i1 new reads %08h %08h, program gives %08h %08h", label, word[0], word[1], expected[0],
+                     expected[1]));
+    if (word[6] !== expected[2])
+      fail($sformatf("%s: vdc new reads %08h, program gives %08h", label, word[6], expected[2]));
+    if (word[7] !== sext24(expected[3][23:0]))
+      fail($sformatf("%s: idc_hist new reads %08h, idc of the step is %06h", label, word[7], expected[3][23:0]));
+
+    // vdc against the rule
+    exact = dc_link_exact(start[6], start[0], start[1], word[0], word[1]);
+    $display("NOTE %s: vdc %08h to %08h (%0.6f), program %08h, trapezoidal rule %0.3f LSB (%0.6f)", label,
+             start[6], word[6], signal_real(word[6]) / SIGNAL_ONE, expected[2], exact, exact / SIGNAL_ONE);
+    $display("NOTE %s: idc %06h (%0.6f), idc_end %06h (%0.6f)", label, probe_data[23:0],
+             signal_real({8'h0, probe_data[23:0]}) / SIGNAL_ONE, probe_data[47:24],
+             signal_real({8'h0, probe_data[47:24]}) / SIGNAL_ONE);
+    if (signal_real(word[6]) - exact > 2.0 || exact - signal_real(word[6]) > 2.0)
+      fail($sformatf("%s: vdc new reads %08h, more than 2 LSB from the trapezoidal rule (%0.3f)", label, word[6],
+                     exact));
+  endtask
+
+  task automatic run_dc_link();
+    logic [31:0] state_init [0:11];
+    logic [31:0] after_first [0:11];
+    logic [31:0] after_second [0:11];
+    logic [31:0] after_third [0:11];
+    state_init = '{32'h0001_999a, 32'hffff_3333, 32'h0003_3333, 32'h0001_999a, 32'hfffe_6666, 32'h0000_cccd,
+                   32'h0010_0000, 32'h0003_6666, 32'h0, 32'h0, 32'h0008_0000, 32'h0004_0000};
+    apb_write(A_CTRL, 32'h0);
+
+    // idc_hist holds the step's own starting idc, so a block that still added idc_hist would give
+    // vdc 1.026563 in the first step.
+    filter_case(state_init, 32'h1000_0400);
+
+    // two steps
+    dc_step("DC link step 1", 0, '{32'h0002_ae51, 32'hffff_d6f6, 32'h0010_6198, 32'h0003_6666, 32'h0002_b31a},
+            after_first);
+    dc_step("DC link step 2", 1, '{32'h0003_89d9, 32'h0000_8f65, 32'h0010_ae3d, 32'h0002_b31a, 32'h0002_173a},
+            after_second);
+
+    // step 1's states, with the vdc that adding idc_hist gives
+    // The third step starts as the second did for a block that still added idc_hist, from vdc 1.026563.
+    for (int s = 0; s < 12; s++)
+      apb_write(state_address(s, 0), s == 6 ? 32'h0010_6ccd : after_first[s]);
+    dc_step("DC link step 3", 0, '{32'h0003_8b33, 32'h0000_9012, 32'h0010_b965, 32'h0002_b31a, 32'h0002_1662},
+            after_third);
   endtask
 
   // RUN: STAGE_RESET
@@ -2352,7 +2530,10 @@ module avm_bank_tb;
       "edges": run_edges();
       "limits": run_plain("limits");
       "probe": run_probe();
-      "trapezoid": run_trapezoid();
+      "trapezoid": begin
+        run_trapezoid();
+        run_dc_link();
+      end
       default: fail({"unknown run ", test_name});
     endcase
     wait_clk(20);

@@ -9,6 +9,7 @@ ROOT = Path(__file__).resolve().parent.parent
 
 MAX_DRAIN = 48
 NODE_LIMIT = 200000
+WRITE_BACK_LAG = 3        # latest start of a result that nothing reads, after the read-back, plus its terms
 
 # PROGRAM
 # (result, preload, terms, shift, mode). A term is (A, B); a leading '-' subtracts it, 'view:' takes bits [23:8].
@@ -45,7 +46,9 @@ PROGRAM = [
     ("i2_beta", "i2_beta_half", [("-vg_beta", "c13"), ("vc_beta", "c13")], 16, "SAT"),
     ("idc", "view:c14", [("-i1_alpha_old", "view:m_alpha"), ("-i1_beta_old", "view:m_beta"),
                          ("-vdc_old", "G_BLEED")], 12, "SAT"),
-    ("vdc", "vdc_old", [("idc_hist_old", "c15"), ("idc", "c15")], 16, "VDC"),
+    ("idc_end", "view:c14", [("-vdc_old", "G_BLEED"), ("-i1_alpha", "view:m_alpha"), ("-i1_beta", "view:m_beta")],
+     12, "SAT"),
+    ("vdc", "vdc_old", [("idc", "c15"), ("idc_end", "c15")], 16, "VDC"),
 ]
 SHIFTS = {12: 0, 14: 1, 16: 2}
 MODES = {"SAT": (0, 0), "WRAP": (2, 0), "OMEGA": (1, 0), "CURRENT": (1, 1), "INTEGRATOR": (1, 2),
@@ -60,7 +63,8 @@ STATES = ["i1_alpha", "i1_beta", "vc_alpha", "vc_beta", "i2_alpha", "i2_beta",
           "vdc", "idc_hist", "theta", "omega_int", "xd", "xq"]
 WRITE_BACK = {s: ("idc" if s == "idc_hist" else s) for s in STATES}
 INJECTION = ["i2_alpha", "i2_beta"]
-READS = [(f"state_a{i // 2}", [f"{s}_old"]) for i, s in enumerate(STATES)]
+# idc_hist is written back for software and the probe, and the engine does not read it
+READS = [(f"state_a{i // 2}", [f"{s}_old"]) for i, s in enumerate(STATES) if s != "idc_hist"]
 READS += [("coef", [f"c{4 * w + f}" for f in range(4)]) for w in range(4)]
 READS += [("vin_alpha", ["vg_alpha"]), ("vin_beta", ["vg_beta"])]
 # cosine first, because the first term of every Park operation uses it
@@ -75,10 +79,10 @@ UNITS = {
            "sin", "cos", "vd", "vq", "id", "iq", "m_alpha", "m_beta"],
     "CT": ["theta_pre", "omega_int_old", "xd_old", "xq_old"] + [f"c{i}" for i in range(8)]
           + ["omega_int", "theta", "idr", "iqr", "ed", "eq", "xd", "xq", "md", "mq"],
-    "PL": [f"{s}_old" for s in STATES[:8]] + ["vg_alpha", "vg_beta"] + [f"c{i}" for i in range(8, 16)]
+    "PL": [f"{s}_old" for s in STATES[:7]] + ["vg_alpha", "vg_beta"] + [f"c{i}" for i in range(8, 16)]
           + ["vi_alpha", "vi_beta", "i1_alpha_half", "i1_beta_half", "i2_alpha_half", "i2_beta_half",
              "i1_alpha", "i1_beta", "vc_alpha", "vc_beta", "i2_alpha", "i2_beta",
-             "idc", "vdc"],
+             "idc", "idc_end", "vdc"],
 }
 WIDTH = {**{f"c{i}": 16 for i in range(16)}, "cos_base": 16, "cos_slope": 16, "sin_base": 16, "sin_slope": 16,
          "sin": 16, "cos": 16, "cos_frac": 14, "sin_frac": 14, "cos_addr": 9, "sin_addr": 9}
@@ -178,7 +182,12 @@ def search(table, readback, memory_ready):
     after, path = consumers(), remaining_path()
     deadline = {}
     for op in reversed(ops):
-        limit = readback - 4 - K[op] if PROGRAM[op][0] in INJECTION else 10 ** 6
+        if PROGRAM[op][0] in INJECTION:
+            limit = readback - 4 - K[op]
+        elif op not in after:
+            limit = readback + WRITE_BACK_LAG - K[op]      # a last result is written back soon after the read-back
+        else:
+            limit = 10 ** 6
         deadline[op] = min([limit] + [deadline[c] + j - K[op] - 2 for c, j in after.get(op, [])])
     count, start, nodes = [0] * ii, {}, [0]
 
@@ -419,13 +428,15 @@ def check(table, quiet=False):
     for state, w in table.writes.items():
         if w < table.ready(WRITE_BACK[state]) + 1:
             errors.append(f"write-back of {state} at {w} comes before its value is ready")
-        if w <= table.ready(f"{state}_old") - 2:
+        if any(f"{state}_old" in words for _, words in READS) and w <= table.ready(f"{state}_old") - 2:
             errors.append(f"write-back of {state} at {w} does not follow its read")
     for value, w in table.inj_writes.items():
         if w < table.ready(value) + 1:
             errors.append(f"injection write of {value} at {w} comes before its value is ready")
         if table.readback <= w:
             errors.append(f"read-back at {table.readback} does not follow the injection write at {w}")
+    if not end_event_ok(channel_end(table), ii):
+        errors.append(f"channel end {channel_end(table)} falls in phase 0 or slot offset 0")
     if table.drain() > MAX_DRAIN:
         errors.append(f"drain {table.drain()} exceeds {MAX_DRAIN}")
     if errors and not quiet:
@@ -445,6 +456,11 @@ def channel_end(table):
     # write-back requests, the stream beat and the probe loads, in sequencer cycles
     probes = [event_cycle(table.ready(op[0]) + 1) for op in PROGRAM]
     return max(list(table.writes.values()) + [table.readback + 3] + probes)
+
+
+def end_event_ok(end, ii):
+    # the sequencer registers its last-channel compare in the cycle before the end phase
+    return end % ii != 0 and end // ii != 0
 
 
 def busy_edges(table):
@@ -657,12 +673,18 @@ def self_test(lanes):
     late = copy.deepcopy(table)
     late.readback = MAX_DRAIN - 4
     drain = [e for e in check(late, quiet=True) if "drain" in e]
+    ending = copy.deepcopy(table)
+    last = max(ending.writes, key=lambda state: ending.writes[state])
+    ending.writes[last] = (channel_end(table) // table.ii + 1) * table.ii
+    end = [e for e in check(ending, quiet=True) if "channel end" in e]
     print(f"self-test: the table passes with drain {table.drain()}")
     print(f"self-test: without the last register of {longest} the lifetime check fails: "
           f"{lifetime[0] if lifetime else 'NOT DETECTED'}")
     print(f"self-test: with the read-back at {late.readback} the drain check fails: "
           f"{drain[0] if drain else 'NOT DETECTED'}")
-    return 0 if lifetime and drain else 1
+    print(f"self-test: with the write-back of {last} at {ending.writes[last]} the end check fails: "
+          f"{end[0] if end else 'NOT DETECTED'}")
+    return 0 if lifetime and drain and end else 1
 
 
 def main():

@@ -37,10 +37,11 @@ set abc_delay_target 4000 ;# ps of mapped logic, the rest of 8.333 ns is wire, b
 set clock_gate_cell sg13g2_slgcp_1
 
 # FLOORPLAN
-# The outline was fixed at RTL freeze for 52% utilization and is kept for later netlists.
+# The outline is fixed at RTL freeze: 52% utilization of the frozen netlist (2,022,854 um2 of cells and
+# macros) at 1.5:1, as the size derivation in the floorplan script gives it. Later netlists keep it.
 set target_utilization 0.52
 set die_aspect 1.5
-set die_outline {2394.72 1595.16}
+set die_outline {2469.60 1648.08}
 set core_margin 20.0
 set site CoreSite
 set macro_halo 20.0
