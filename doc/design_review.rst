@@ -217,3 +217,49 @@ cover marked *open* has not run yet.
      - low
      - Corrected; the mutant notes follow the new draw.
      - The mutant run.
+   * - A7
+     - The step end comes from a compare registered one cycle ahead; if the
+       register still held the finished step's last channel when a strobe
+       at the first accepted edge started the next step, that step would
+       end in its first cycle.
+     - high
+     - None needed in the design: the step end clears the channel history,
+       so the compare is 0 in the accepting cycle. The specification (Drain)
+       states it, and an assertion outside synthesis compares the register
+       with the compare in every end phase.
+     - A run with strobes at the first accepted edge for 1, 2, 92 and 128
+       channels.
+   * - A8
+     - The interface said every probe word is loaded before the channel's
+       injection beat; ids 31 and 32 are formed after it.
+     - low
+     - The interface states which ids come after the beat.
+     - ``probe`` run (every id, against the model).
+   * - A9
+     - The filter holds vi = m vdc at the start of the step while the DC
+       link moves vdc, so the converter as a whole is not trapezoidal: in a
+       worked case i1' differs by 259 LSB (k1 m (vdc' - vdc)) from a
+       trapezoidal solve of the coupled equations.
+     - medium
+     - None in the design: the coupling stays first order, with vi held as
+       the requirements' rule for the filter holds it. The specification
+       (DC link) states the bound; a listed weakness.
+     - *open*
+   * - A10
+     - The DC-link accuracy statement named two readouts and left out the
+       truncated 16-bit view of the modulation (49.5 LSB against the full
+       modulation in a worked case); ``G_BLEED`` had no stated sign, and
+       kdc can leave its range for negative G; after a ``G_BLEED`` change
+       each channel runs with its old kdc until software writes it.
+     - low
+     - The specification and the interface state the view, the sign, the
+       range and the rewrite; the block checks none of them.
+     - *open*: no test at the bound.
+   * - A11
+     - The floorplan text did not show how 52% follows from the outline,
+       the RTL-freeze table had no row for the change, and the README still
+       described the old DC link and outline.
+     - low
+     - Core size, cell area and the freeze commit in the specification
+       (Floorplan); a freeze row; the README rewritten with the run.
+     - The floorplan check prints the utilization (52.0%).

@@ -163,9 +163,9 @@ Probes
 
 Probe k shows the result of operation ``PROBE_SELk.QUANTITY`` (the id in the
 program table) for channel ``PROBE_SELk.CHANNEL``. The word is loaded one cycle
-after the engine forms that result, before that channel's injection beat, and
-holds until the engine forms it again
-for that channel, in the next step. A change of selection takes effect at the
+after the engine forms that result, which is before that channel's injection
+beat for ids 0 to 30 and after it for ids 31 and 32, and holds until the
+engine forms it again for that channel, in the next step. A change of selection takes effect at the
 next matching result. Probe words are cleared by a core reset.
 
 APB
@@ -266,7 +266,9 @@ Signed fields are returned as stored, without sign extension.
      - [15:0]
      - rw
      - 0
-     - DC-link bleed conductance, 1.0 = 2^12
+     - DC-link bleed conductance, signed, 1.0 = 2^12; c15 of every channel
+       holds a value computed for it (specification, DC link), so software
+       writes the coefficients again after a change
    * - 0x0020
      - ``LIM_OMEGA``
      - [22:0]

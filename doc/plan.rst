@@ -452,11 +452,21 @@ taken at the old voltage. Id 30 forms idc from the old states, id 31 forms
 idc_end from the new inverter currents of ids 26 and 27, and id 32 adds both
 with c15 = kdc. Software precomputes kdc for each channel from Cdc and the
 global G = ``G_BLEED`` / 4096 per unit, and writes it again when it changes
-``G_BLEED``. c14 is read at 4096 = 1.0 per unit and c15 at 65536 = 1.0, so
-kdc must be below 0.5: Cdc above h, for any G at or above 0. The modulation
-and i1 enter through the 16-bit view of the modulation, as in id 30. The
-result differs from the exact rule only by the rounding of the two readouts
-and of kdc.
+``G_BLEED``; until then a channel runs with its old kdc. c14 is read at
+4096 = 1.0 per unit and c15 at 65536 = 1.0, so kdc must be below 0.5: Cdc
+above h for G at or above 0. A negative G (``G_BLEED`` is signed) can push
+kdc past the range; the block does not check either. The modulation enters
+ids 30 and 31 through its 16-bit view, bits [23:8], which drops up to 2^-12
+of it, so the result follows the rule with the modulation so truncated, to
+the rounding of the three readouts and of kdc; against the full modulation
+that the filter uses the difference is up to kdc 2^-12 (|i1| + |i1'|) per
+axis.
+
+The filter takes the inverter voltage as m vdc at the start of the step and
+holds it, as it holds vg, while the DC link lets vdc move over the step, so
+the coupling between the two is first order: against a solve of the whole
+converter by the trapezoidal rule, i1' differs by about k1 |m| |vdc' - vdc|
+per step.
 
 Sine and cosine
 ---------------
@@ -628,7 +638,10 @@ write-back, probe load and injection read-back are done; the last of them is
 the write-back of ``vdc`` (program cycle 42 at ten lanes), and the generator
 reports the busy length too. The sequencer forms the end of a step from a
 last-channel compare registered one cycle earlier, so the generator fails if
-that end falls in phase 0 or in the first slot.
+that end falls in phase 0 or in the first slot. The end of a step clears the
+channel history, so the compare reads 0 from then until the next step's
+channel 0 has reached the end offset, and a strobe at the first accepted edge
+cannot meet a stale compare.
 
 Clocks and resets
 -----------------
@@ -657,12 +670,14 @@ Floorplan
 ---------
 
 The die is a 1.5:1 rectangle, wide east to west, 2469.60 x 1648.08 um, with
-the core 20 um inside it. It is sized for 52% utilization of the netlist at
-RTL freeze, macros included (2,022,854 um2), and later netlists keep it.
+the core 20.16 um inside it at the sides and 22.68 um at top and bottom
+(whole sites and rows), 2429.28 x 1602.72 um. It is sized for 52%
+utilization of the synthesized netlist of the RTL freeze at cbd7f01, macros
+included (2,022,854 um2, 52.0% of the core), and the ECO rounds keep it.
 
 - The twelve macros form a wall along the north edge, in six face-to-face
   pairs with 20 um between the backs of neighbouring pairs. The wall starts at
-  the core's west edge and ends 30 um from its east edge, less than a halo
+  the core's west edge and ends 30.96 um from its east edge, less than a halo
   and a minimum row, so no row stands east of it: logic there reached the
   injection pair's channel only across a macro, and the ten-lane netlist's
   global route overflowed over the east pairs (run R34). A centred wall had
@@ -672,9 +687,15 @@ RTL freeze, macros included (2,022,854 um2), and later netlists keep it.
   pair, MXR90 in the east half) with its pins facing the channel of its pair,
   which opens south into the logic. The channels are 80 um wide, and the
   width that the wall gains at the east widens those of the voltage and
-  injection pairs to 149.6 um. The mirror keeps the bit order of
-  both macros of a pair the same across the channel. From west to east: coefficient and
-  sine, the three state pairs, the voltage pair and the injection pair.
+  injection pairs to 149.12 um. The wide channels give up a track at a time
+  while any macro pin straddles a boundary of the global router's 7.2 um
+  cells across its pin edge, because the router then takes the pin into the
+  cell inside the macro, which has no capacity (run R38: 172 overflows at the
+  injection pair; trial T35, with that macro 2.88 um further west, none). The
+  mirror keeps the bit order of both macros of a pair the same across the
+  channel. From west to east: coefficient and sine, the three state pairs,
+  the voltage pair and the
+  injection pair.
 - The read registers of each macro stand in its channel, in one column along
   the macro, stacked upwards from the mouth in the order of their pins. The
   data pins spread over the whole 700 um edge, so a register beside each pin
@@ -913,3 +934,13 @@ Changes after the freeze:
        register full after a performed write (testbench run ``reset_apb``);
        emptying it from the combinational grant (50fcf19) put the engine's
        grant path back into the APB core (-0.29 ns after the clock tree)
+   * - cbd7f01
+     - the DC link is integrated by the trapezoidal rule (ids 30 to 32), the
+       program has 59 terms, ``PROBE_SEL`` QUANTITY has six bits, and the
+       sequencer registers its last-channel compare one cycle ahead of the
+       end phase; the outline is sized again for 52%, and both revisions are
+       built again from this commit
+     - the DC link took the rule half a step late, against the requirements'
+       trapezoidal companion models (testbench run ``trapezoid``); sign-off
+       S33 failed setup by 0.103 ns from ``u_seq.phase`` through that compare
+       into the lanes' control registers

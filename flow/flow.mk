@@ -337,18 +337,21 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # The floorplan check must fail on a database whose macro faces away from its channel, whose
-# read register has left its channel and whose signal net has a wire on TopMetal1. That database
-# comes from global placement, before the chains are stitched, so the chain items fail too.
+# read register has left its channel, whose signal net has a wire on TopMetal1 and whose macro pins
+# straddle a global-route cell boundary. That database comes from global placement, before the
+# chains are stitched, so the chain items fail too.
 BAD_DB := $(BUILD)/bad_rotated_macro.odb
-check-floorplan-bad: $(BUILD)/3_1_global_place.odb scripts/check_floorplan.tcl tests/cases/floorplan/rotate_macro.tcl tests/cases/floorplan/high_wire.tcl
+check-floorplan-bad: $(BUILD)/3_1_global_place.odb scripts/check_floorplan.tcl tests/cases/floorplan/rotate_macro.tcl tests/cases/floorplan/high_wire.tcl tests/cases/floorplan/pin_on_boundary.tcl
 	mkdir -p $(LOGS)
 	SOURCE_DB=$< BAD_DB=$(BAD_DB) $(OPENROAD) tests/cases/floorplan/rotate_macro.tcl > $(LOGS)/bad_rotated_macro.log 2>&1
 	BAD_DB=$(BAD_DB) $(OPENROAD) tests/cases/floorplan/high_wire.tcl > $(LOGS)/bad_high_wire.log 2>&1
+	BAD_DB=$(BAD_DB) $(OPENROAD) tests/cases/floorplan/pin_on_boundary.tcl > $(LOGS)/bad_pin_on_boundary.log 2>&1
 	if CHECK_DB=$(BAD_DB) $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; then \
 	    echo "check_floorplan passed a rotated macro"; exit 1; fi
 	grep "FAIL macro_pins_face_channel" $(LOGS)/check_floorplan_bad.log
 	grep "FAIL read_registers_in_channel" $(LOGS)/check_floorplan_bad.log
 	grep "FAIL signal_wires_layers" $(LOGS)/check_floorplan_bad.log
+	grep "FAIL macro_pins_off_cell_boundary" $(LOGS)/check_floorplan_bad.log
 	grep "FAIL scan_chain_0" $(LOGS)/check_floorplan_bad.log
 
 # POWER FEED POINTS

@@ -206,6 +206,23 @@ foreach pair $pairs {
     set previous_east $east
 }
 
+# PINS AND GLOBAL-ROUTE CELLS
+# A macro pin that straddles a cell boundary across its pin edge is taken into the cell inside the
+# macro, which has no routing capacity.
+set cell [expr {round($route_cell_size * $dbu)}]
+foreach inst $macros {
+    set straddling 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
+        set box [$iterm getBBox]
+        if {[$box xMin] / $cell != [$box xMax] / $cell && [$box xMax] % $cell != 0} {
+            incr straddling
+        }
+    }
+    verdict [expr {$straddling == 0}] macro_pins_off_cell_boundary \
+        "[$inst getName]: $straddling signal pins across a boundary of the $route_cell_size um cells"
+}
+
 # KEEP-OUTS
 # No row may lie under a macro or its halo, no row segment may be narrower than the flow's minimum,
 # and every channel must be under a placement blockage.

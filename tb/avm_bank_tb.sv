@@ -1430,6 +1430,157 @@ module avm_bank_tb;
     check_final_states(0, 128);
     check_inj_window(steps - 1, 128);
     check_volt_banks(128);
+
+    // strobes at the first accepted edge
+    first_edge_pairs();
+  endtask
+
+  // FIRST ACCEPTED EDGE
+  // The same two steps run twice from the same states: gapped, with a refused strobe one edge before the end
+  // of busy, and back to back, with the second strobe sampled at the end of busy. The gapped pair is the
+  // reference for the other.
+  localparam int PAIR_NCHAN [4] = '{1, 2, 92, 128};
+  localparam int GAPPED = 0;
+  localparam int BACK_TO_BACK = 1;
+
+  logic [23:0] pair_inj [0:1][0:1][0:255];       // pair, step, word 128a + c
+  logic [31:0] pair_state [0:1][0:1535];         // pair, word 128s + c
+
+  function automatic string pair_label(input int n, input int pair);
+    if (pair == GAPPED)
+      return $sformatf("NCHAN %0d gapped", n);
+    return $sformatf("NCHAN %0d back to back", n);
+  endfunction
+
+  function automatic void take_injections(input int pair, input int step, input int n);
+    for (int c = 0; c < n; c++) begin
+      pair_inj[pair][step][c] = beat_alpha[c];
+      pair_inj[pair][step][128 + c] = beat_beta[c];
+    end
+  endfunction
+
+  // STATUS and STEP_COUNT are read in turn from the start of the step to after its end. A read is judged
+  // only where its window clears both ends of busy by two edges, as in check_status.
+  task automatic poll_step(input string label, input logic [31:0] count_before);
+    int during [0:1];
+    int after [0:1];
+    int kind;
+    string names [0:1];
+    names = '{"STATUS", "STEP_COUNT"};
+    during = '{0, 0};
+    after = '{0, 0};
+    kind = 0;
+    wait_edge(step_edge + 4);
+    while (after[0] == 0 || after[1] == 0) begin
+      logic [31:0] expected;
+      bit judged;
+      apb_read_okay(kind == 0 ? A_STATUS : A_STEP_COUNT);
+      judged = 1'b1;
+      if (apb_issue_edge > step_edge + 2 && apb_done_edge < busy_end - 2) begin
+        expected = kind == 0 ? 32'h1 : count_before;
+        during[kind]++;
+      end else if (apb_issue_edge > busy_end + 2) begin
+        expected = kind == 0 ? 32'h0 : count_before + 32'd1;
+        after[kind]++;
+      end else begin
+        judged = 1'b0;
+      end
+      if (judged && last_rdata !== expected)
+        fail($sformatf("%s: %s reads %08h at edges %0d to %0d of the second step (busy to %0d), expected %08h",
+                       label, names[kind], last_rdata, apb_issue_edge - step_edge,
+                       apb_done_edge - step_edge, busy_end - step_edge, expected));
+      kind = 1 - kind;
+    end
+    if (during[0] == 0 || during[1] == 0)
+      fail($sformatf("bench: %s: no STATUS or no STEP_COUNT read inside the second step", label));
+  endtask
+
+  task automatic edge_pair(input int n, input int pair);
+    string label;
+    int first;
+    bit banks_differ;
+    logic [31:0] count;
+    label = pair_label(n, pair);
+
+    // starting states and voltages
+    load_states(0, n);
+    banks_differ = 1'b0;
+    for (int a = 0; a < 2; a++)
+      for (int c = 0; c < n; c++)
+        if (!volt_known[256 * a + c] || !volt_known[256 * a + 128 + c])
+          fail($sformatf("bench: %s: voltage of channel %0d unknown", label, c));
+        else if (volt_now[256 * a + c] !== volt_now[256 * a + 128 + c])
+          banks_differ = 1'b1;
+    if (!banks_differ)
+      fail($sformatf("bench: %s: both voltage banks hold the same words", label));
+    apb_read_okay(A_STEP_COUNT);
+    count = last_rdata;
+
+    // first step and the second strobe
+    strobe_at(clk_edge + 4, 1'b1, -1);
+    first = step_edge;
+    if (pair == GAPPED) begin
+      strobe_at(first + BUSY + 6 * (n - 1) - 1, 1'b0, -1);
+      wait_edge(busy_end + 4);
+      close_step();
+      check_status(1'b1);
+      apb_expect(A_STEP_COUNT, count + 32'd1);
+      apb_write(A_STATUS, 32'h0000_0002);
+      check_status(1'b0);
+      take_injections(pair, 0, n);
+      strobe_at(clk_edge + 4, 1'b1, -1);
+    end else begin
+      strobe_at(first + BUSY + 6 * (n - 1), 1'b1, -1);
+      take_injections(pair, 0, n);
+    end
+
+    // second step
+    poll_step(label, count + 32'd1);
+    wait_edge(busy_end + 4);
+    close_step();
+    take_injections(pair, 1, n);
+    for (int a = 0; a < 2; a++)
+      for (int c = 0; c < n; c++) begin
+        apb_read_okay(A_INJ + 16'(4 * (128 * a + c)));
+        if (last_rdata !== sext24(pair_inj[pair][1][128 * a + c]))
+          fail($sformatf("%s: injection window axis %0d channel %0d reads %08h, second step sent %06h", label,
+                         a, c, last_rdata, pair_inj[pair][1][128 * a + c]));
+      end
+
+    // states after the pair
+    for (int s = 0; s < 12; s++)
+      for (int c = 0; c < n; c++) begin
+        apb_read_okay(state_address(s, c));
+        pair_state[pair][128 * s + c] = last_rdata;
+      end
+  endtask
+
+  task automatic first_edge_pairs();
+    string ordinals [0:1];
+    ordinals = '{"first", "second"};
+    for (int i = 0; i < 4; i++) begin
+      int n;
+      n = PAIR_NCHAN[i];
+      set_nchan(n);
+      edge_pair(n, GAPPED);
+      edge_pair(n, BACK_TO_BACK);
+
+      // back to back against gapped
+      for (int step = 0; step < 2; step++)
+        for (int a = 0; a < 2; a++)
+          for (int c = 0; c < n; c++)
+            if (pair_inj[BACK_TO_BACK][step][128 * a + c] !== pair_inj[GAPPED][step][128 * a + c])
+              fail($sformatf("NCHAN %0d %s step: channel %0d axis %0d injects %06h back to back, %06h gapped", n,
+                             ordinals[step], c, a, pair_inj[BACK_TO_BACK][step][128 * a + c],
+                             pair_inj[GAPPED][step][128 * a + c]));
+      for (int s = 0; s < 12; s++)
+        for (int c = 0; c < n; c++)
+          if (pair_state[BACK_TO_BACK][128 * s + c] !== pair_state[GAPPED][128 * s + c])
+            fail($sformatf("NCHAN %0d: state %0d of channel %0d reads %08h after the pair back to back, %08h gapped",
+                           n, s, c, pair_state[BACK_TO_BACK][128 * s + c], pair_state[GAPPED][128 * s + c]));
+      $display("NOTE NCHAN %0d: second strobe refused at edge %0d and taken at edge %0d of the first step", n,
+               BUSY + 6 * (n - 1) - 1, BUSY + 6 * (n - 1));
+    end
   endtask
 
   // RUN: COLLIDE

@@ -45,6 +45,7 @@ proc pin_side {inst} {
 proc place_macro_facing {inst side x y} {
     global dbu
     set candidates [dict create east {R90 MYR90} west {MXR90 R270} north {R180 MX} south {R0 MY}]
+    $inst setPlacementStatus PLACED
     foreach orient [dict get $candidates $side] {
         $inst setOrient $orient
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
@@ -109,27 +110,65 @@ if {[info exists wall_east_space] && [llength $wide_channel_pairs]} {
     set channel_extra [expr {max(0.0, floor(($core_width - $wall_width - $wall_east_space) \
         / [llength $wide_channel_pairs] / 0.48) * 0.48)}]
 }
-set x $core_llx
-set channels {}
-foreach pair $wall_pairs {
-    lassign $pair west_wrapper east_wrapper
-    set west_macro [find_macro $west_wrapper]
-    set east_macro [find_macro $east_wrapper]
-    lassign [macro_size $west_macro] width height
-    place_macro_facing $west_macro east $x [expr {$core_ury - $height}]
-    set x [expr {$x + $width}]
-    set channel_bottom [expr {$core_ury - $height}]
-    set channel_west $x
-    set x [expr {$x + $pair_channel}]
-    if {[lsearch -exact $wide_channel_pairs $west_wrapper] >= 0} {
-        set x [expr {$x + $channel_extra}]
+
+proc place_wall {wall_pairs channel_extra} {
+    global core_llx core_ury pair_channel pair_gap wide_channel_pairs
+    set x $core_llx
+    set channels {}
+    foreach pair $wall_pairs {
+        lassign $pair west_wrapper east_wrapper
+        set west_macro [find_macro $west_wrapper]
+        set east_macro [find_macro $east_wrapper]
+        lassign [macro_size $west_macro] width height
+        place_macro_facing $west_macro east $x [expr {$core_ury - $height}]
+        set x [expr {$x + $width}]
+        set channel_bottom [expr {$core_ury - $height}]
+        set channel_west $x
+        set x [expr {$x + $pair_channel}]
+        if {[lsearch -exact $wide_channel_pairs $west_wrapper] >= 0} {
+            set x [expr {$x + $channel_extra}]
+        }
+        lassign [macro_size $east_macro] width height
+        place_macro_facing $east_macro west $x [expr {$core_ury - $height}]
+        set channel_bottom [expr {max($channel_bottom, $core_ury - $height)}]
+        lappend channels [list $channel_west $channel_bottom $x $core_ury]
+        set x [expr {$x + $width + $pair_gap}]
     }
-    lassign [macro_size $east_macro] width height
-    place_macro_facing $east_macro west $x [expr {$core_ury - $height}]
-    set channel_bottom [expr {max($channel_bottom, $core_ury - $height)}]
-    lappend channels [list $channel_west $channel_bottom $x $core_ury]
-    set x [expr {$x + $width + $pair_gap}]
+    return $channels
 }
+
+# Signal pins of a macro that straddle a boundary of the global router's cells across its pin edge.
+# The router then takes the pin into the cell inside the macro, which has no capacity: in run R38
+# every pin of u_inj_beta lay on the boundary at x = 2282.40 um, and the global route ended with
+# 172 overflows there; trial T35, with the macro 2.88 um further west, had none.
+proc pins_on_cell_boundary {wall_pairs} {
+    global dbu route_cell_size
+    set cell [expr {round($route_cell_size * $dbu)}]
+    set count 0
+    foreach pair $wall_pairs {
+        foreach wrapper $pair {
+            foreach iterm [[find_macro $wrapper] getITerms] {
+                if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getNet] eq "NULL"} continue
+                set box [$iterm getBBox]
+                if {[$box xMin] / $cell != [$box xMax] / $cell && [$box xMax] % $cell != 0} {
+                    incr count
+                }
+            }
+        }
+    }
+    return $count
+}
+
+# The wide channels give up a track at a time until no pin lies on a cell boundary.
+set channels [place_wall $wall_pairs $channel_extra]
+while {[set straddling [pins_on_cell_boundary $wall_pairs]] && $channel_extra >= 0.48} {
+    puts [format "%d macro pins on a global-route cell boundary with the wide channels %.2f um wider" \
+        $straddling $channel_extra]
+    set channel_extra [expr {$channel_extra - 0.48}]
+    set channels [place_wall $wall_pairs $channel_extra]
+}
+puts [format "wide channels %.2f um wider, %d macro pins on a global-route cell boundary" $channel_extra \
+    [pins_on_cell_boundary $wall_pairs]]
 
 # HALOS AND CHANNELS
 # The channels carry the macros' pins. A soft blockage keeps the global placer's logic out of them,

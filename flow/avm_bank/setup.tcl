@@ -51,6 +51,8 @@ set pair_gap 20.0
 # logic stands east of it among the macros; the width so gained widens the east pairs' channels.
 set wall_east_space 30.0
 set wide_channel_pairs {u_vin_alpha u_inj_alpha}
+# The global router's cells are 7.2 um square here (15 Metal2 tracks), from the origin of the die.
+set route_cell_size 7.2
 set min_row_height 14.0
 set signal_layers {Metal2 Metal3 Metal4 Metal5}
 set pin_layer_horizontal Metal3
