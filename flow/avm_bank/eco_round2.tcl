@@ -17,3 +17,7 @@ set eco_keep_placement 1
 # (flow/lib/eco_unbuffer.tcl).
 set eco_buffer_chains 1
 set eco_unbuffer_sizes {sg13g2_buf_1 sg13g2_buf_2}
+# The whole block is routed again in this round. On the ten-lane base with the trapezoidal DC link
+# (R39) its incremental route of 200 nets ended in the router's connectivity error (DRT-0206) on
+# clk_trunk_4_net, a clock net that the round had not touched, and stopped the flow.
+set eco_incremental_nets 0
