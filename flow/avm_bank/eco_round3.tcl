@@ -13,3 +13,9 @@ set eco_electrical 1
 set eco_setup_args {-sequence sizeup}
 set eco_hold_buffer_percent 1
 set eco_keep_placement 1
+# The second round's buffering can string single-strength buffers again after its own chain
+# removal: on R39's base it left 45 sg13g2_buf_1 in a row (rebuffer28953 to rebuffer28994) from
+# u_seq.phase towards the probe registers, -1.740 ns extracted. This round takes such links out on
+# the failing paths first, as the revision's third round does, and then sizes.
+set eco_buffer_chains 1
+set eco_unbuffer_sizes {sg13g2_buf_1 sg13g2_buf_2}
