@@ -23,11 +23,13 @@ handed over, and the chip takes one of them:
      - S29 (its figures recorded): SIGNOFF PASS, 30 checks passed; at release, S31: SIGNOFF PASS, 31 checks passed
 
 These notes describe release 1.1, the eight-lane design. The head of the
-repository has ten lanes and the trapezoidal LCL filter, empties the
-coefficient staging register from a registered grant, and times chain 7
-against ``pclk`` in shift; its ports and pin order are release 1.1's, but it
-has no routed database or views yet, so none of the layout figures below is
-its own (README, Status).
+repository has ten lanes, the trapezoidal LCL filter and DC link, a six-bit
+``PROBE_SEL`` QUANTITY, empties the coefficient staging register from a
+registered grant, and times chain 7 against ``pclk`` in shift. Its outline is
+2469.60 x 1648.08 um, sized for 52% of its netlist; its pin names and their
+order along each edge are release 1.1's, but their positions follow the larger
+outline, and it has no signed-off database or views yet, so none of the
+layout figures below is its own (README, Status).
 
 Release 1.1 is commit 95c0637; the release before it, 1.0, is commit ae98687.
 To build a release again, check out its commit in a clone, empty ``build/`` and

@@ -677,7 +677,7 @@ included (2,022,854 um2, 52.0% of the core), and the ECO rounds keep it.
 
 - The twelve macros form a wall along the north edge, in six face-to-face
   pairs with 20 um between the backs of neighbouring pairs. The wall starts at
-  the core's west edge and ends 30.96 um from its east edge, less than a halo
+  the core's west edge and ends 31.2 um from its east edge, less than a halo
   and a minimum row, so no row stands east of it: logic there reached the
   injection pair's channel only across a macro, and the ten-lane netlist's
   global route overflowed over the east pairs (run R34). A centred wall had

@@ -101,6 +101,13 @@ T33 and T34 trials of the global route stage's repair; R36 is ``make
 signoff`` at b396194 on R35's stages through the clock tree, and R37 at 9dcc4d8 on R36's stages through the first routed round.
 See the run record of R34 to R37.
 
+S34 is the function group of sign-off on the trapezoidal DC link at cbd7f01.
+R38 is the base at that commit through global route, T35 a trial on its
+clock-tree database, and R39 the base at dc3745b and its routed rounds at
+cbb5504 and d7ad087, with the 125 MHz revision on it; S35 is the base's
+sign-off and S36 the revision's; C25 is CI at dc3745b. See the run record of
+R38 to R39.
+
 The target ``make antenna-strict``, whose results the run record of R31 gives,
 was removed later. It ran the kit's antenna deck with the diffusion credit
 edited out. That is not a rule of the process, so its markers do not judge the
@@ -974,6 +981,96 @@ and detailed routing run.
      -
      -
      - r34_r35_ten_lanes.rst
+   * - S34
+     - cbd7f01
+     - function group of sign-off (lock, design, bench, coverage, mutants), 4 jobs, working tree: bench 16 of 16, 98.812% lines, 98.258% branches, mutants 26 of 30 and control 18 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - r38_dc_link.rst
+   * - R38
+     - cbd7f01
+     - base with the trapezoidal DC link and the 52% outline through global route: 172 overflows at u_inj_beta, whose pins straddle a global-route cell boundary
+     - -0.192 (tree)
+     - -0.509 (tree)
+     - +0.045 (tree)
+     - 172
+     -
+     -
+     - r38_dc_link.rst
+   * - T35
+     - cbd7f01
+     - R38's clock-tree database with u_inj_beta 2.88 um west, global route only
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - r38_dc_link.rst
+   * - R39
+     - dc3745b
+     - base with macro pins off the cell boundaries: global route stage
+     - -0.155
+     - -0.628
+     - +0.004
+     - 0
+     -
+     -
+     - r38_dc_link.rst
+   * - R39
+     - cbb5504
+     - base round two: chain removal, repair, incremental route stopped by DRT-0206 on clk_trunk_4_net; then the whole block routed again, -1.740 ns extracted (45 sg13g2_buf_1 strung by its repair)
+     - -1.740
+     - -32.2
+     - +0.042
+     - 0
+     - 0
+     -
+     - r38_dc_link.rst
+   * - R39
+     - d7ad087
+     - base round three with chain removal (70 out, 33 back), sizing, incremental route; final database (flow's extraction)
+     - +0.140
+     - 0.0
+     - +0.050
+     - 0
+     - 0
+     - 1,352,790
+     - r38_dc_link.rst
+   * - S35
+     - d7ad087
+     - sign-off of R39's base with the own checks: SIGNOFF PASS, 29 passed; setup +0.140 ns at slow, hold +0.050 ns at fast; every own check passed
+     - +0.140
+     - 0.0
+     - +0.050
+     -
+     - 0
+     - 1,352,790
+     - r38_dc_link.rst
+   * - R39
+     - d7ad087
+     - 125 MHz revision on R39's base, three rounds (chains, useful skew on 9 leaves, sizing); final database at 8.0 ns (flow's extraction)
+     - +0.002
+     - 0.0
+     - +0.050
+     - 0
+     - 0
+     -
+     - r38_dc_link.rst
+   * - C25
+     - dc3745b
+     - CI from a fresh clone with an empty HOME, trapezoidal DC link and the pin-boundary floorplan check
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21 passed, 0 failed, 9 minutes
    * - C24
      - e506629
      - CI from a fresh clone with an empty HOME, with the widened east channels and the outline check

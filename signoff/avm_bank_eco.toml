@@ -23,10 +23,15 @@ start = "build/avm_bank/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the revision only resizes cells and adds, moves or takes out data-path buffers on the base's routed database; RTL, pins, macros and the clock tree's structure stay as they are. The clock buffers below are only resized, for useful skew in the third revision round, which the specification allows (ECO: clock buffers may be resized, but none added or removed); make check-frozen-tree shows that every clock net keeps its driver and sinks and that no clock cell is added, removed or moved"
 except = [
-    "clkbuf_leaf_217_clk_regs_root_net",
-    "clkbuf_leaf_308_gclk",
-    "clkbuf_leaf_330_gclk",
-    "clkbuf_leaf_345_gclk",
+    "clkbuf_leaf_24_clk_regs_root_net",
+    "clkbuf_leaf_25_clk_regs_root_net",
+    "clkbuf_leaf_34_clk_regs_root_net",
+    "clkbuf_leaf_42_clk_regs_root_net",
+    "clkbuf_leaf_46_clk_regs_root_net",
+    "clkbuf_leaf_360_gclk",
+    "clkbuf_leaf_363_gclk",
+    "clkbuf_leaf_389_gclk",
+    "clkbuf_leaf_400_gclk",
 ]
 
 [[goal]]

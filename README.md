@@ -4,20 +4,21 @@
 plant simulator chip. In every 5 us step it advances up to 128 grid-tied
 inverter models (PLL, dq current loops, LCL filter and DC link) and streams
 their injected currents back to the network solver. Ten MAC lanes run a
-56-term program per channel under a generated static issue table, one channel
-every six cycles, and the LCL filter is integrated by the trapezoidal rule.
+59-term program per channel under a generated static issue table, one channel
+every six cycles, and the LCL filter and the DC link are integrated by the
+trapezoidal rule.
 The states, coefficients, sine table and stream buffers are in twelve IHP
 SG13G2 SRAM macros. The block is hardened flat in IHP SG13G2 for 120 MHz, and a
 125 MHz revision is made from it by a timing ECO on the routed database.
 
-![release 1.1 base by unit](runs/r33_units.png)
+![base of R39 by unit](runs/r39_units.png)
 
-The picture is the final database of release 1.1's base (eight lanes, run R33)
-with the cells coloured by unit; the ten-lane design has no routed database
-yet (Status). The twelve macros stand in a wall along the north edge, with the
-memory port registers in the pin channels between facing pairs, and the logic
-lies south of the wall (`make finish` draws it as `reports/units.png`, with
-`flow/lib/unit_map.tcl` and `flow/lib/unit_image.py`).
+The picture is the final database of R39's base (ten lanes, 2469.60 x
+1648.08 um) with the cells coloured by unit. The twelve macros stand in a wall
+along the north edge, with the memory port registers in the pin channels
+between facing pairs, and the logic lies south of the wall (`make finish`
+draws it as `reports/units.png`, with `flow/lib/unit_map.tcl` and
+`flow/lib/unit_image.py`).
 
 The documents are in `doc/`: the specification (Converter model bank:
 specification), the port and register view (Converter model bank: interface),
@@ -27,14 +28,15 @@ bank: integration notes). Run records are in `runs/`.
 ## Status
 
 **The design at the head of this repository is not signed off.** It mends
-three faults of release 1.1, each with a testbench run or a constraint that
+four faults of release 1.1, each with a testbench run or a constraint that
 shows it:
 
-- the LCL filter was updated by semi-implicit Euler, where the requirements
-  integrate with trapezoidal companion models; it now takes the trapezoidal
-  rule in three stages (specification, LCL filter), which grows the program
-  from 48 to 56 terms and the block from eight lanes to ten (50fcf19; run
-  `trapezoid`);
+- the LCL filter was updated by semi-implicit Euler and the DC link by the
+  trapezoidal rule half a step late, where the requirements integrate with
+  trapezoidal companion models; both now take the trapezoidal rule with the
+  states at both ends of the step (specification, LCL filter and DC link),
+  which grows the program from 48 to 59 terms and the block from eight lanes
+  to ten (50fcf19, cbd7f01; run `trapezoid`);
 - a `presetn` that met the grant of an upper-half coefficient write left the
   staging register full after the write was performed; the grant is now
   registered on the core reset alone (f25f7aa; run `reset_apb`);
@@ -42,52 +44,53 @@ shows it:
   `scan_in[7]` and `scan_out[7]` now have their budget on the `pclk`
   reference (cc733f5).
 
-Its RTL passes the function group of sign-off (S32 at f25f7aa: bench 16 of 16,
-coverage, mutants) and CI (C23 at 7506cdd, C24 at e506629). Its first layout run, R34 (`make
-signoff` at f25f7aa from an empty folder), stopped in global route with 1,582
-overflows over the east macro pairs. The floorplan now ends the wall at the
-core's east edge and widens the east pairs' channels (168dd77), which routed
-globally with no overflow (T32, R35), and the global route stage now repairs
-setup by sizing only (b396194), after its buffering strung 26 single-strength
-buffers on one path in R35, and the base's second routed round takes out such
-chains on failing paths first (9dcc4d8), after the first round strung 31 on
-the same path in R36. In R37 the base's second round read -0.078 ns extracted
-and its third round -0.061 ns by estimate, on lane 8's control register fed
-from the sequencer's phase across the block (run record of R34 to R37). A
-`make signoff` that builds the base, the 125 MHz revision and their ECO rounds
-and signs both off has not completed on the ten-lane design. R37's base final
-database reads setup -0.103 ns (TNS -2.218 ns) and hold +0.051 ns at 8.333 ns
-in the flow's own extraction, so the base's setup is not closed. Its sign-off
-(S33) had not ended when this was written; of its checks, 25 had passed and
-two had failed: setup (-0.103 ns on 49 endpoints, lane control registers fed
-from the sequencer's phase) and clock slew (one pin at 159.85 ps at typical,
-limit 150 ps). LVS, IR drop, equivalence with the RTL and the synthesized
-netlist, routing and antennas passed. Until it has,
-the layout, ECO, sign-off and hand-off figures below are release 1.1's, of the
-eight-lane design, and say nothing of the head. `signoff/pending` is empty
-because no sign-off run of the head's layout has failed a check; the layout
-rows are open.
+The outline is sized again for 52% of the ten-lane netlist under the locked
+die area (2469.60 x 1648.08 um, cbd7f01), and the floorplan keeps the macro
+pins off the global router's cell boundaries (dc3745b), after R38's global
+route overflowed at one macro whose pins all lay on such a boundary. Its RTL
+passes the function group of sign-off (S34 at cbd7f01, and the bench again at
+dc3745b) and CI (C25 at dc3745b).
+
+R39 built the base at d7ad087 through its final database and GDS: no
+global-route overflow, a clean detailed route and three routed rounds, after
+which the flow's own extraction reads setup +0.140 ns (TNS 0) and hold
++0.050 ns at 8.333 ns (run record of R38 to R39). On the way the second
+round's incremental route hit the router's connectivity error on a clock
+trunk net, so that round now routes the whole block (cbb5504), and its repair
+strung 45 single-strength buffers that the third round now takes out
+(d7ad087).
+
+The base's sign-off S35 (`make signoff THREADS=8 SIGNOFF_REVISION=0
+SIGNOFF_ARGS=--record` in this checkout, on R39's databases at d7ad087's
+flow) ended **SIGNOFF PASS avm_bank: 29 passed** (not applicable: frozen,
+rebuilt, levels, faults, record), with setup +0.140 ns at slow and hold
++0.050 ns at fast, and every own check of the target passed (reset
+structure, floorplan and scan targets, shift simulation, four-state
+simulation, clock tree, open nets). The 125 MHz revision was built on that
+base in R39 (three rounds, final database +0.002 ns setup and +0.050 ns hold
+at 8.0 ns by the flow's extraction); its sign-off is S36, below. The hand-off
+views and the density deck have not been run on the head, and `make signoff`
+has not run from a clean checkout on it, so the head is not a release.
+`signoff/pending` is empty.
 
 Deviations from the requirements at the head, each stated where it is
 decided:
 
-- The program has 56 multiply-accumulates on ten lanes, where the
-  requirements state 48 on eight. No form of the trapezoidal filter with
-  fewer than 10 terms per axis was found, against 6 for the explicit one; ten
-  lanes are within the accepted range of 6 to 10, and keep II at 6, so 92
-  channels fit in 600 cycles and 96 in 625 (specification, Sizes; Design
-  review, A5).
-- The outline was fixed at RTL freeze for the eight-lane netlist at 52%
-  utilization and is a locked limit, so the ten-lane netlist starts at 54.9%
-  in it (Design review, A1).
-- The DC link takes the mean of the DC-side currents of the last two steps,
-  both from the old states: the trapezoidal rule half a step late (Design
-  review, A4).
-- The filter's coefficients have a range (specification, LCL filter) that
-  the block does not check (Design review, A3).
+- The program has 59 multiply-accumulates on ten lanes, where the
+  requirements state 48 on eight. The trapezoidal rule takes 20 terms for the
+  filter (12 explicit) and 8 for the DC link (5 explicit); no shorter form was
+  found. Ten lanes are within the accepted range of 6 to 10 and keep II at 6,
+  so 92 channels fit in 600 cycles and 96 in 625 (specification, Sizes;
+  Design review, A5).
+- The filter holds the inverter voltage at its value at the start of the step
+  while the DC link moves, so the converter as a whole is integrated to first
+  order in that coupling (specification, DC link; Design review, A9).
+- The coefficient ranges, the sign of `G_BLEED` and the rewrite of kdc after
+  a `G_BLEED` change are stated for software and not checked by the block
+  (Design review, A3 and A10).
 
 Two notes on the locked limits stand as before: the cell limit of 66,000
-against the requirement's estimate of about 33,000 instances (57,995
+against the requirement's estimate of about 33,000 instances (59,272
 synthesized cells at the head), and the fast corner at -40 C, for which the kit
 has SRAM views at -55 C only.
 
@@ -113,46 +116,56 @@ driver's repeater. To build it again: `git checkout 95c0637`, an empty
 
 ## Targets and results
 
-The head column gives what has run on the ten-lane design; the release 1.1
-column gives R33 and its sign-offs S28 (base) and S29 (revision), at 95c0637,
-unless a cell names another run.
+The head column gives the ten-lane design with the trapezoidal DC link: the
+function runs S34 (cbd7f01) and C25 (dc3745b), the base's layout R39 at
+d7ad087 and its sign-off S35, and the 125 MHz revision built on it in R39 and
+signed off in S36. The release 1.1 column gives R33 and its sign-offs S28
+(base) and S29 (revision), at 95c0637, unless a cell names another run.
 
 | target | specification | head (ten lanes) | release 1.1 (eight lanes) | state at the head |
 |---|---|---|---|---|
-| channels per step at 120 MHz | >= 92 in <= 600 cycles | 92 in 587 (S32) | 92 in 588 | met (RTL bench) |
-| 96 channels at 125 MHz | >= 96 in <= 625 cycles | 96 in 611 (S32) | 96 in 612 | met (RTL bench) |
-| drain, strobe to channel 0 | <= 48 cycles | 41 (S32) | 42 | met (RTL bench) |
-| multiply-accumulates per channel, lanes | 48 on 8 (6 to 10 accepted) | 56 on 10, II 6, 4 idle slots | 48 on 8 | deviation (Status) |
-| LCL filter integration | trapezoidal companion models | trapezoidal rule, within 1 LSB of the exact step (run `trapezoid`) | semi-implicit Euler | met |
-| coverage, lines and branches | >= 90% | 98.8% lines, 98.2% branches (S32) | 98.8%, 98.2% | met |
-| mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 17 of 20 (S32); survivors 5, 15, 17, 30, 90, 92 and 93 change no port behaviour that the documents fix (specification, Test) | 26 of 30, control 19 of 20 (S07) | met |
-| size | about 33,000 instances (plan) | 57,995 synthesized cells | 49,726 synthesized, 76,416 placed | planned size corrected |
-| outline (goal at RTL freeze) | die area <= 3,820,000 um2 | 2394.72 x 1595.16 um, 54.9% at floorplan (R34) | the same outline, 52.0% | outline met; 52% start missed (Status) |
-| global route overflow | none | 1,582 (R34); 0 with the east channels widened (T32, R35) | 0 | met at global route (R35) |
-| core clock at global route (estimate) | WNS >= 0 | -0.246 ns, TNS -2.097 ns, hold +0.037 ns (T34) | -0.283 ns, TNS -0.314 ns | missed before routing, as in release 1.1 |
-| core clock, setup and hold at sign-off, base | WNS >= 0, hold >= 0 | no sign-off yet; R37 final database (flow's extraction): setup -0.103 ns, TNS -2.218 ns, hold +0.051 ns | S28: setup +0.014 ns at slow, hold +0.013 ns at fast | open |
-| core clock at 8.0 ns, 125 MHz revision by ECO | WNS >= 0, hold >= 0, within 4% of cells | no routed database | S29: setup +0.039 ns, hold +0.013 ns, 0.232% of cells added or moved | open |
-| each ECO round proved equivalent to the frozen RTL | proof | not run | rounds proved pairwise (15 of 15); against the RTL 272 of 19,769 points on random cycles | open |
-| clock insertion and skew | <= 3.0 ns, <= 0.6 ns | not run | clk 2.144 ns, 0.302 ns at slow | open |
-| port registers against mean arrival | <= 0.5 ns | not run | 0.268 ns | open |
-| scan chains | 8 (7 clk, 1 pclk) | stitched on the placed database in CI (C23); shift simulation through all eight | 768 or 769 flops in each clk chain, 95 in pclk | met at placement; final database open |
-| shift timing of chain 7 | against `pclk`, quarter-period budget | constrained so (cc733f5), not yet timed on a layout | timed against `clk` (fault) | open |
-| static IR drop | <= 3% per rail | not run | base 0.115% VDD, 0.136% VSS | open |
-| routing, DRC, LVS, density | clean | not run | clean in both revisions; every density window passes | open |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | not written | written and checked for both revisions | open |
-| make signoff from a clean checkout | rebuilds all and runs every check | R34 stopped in global route | R33, 260 minutes, exit 0 | open |
+| channels per step at 120 MHz | >= 92 in <= 600 cycles | 92 in 587 (S34, S35) | 92 in 588 | met |
+| 96 channels at 125 MHz | >= 96 in <= 625 cycles | 96 in 611 (S34, S35) | 96 in 612 | met |
+| drain, strobe to channel 0 | <= 48 cycles | 41 (S34, S35) | 42 | met |
+| multiply-accumulates per channel, lanes | 48 on 8 (6 to 10 accepted) | 59 on 10, II 6, 1 idle slot | 48 on 8 | deviation (Status) |
+| integration of the LCL filter and DC link | trapezoidal companion models | trapezoidal rule for both, to the LSB of the program and within 1 LSB (filter) and 2 LSB (DC link) of the exact step (run `trapezoid`); filter-to-DC-link coupling first order | semi-implicit filter, DC link half a step late | met, with the coupling listed (Deviations) |
+| coverage, lines and branches | >= 90% | 98.8% lines, 98.3% branches (S34) | 98.8%, 98.2% | met |
+| mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 18 of 20 (S34); survivors 5, 15, 17, 32, 90 and 93 change no port behaviour that the documents fix (specification, Test) | 26 of 30, control 19 of 20 (S07) | met |
+| size | about 33,000 instances (plan) | 59,272 synthesized cells, 88,685 in the base's final netlist | 49,726 synthesized, 76,416 placed | planned size corrected |
+| outline and starting utilization | 1.5:1, 52%, die area <= 4,100,000 um2 | 2469.60 x 1648.08 um (4,070,098 um2), 52.0% at floorplan (R39) | 2394.72 x 1595.16 um, 52.0% | met |
+| global route overflow | none | 172 (R38); 0 with the macro pins off the cell boundaries (R39) | 0 | met |
+| core clock at global route (estimate) | WNS >= 0 | -0.155 ns, TNS -0.628 ns, hold +0.004 ns (R39) | -0.283 ns, TNS -0.314 ns | missed before routing, as in release 1.1 |
+| core clock, setup and hold at sign-off, base | WNS >= 0, hold >= 0 | S35: setup +0.140 ns at slow, hold +0.050 ns at fast | S28: setup +0.014 ns at slow, hold +0.013 ns at fast | met |
+| core clock at 8.0 ns, 125 MHz revision by ECO | WNS >= 0, hold >= 0, within 4% of cells | R39's revision final database (flow's extraction): setup +0.002 ns, hold +0.050 ns; S36 below | S29: setup +0.039 ns, hold +0.013 ns, 0.232% of cells added or moved | see S36 |
+| each ECO round proved equivalent to the frozen RTL | proof | base sign-off's RTL check: not a full proof, 340 of 21,845 compare points (lane products) on 20,000 random cycles (S35) | rounds proved pairwise (15 of 15); against the RTL 272 of 19,769 points on random cycles | partly (Known weaknesses) |
+| shift timing of chain 7 | against `pclk`, quarter-period budget | S35: `scan_out[7]` setup +27.46 ns at slow, hold +0.401 ns at fast; `scan_in[7]` +27.35 ns and +0.337 ns | timed against `clk` (fault) | met in the base |
+| clock insertion and skew | <= 3.0 ns, <= 0.6 ns | base: clk 2.215 ns and 0.246 ns at slow (S35's own clock-tree check) | clk 2.144 ns, 0.302 ns at slow | met in the base |
+| port registers against mean arrival | <= 0.5 ns | base: 0.163 ns (clk), 0.084 ns (pclk) at slow | 0.268 ns | met in the base |
+| scan chains | 8 (7 clk, 1 pclk) | base: 870 or 871 flops in each clk chain, 95 in pclk, shift simulation through all eight (S35's own checks) | 768 or 769 flops in each clk chain, 95 in pclk | met in the base |
+| static IR drop, LVS, routing, antennas, DRC | <= 3% per rail; clean | S35: 0.14% VDD, 0.18% VSS; LVS, routing, antennas and DRC passed | base 0.115% VDD, 0.136% VSS; all passed (S28) | met in the base |
+| density | every window of the kit's deck | not run on the head | every density window passes | open |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | not written for the head; the pin order is written again from R39's base (names, edges and order unchanged, positions on the larger outline) | written and checked for both revisions | open |
+| make signoff from a clean checkout | rebuilds all and runs every check | not run on the head: R39 ran its stages in this checkout, with the base's second and third rounds changed during the run (cbb5504, d7ad087) | R33, 260 minutes, exit 0 | open |
 
 Known weaknesses (of the head unless marked):
 
-- The three release 1.1 faults above remain in release 1.1's databases and
+- The faults of release 1.1 above remain in release 1.1's databases and
   views; a chip that holds release 1.1 keeps them.
-- Seven mutants of the sign-off draw survive (specification, Test).
-- The filter's coefficient range is not checked, and the DC link lags half a
-  step (Status).
-- In R34 the APB core's response register ended -1.09 ns by placement
-  estimate after the clock tree, reached from a state macro's read register
-  1.5 mm west; T32 left -0.399 ns on one endpoint there. The routed repair
-  closed such paths in release 1.1; for the ten-lane design it has not run.
+- Six mutants of the sign-off draw survive (specification, Test).
+- The coefficient ranges, the sign of `G_BLEED` and the kdc rewrite are not
+  checked, and the filter's coupling to the moving DC link is first order
+  (Deviations).
+- The routed repair's buffering strings single-strength buffers on failing
+  paths (31 in R36's first round, 45 in R39's second); the second and third
+  rounds take such links out and repair again, and the second round's own
+  buffering can string a new chain, which only the third round's estimate
+  and the extraction after it show.
+- The router's incremental route stopped once on a net that the round had
+  not changed (DRT-0206 on a clock trunk net in R39), so the base's second
+  round routes the whole block, which takes about 40 minutes.
+- `global_route -grid_origin` is reported in the log but changed nothing in
+  two trials (R38's database): the floorplan therefore keeps macro pins off
+  the router's cell boundaries itself.
 - Equivalence with the RTL is not a full proof in release 1.1: 272 of 19,769
   compare points, the lane multiplier products, rest on random cycles.
 - Release 1.1's margins are thin (setup +0.014 ns base, hold +0.013 ns), and
