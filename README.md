@@ -69,8 +69,10 @@ structure, floorplan and scan targets, shift simulation, four-state
 simulation, clock tree, open nets). The 125 MHz revision was built on that
 base in R39 (three rounds, final database +0.002 ns setup and +0.050 ns hold
 at 8.0 ns by the flow's extraction); its sign-off is S36, below. The hand-off
-views and the density deck have not been run on the head, and `make signoff`
-has not run from a clean checkout on it, so the head is not a release.
+views of the base are written and checked; those of the revision and the
+density deck were still to run when this was written, and `make signoff`
+has not run from a clean checkout on the head, so the head is not a
+release.
 `signoff/pending` is empty.
 
 Deviations from the requirements at the head, each stated where it is
@@ -144,7 +146,7 @@ signed off in S36. The release 1.1 column gives R33 and its sign-offs S28
 | scan chains | 8 (7 clk, 1 pclk) | base: 870 or 871 flops in each clk chain, 95 in pclk, shift simulation through all eight (S35's own checks) | 768 or 769 flops in each clk chain, 95 in pclk | met in the base |
 | static IR drop, LVS, routing, antennas, DRC | <= 3% per rail; clean | S35: 0.14% VDD, 0.18% VSS; LVS, routing, antennas and DRC passed | base 0.115% VDD, 0.136% VSS; all passed (S28) | met in the base |
 | density | every window of the kit's deck | not run on the head | every density window passes | open |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | not written for the head; the pin order is written again from R39's base (names, edges and order unchanged, positions on the larger outline) | written and checked for both revisions | open |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | base: written and checked by `make handoff-base` (each Liberty view against the block's own timing, each SDC read back alone to the same slack, +0.1401 ns setup and +0.0504 ns hold in func, and the pin order equal to the committed one, whose positions follow the larger outline); revision: see S36 | written and checked for both revisions | base met; revision open |
 | make signoff from a clean checkout | rebuilds all and runs every check | not run on the head: R39 ran its stages in this checkout, with the base's second and third rounds changed during the run (cbb5504, d7ad087) | R33, 260 minutes, exit 0 | open |
 
 Known weaknesses (of the head unless marked):
