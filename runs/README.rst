@@ -1051,6 +1051,16 @@ and detailed routing run.
      - 0
      - 1,352,790
      - r38_dc_link.rst
+   * - S36
+     - d7ad087
+     - sign-off of R39's 125 MHz revision: SIGNOFF PASS, 30 passed; goals 8 of 8, 0.13975% of cells added or moved; frozen tree, clock tree and open nets passed
+     - +0.002
+     - 0.0
+     - +0.050
+     -
+     - 0
+     - 1,353,800
+     - r38_dc_link.rst
    * - R39
      - d7ad087
      - 125 MHz revision on R39's base, three rounds (chains, useful skew on 9 leaves, sizing); final database at 8.0 ns (flow's extraction)

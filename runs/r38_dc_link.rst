@@ -185,3 +185,37 @@ through all eight chains (870 or 871 flops in each ``clk`` chain, 95 in
 ``pclk``), the four-state simulation, the clock tree (``clk`` insertion
 2.215 ns and skew 0.246 ns at slow, port registers within 0.163 ns of their
 mean; ``pclk`` 0.084 ns) and open nets (89,056 nets annotated whole).
+
+The 125 MHz revision and S36
+----------------------------
+
+``make eco-revision THREADS=8`` built the revision on R39's base in 44
+minutes. Its rounds read, at 8.0 ns::
+
+    round one:   functional mode before: setup -0.193 ns, tns -1.7 ns, hold 0.050 ns
+                 after repair, estimated on the changed nets: setup 0.006 ns
+    round two:   functional mode before: setup -1.444 ns, tns -4.0 ns, hold 0.050 ns
+                 after repair, estimated on the changed nets: setup -1.065 ns
+    round three: buffer chains: setup -1.240 ns before; 35 buffers taken out, 29 put back; setup -0.095 ns
+                 useful skew: 9 of 9 leaf buffers resized; setup -0.002 ns, tns -0.002 ns, hold 0.050 ns
+                 weak drivers: 0 repeaters moved
+
+The first round's buffering strung a chain again, which the third round took
+out. The final database read setup +0.002 ns and hold +0.050 ns by the flow's
+extraction, with 330 endpoints below +0.323 ns. The revision's frozen list
+names the nine resized leaf buffers of this build.
+
+S36 is ``make signoff-revision THREADS=8 SIGNOFF_REVISION_ARGS=--record`` on
+those databases::
+
+    PASS  slack        39 of 39 items passed, 229 s
+    PASS  frozen       7 of 7 items passed, 337 s
+    PASS  goals        8 of 8 items passed, 0 s
+    SIGNOFF PASS avm_bank_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+with setup +0.002 ns at slow (``gen_lane[0].ctl_limit_low[3]``) and hold
++0.050 ns at fast, 0.13975% of cells added or moved (limit 4%), 96 channels
+in 611 cycles, and ``scan_out[7]`` +0.402 ns hold at fast in shift on the
+``pclk`` reference. Its own checks: the frozen clock tree (1,228 clock nets,
+nine buffers resized, none added, removed or moved), the clock tree at 8.0 ns
+(``clk`` 2.2 ns insertion and 0.257 ns skew at slow) and open nets passed.

@@ -68,7 +68,12 @@ rebuilt, levels, faults, record), with setup +0.140 ns at slow and hold
 structure, floorplan and scan targets, shift simulation, four-state
 simulation, clock tree, open nets). The 125 MHz revision was built on that
 base in R39 (three rounds, final database +0.002 ns setup and +0.050 ns hold
-at 8.0 ns by the flow's extraction); its sign-off is S36, below. The hand-off
+at 8.0 ns by the flow's extraction), and its sign-off S36 (`make
+signoff-revision THREADS=8 SIGNOFF_REVISION_ARGS=--record`) ended **SIGNOFF
+PASS avm_bank_eco: 30 passed**, with setup +0.002 ns, hold +0.050 ns, goals 8
+of 8 and 0.140% of cells added or moved; its frozen-tree, clock-tree and
+open-net checks passed, and the equivalence of each routed round with the one
+before it was proved in full for the base's seven rounds. The hand-off
 views of the base are written and checked; those of the revision and the
 density deck were still to run when this was written, and `make signoff`
 has not run from a clean checkout on the head, so the head is not a
@@ -138,7 +143,7 @@ signed off in S36. The release 1.1 column gives R33 and its sign-offs S28
 | global route overflow | none | 172 (R38); 0 with the macro pins off the cell boundaries (R39) | 0 | met |
 | core clock at global route (estimate) | WNS >= 0 | -0.155 ns, TNS -0.628 ns, hold +0.004 ns (R39) | -0.283 ns, TNS -0.314 ns | missed before routing, as in release 1.1 |
 | core clock, setup and hold at sign-off, base | WNS >= 0, hold >= 0 | S35: setup +0.140 ns at slow, hold +0.050 ns at fast | S28: setup +0.014 ns at slow, hold +0.013 ns at fast | met |
-| core clock at 8.0 ns, 125 MHz revision by ECO | WNS >= 0, hold >= 0, within 4% of cells | R39's revision final database (flow's extraction): setup +0.002 ns, hold +0.050 ns; S36 below | S29: setup +0.039 ns, hold +0.013 ns, 0.232% of cells added or moved | see S36 |
+| core clock at 8.0 ns, 125 MHz revision by ECO | WNS >= 0, hold >= 0, within 4% of cells | S36: setup +0.002 ns at slow, hold +0.050 ns at fast, 0.140% of cells added or moved; frozen clock tree with nine leaf buffers resized | S29: setup +0.039 ns, hold +0.013 ns, 0.232% of cells added or moved | met, with 2 ps of margin |
 | each ECO round proved equivalent to the frozen RTL | proof | base sign-off's RTL check: not a full proof, 340 of 21,845 compare points (lane products) on 20,000 random cycles (S35) | rounds proved pairwise (15 of 15); against the RTL 272 of 19,769 points on random cycles | partly (Known weaknesses) |
 | shift timing of chain 7 | against `pclk`, quarter-period budget | S35: `scan_out[7]` setup +27.46 ns at slow, hold +0.401 ns at fast; `scan_in[7]` +27.35 ns and +0.337 ns | timed against `clk` (fault) | met in the base |
 | clock insertion and skew | <= 3.0 ns, <= 0.6 ns | base: clk 2.215 ns and 0.246 ns at slow (S35's own clock-tree check) | clk 2.144 ns, 0.302 ns at slow | met in the base |
