@@ -219,3 +219,25 @@ in 611 cycles, and ``scan_out[7]`` +0.402 ns hold at fast in shift on the
 ``pclk`` reference. Its own checks: the frozen clock tree (1,228 clock nets,
 nine buffers resized, none added, removed or moved), the clock tree at 8.0 ns
 (``clk`` 2.2 ns insertion and 0.257 ns skew at slow) and open nets passed.
+
+Its remaining own checks passed: every routed round proved equivalent to the
+one before it, through the base's seven steps and from the base's final
+database through the revision's eight (34,648 compare points each). The
+hand-off views of both revisions were then written and checked (``make
+handoff-base`` 18 minutes, ``make handoff-revision`` about 20): each Liberty
+view against the block's own timing at its corner, each SDC read back alone
+to the block's slack (func +0.1401 ns and +0.0021 ns setup, +0.0504 ns hold),
+and the pin order equal to the committed file. ``make density`` ran the kit's
+density deck on both GDS (20 minutes) with no marker of the block (Metal2 35.34%,
+Metal5 35.47% against a 35% minimum); the one marker is the chip's global
+TopMetal2 minimum, which the block leaves to the chip.
+
+Not run
+-------
+
+``make signoff`` did not run from a clean checkout on the head: R39 ran its
+stages in this checkout, where the base's second and third rounds were
+changed during the run (cbb5504, d7ad087) and R38's stages before them had
+been built at cbd7f01 and dc3745b; the stage keys rebuilt every stage whose
+inputs changed. No ``signoff run --release`` was made, and the integration
+notes were not written again for these databases.

@@ -74,9 +74,11 @@ PASS avm_bank_eco: 30 passed**, with setup +0.002 ns, hold +0.050 ns, goals 8
 of 8 and 0.140% of cells added or moved; its frozen-tree, clock-tree and
 open-net checks passed, and the equivalence of each routed round with the one
 before it was proved in full for the base's seven rounds. The hand-off
-views of the base are written and checked; those of the revision and the
-density deck were still to run when this was written, and `make signoff`
-has not run from a clean checkout on the head, so the head is not a
+views of both revisions are written and checked, and the kit's density deck
+passes on both GDS (every window of the block; the chip's global TopMetal2
+minimum is the chip's). `make signoff` has not run from a clean checkout on
+the head, the integration notes still give release 1.1's figures, and no
+release run (`signoff run --release`) has been made, so the head is not a
 release.
 `signoff/pending` is empty.
 
@@ -150,8 +152,8 @@ signed off in S36. The release 1.1 column gives R33 and its sign-offs S28
 | port registers against mean arrival | <= 0.5 ns | base: 0.163 ns (clk), 0.084 ns (pclk) at slow | 0.268 ns | met in the base |
 | scan chains | 8 (7 clk, 1 pclk) | base: 870 or 871 flops in each clk chain, 95 in pclk, shift simulation through all eight (S35's own checks) | 768 or 769 flops in each clk chain, 95 in pclk | met in the base |
 | static IR drop, LVS, routing, antennas, DRC | <= 3% per rail; clean | S35: 0.14% VDD, 0.18% VSS; LVS, routing, antennas and DRC passed | base 0.115% VDD, 0.136% VSS; all passed (S28) | met in the base |
-| density | every window of the kit's deck | not run on the head | every density window passes | open |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | base: written and checked by `make handoff-base` (each Liberty view against the block's own timing, each SDC read back alone to the same slack, +0.1401 ns setup and +0.0504 ns hold in func, and the pin order equal to the committed one, whose positions follow the larger outline); revision: see S36 | written and checked for both revisions | base met; revision open |
+| density | every window of the kit's deck | both revisions: 0 markers of the block (`make density`; base Metal2 35.34%, Metal5 35.47% against a 35% minimum) | every density window passes | met |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | written and checked for both revisions (`make handoff-base`, `make handoff-revision`): each Liberty view against the block's own timing, each SDC read back alone to the same slack (func +0.1401 ns base, +0.0021 ns revision; hold +0.0504 ns), the pin order equal to the committed one, whose positions follow the larger outline | written and checked for both revisions | met |
 | make signoff from a clean checkout | rebuilds all and runs every check | not run on the head: R39 ran its stages in this checkout, with the base's second and third rounds changed during the run (cbb5504, d7ad087) | R33, 260 minutes, exit 0 | open |
 
 Known weaknesses (of the head unless marked):
@@ -159,6 +161,12 @@ Known weaknesses (of the head unless marked):
 - The faults of release 1.1 above remain in release 1.1's databases and
   views; a chip that holds release 1.1 keeps them.
 - Six mutants of the sign-off draw survive (specification, Test).
+- The 125 MHz revision passes with 2 ps of setup margin and both revisions
+  with hold +0.050 ns, the repair's own floor; the fill's load on timing
+  (`make fill-timing`) has not been measured on the head, and in release 1.1
+  it took 44 ps of setup and 154 ps of hold.
+- The integration notes give release 1.1's layout, clock, budget and view
+  figures; they are not yet written again for the head's databases and views.
 - The coefficient ranges, the sign of `G_BLEED` and the kdc rewrite are not
   checked, and the filter's coupling to the moving DC link is first order
   (Deviations).
@@ -173,8 +181,10 @@ Known weaknesses (of the head unless marked):
 - `global_route -grid_origin` is reported in the log but changed nothing in
   two trials (R38's database): the floorplan therefore keeps macro pins off
   the router's cell boundaries itself.
-- Equivalence with the RTL is not a full proof in release 1.1: 272 of 19,769
-  compare points, the lane multiplier products, rest on random cycles.
+- Equivalence with the RTL is not a full proof: at the head 340 of 21,845
+  compare points (S35), in release 1.1 272 of 19,769, the lane multiplier
+  products, rest on random cycles. The routed rounds are proved equivalent
+  pairwise in full (7 base and 8 revision steps at the head).
 - Release 1.1's margins are thin (setup +0.014 ns base, hold +0.013 ns), and
   the fill's load on timing, as grounded metal, takes them to -0.030 ns and
   -0.141 ns (integration notes, Fill and timing).
@@ -193,6 +203,15 @@ Known weaknesses (of the head unless marked):
 - Slack before routing rests on placement and global-route estimates, which
   read 0.12 to 0.56 ns better than the extraction in release 1.1's routed
   rounds (run record of R30).
+
+## Scripts outside the build
+
+`flow/lib/eco_resume.tcl` resumes a routed repair that stopped on
+detailed-route markers, from `5_2_eco_failed.odb`; it was written for run
+R24 and runs at ba64285, whose repair stage had no marker rounds. No make
+target or CI step uses it, because every routed round now routes its marker
+nets again itself. `scripts/area_by_stage.tcl` is a report of cell area by
+stage, run by hand (runs table, R30).
 
 ## Layout
 
