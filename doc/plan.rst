@@ -838,15 +838,20 @@ write.
 The base itself ends with three rounds of routed repair. The first works on
 the extracted routes of the detailed route and may route the whole block
 again; the second works on the first round's extracted routes, with every
-unchanged cell locked, and routes only its changed nets. An open-net stage then
-extracts the second round's routes, takes the wires off every net whose driver
-the extraction annotates only in part, and routes those nets again with the
-rest of the block as it is, since the incremental route can leave a net open
-without a marker (run R26: the clock trunk net ``clk_trunk_4_net``). The third
-round resizes cells only, on that stage's extraction: a sizing move keeps the
-netlist, so the placement estimate errs only on the few nets of resized cells,
-and it needs no global route of a new net (run R27: -0.088 ns after the second
-round, +0.205 ns after the third). A second open-net stage follows it.
+unchanged cell locked, takes out the links of single-strength buffer chains
+on failing paths that the first round's buffering strung, repairs, and routes
+the whole block again: its incremental route stopped in run R39 with the
+router's connectivity error on the clock trunk net ``clk_trunk_4_net``, which
+the round had not changed. An open-net stage then extracts the second round's
+routes, takes the wires off every net whose driver the extraction annotates
+only in part, and routes those nets again with the rest of the block as it
+is, since an incremental route can leave a net open without a marker (run
+R26: the same trunk net). The third round takes chain links out again, since
+the second round's own buffering can string a new chain (R39: 45 buffers,
+-1.740 ns extracted), and then resizes cells only, on that stage's
+extraction: a sizing move keeps the netlist, so the placement estimate errs
+only on the few nets of resized cells, and it needs no global route of a new
+net. A second open-net stage follows it.
 
 The revision is a timing ECO on the base's final database. It reads the
 base's extracted routes at each corner, removes the fill, keeps the global

@@ -1071,6 +1071,16 @@ and detailed routing run.
      - 0
      -
      - r38_dc_link.rst
+   * - C26
+     - 14f7b7a
+     - CI from a fresh clone with an empty HOME, with R39's sign-off records
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21 passed, 0 failed, 13 minutes
    * - C25
      - dc3745b
      - CI from a fresh clone with an empty HOME, trapezoidal DC link and the pin-boundary floorplan check

@@ -232,6 +232,15 @@ density deck on both GDS (20 minutes) with no marker of the block (Metal2 35.34%
 Metal5 35.47% against a 35% minimum); the one marker is the chip's global
 TopMetal2 minimum, which the block leaves to the chip.
 
+``make fill-timing`` then extracted each final database with its fill as
+grounded metal (263 s and 224 s): the base went from +0.140 ns to +0.070 ns
+of setup at slow (``gen_lane[0].ctl_limit_low[3]``, 57.6 fF more on its
+data-path nets) and its hold from +0.050 ns to +0.056 ns at fast; the
+revision went from +0.002 ns to -0.159 ns of setup at 8.0 ns
+(``gen_lane[4].u_lane.product[39]``, 30.0 fF more) with hold +0.056 ns.
+Sign-off extracts without fill; the revision's margin does not cover the
+fill's load.
+
 Not run
 -------
 

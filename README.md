@@ -162,9 +162,12 @@ Known weaknesses (of the head unless marked):
   views; a chip that holds release 1.1 keeps them.
 - Six mutants of the sign-off draw survive (specification, Test).
 - The 125 MHz revision passes with 2 ps of setup margin and both revisions
-  with hold +0.050 ns, the repair's own floor; the fill's load on timing
-  (`make fill-timing`) has not been measured on the head, and in release 1.1
-  it took 44 ps of setup and 154 ps of hold.
+  with hold +0.050 ns, the repair's own floor. With the fill taken as
+  grounded metal (`make fill-timing`, R39's databases) the base keeps
+  +0.070 ns of setup and +0.056 ns of hold, but the revision reads -0.159 ns
+  of setup on a lane multiplier (`gen_lane[4].u_lane.product[39]`, 30 fF more
+  on its data-path nets); sign-off extracts without fill, as in release 1.1,
+  where the same measurement took the base to -0.030 ns.
 - The integration notes give release 1.1's layout, clock, budget and view
   figures; they are not yet written again for the head's databases and views.
 - The coefficient ranges, the sign of `G_BLEED` and the kdc rewrite are not
@@ -243,7 +246,9 @@ root; the other tools come with the machine.
 ```
 make synth floorplan place     # flow to detailed placement with scan chains, databases in build/avm_bank/
 make repair cts                # setup repair on the placement, clock tree with setup and hold repair
-make global-route route eco finish  # routing, three routed-repair rounds (the third by sizing alone),
+make global-route route eco finish  # routing, three routed-repair rounds (the second and third take
+                               # buffer chains out first, the second routes the block again, the
+                               # third sizes only),
                                # each of the last two followed by a reroute of nets that the
                                # extraction shows open, repeaters on detoured nets, final database,
                                # GDS with fill (its own stage) and pictures
@@ -297,8 +302,9 @@ minutes at fd5ab73 and f73d8b4 (runs C15 and C16, 20 passed, 0 failed),
 and 11 to 19 minutes at 423c53e, 18ef906 and 2996cc6 with the kit-deck cases
 (runs C17 to C19, 21 passed, 0 failed), 10 minutes at ea2140c and at
 95c0637, the release 1.1 commit (C20 and C21), 9 minutes at 4c3d58e with
-its records (C22), 12 minutes at 7506cdd with the ten-lane RTL (C23), and 10
-minutes at e506629 with the widened east channels (C24; 21 passed, 0 failed in
-each). CI does
+its records (C22), 12 minutes at 7506cdd with the ten-lane RTL (C23), 10
+minutes at e506629 with the widened east channels (C24), 9 minutes at dc3745b
+with the trapezoidal DC link (C25) and 13 minutes at 14f7b7a with R39's
+records (C26; 21 passed, 0 failed in each). CI does
 not run the stages from the clock tree on; `make signoff` does, in about
 four hours and twenty minutes at 8 threads for release 1.1 (R33).
