@@ -2,9 +2,11 @@ Converter model bank: integration notes
 ========================================
 
 ``avm_bank`` is hardened flat in IHP SG13G2 as one rectangular block of
-2394.72 x 1595.16 um, with its twelve SRAM macros in a wall along the north edge
-and 316 signal pins on the east, west and south edges. Two routed revisions are
-handed over, and the chip takes one of them:
+2469.60 x 1648.08 um (core 2429.28 x 1602.72 um), with its twelve SRAM macros
+in a wall along the north edge and 316 signal pins on the east, west and south
+edges. It has ten MAC lanes, the trapezoidal LCL filter and DC link, and a
+six-bit ``PROBE_SEL`` QUANTITY. Two routed revisions are handed over, and the
+chip takes one of them:
 
 .. list-table::
    :header-rows: 1
@@ -15,48 +17,52 @@ handed over, and the chip takes one of them:
      - sign-off
    * - base
      - 120 MHz (8.333 ns)
-     - run R33, release 1.1 at 95c0637 (bit-identical to R32)
-     - S28 and, at release, S30: SIGNOFF PASS, 30 checks passed
+     - run R39, with the flow of commit d7ad087
+     - S35: SIGNOFF PASS avm_bank, 29 checks passed
    * - 125 MHz revision
      - 125 MHz (8.0 ns)
-     - run R33, a timing ECO on the base in three rounds
-     - S29 (its figures recorded): SIGNOFF PASS, 30 checks passed; at release, S31: SIGNOFF PASS, 31 checks passed
+     - run R39, a timing ECO on the base in three rounds
+     - S36: SIGNOFF PASS avm_bank_eco, 30 checks passed
 
-These notes describe release 1.1, the eight-lane design. The head of the
-repository has ten lanes, the trapezoidal LCL filter and DC link, a six-bit
-``PROBE_SEL`` QUANTITY, empties the coefficient staging register from a
-registered grant, and times chain 7 against ``pclk`` in shift. Its outline is
-2469.60 x 1648.08 um, sized for 52% of its netlist; its pin names and their
-order along each edge are release 1.1's, but their positions follow the larger
-outline, and it has no signed-off database or views yet, so none of the
-layout figures below is its own (README, Status).
+Neither database is a release. No release run (``signoff run --release``) has
+been made on them, and ``make signoff`` has not run from a clean checkout: R39
+built its stages in a working checkout with the flow of commit d7ad087, and S35
+and S36 signed off those databases. Every figure below names the run that made
+it.
 
-Release 1.1 is commit 95c0637; the release before it, 1.0, is commit ae98687.
-To build a release again, check out its commit in a clone, empty ``build/`` and
-run ``make signoff THREADS=8``; for 1.1 add ``SIGNOFF_REVISION_ARGS=--record``,
-as its run did, since the revision's recorded figures were renewed in it and
-committed after 95c0637 (the README's release sections say more).
+Release 1.1 (commit 95c0637) is the eight-lane design, on an outline of
+2394.72 x 1595.16 um. Its pin names, edges, order and layers are the same as
+here, but its pin positions, timing, power and antenna data differ, so a chip
+that holds release 1.1 uses the views and the integration notes of that commit
+(README, Release 1.1).
 
-The revision adds or moves 0.232% of the cells (76 added and 101 moved, with
-129 resized and 60 removed, S29). Its ports, logic, pins, outline and macros are
-the base's, and so is its clock tree but for 4 leaf buffers made smaller for
-useful skew, which the revision's frozen table lists and the own frozen-tree
-check confines to a change of size. Every view below exists for both
-revisions, and the two differ only where the ECO resized, buffered or
-unbuffered a data path, moved a repeater, or resized those clock buffers.
+The revision adds or moves 0.140% of the cells (87 added and 37 moved, with 69
+resized and 28 removed, S36). Its ports, logic, pins, pin order, outline and
+macros are the base's (S36's frozen check: 0 changes), and so is its clock tree
+but for nine leaf buffers made smaller for useful skew, from ``sg13g2_buf_16``
+to ``sg13g2_buf_2``, or to ``sg13g2_buf_4`` for
+``clkbuf_leaf_46_clk_regs_root_net`` and ``clkbuf_leaf_400_gclk``:
+
+- ``clkbuf_leaf_24_clk_regs_root_net``, ``clkbuf_leaf_25_clk_regs_root_net``,
+  ``clkbuf_leaf_34_clk_regs_root_net``, ``clkbuf_leaf_42_clk_regs_root_net``,
+  ``clkbuf_leaf_46_clk_regs_root_net``;
+- ``clkbuf_leaf_360_gclk``, ``clkbuf_leaf_363_gclk``, ``clkbuf_leaf_389_gclk``,
+  ``clkbuf_leaf_400_gclk``.
+
+The revision's frozen table lists them, and the own frozen-tree check confines
+them to a change of size (1,228 clock nets, nothing added, removed or moved).
+Every view below exists for both revisions, and the two differ only where the
+ECO resized, buffered or unbuffered a data path, moved a repeater, or resized
+those clock buffers.
 
 Views
 -----
 
 ``make handoff`` writes the views of the base into ``build/avm_bank/handoff``
 and those of the revision into ``build/avm_bank_eco/handoff``, from each
-revision's final database; ``make signoff`` writes them too, and R33 (release
-1.1) built every view of both revisions that way. Figures that name no run
-come from the views of R27 and R28 and from the reports written beside them,
-and from the views of R30's revision where noted: release 1.0's blocks (R31
-is bit-identical to R30, and R30's base to R27). Where release 1.1 changed a
-figure (clock pins, output arcs, density, fill, the revision's own figures),
-the section gives R32's or R33's; R33's base is bit-identical to R32's.
+revision's final database; ``make signoff`` writes them too. R39's views were
+written by ``make handoff-base`` and ``make handoff-revision`` from R39's final
+databases, after S35 and S36, and each was checked as described below.
 
 .. list-table::
    :header-rows: 1
@@ -104,16 +110,17 @@ exists and is used. The shift mode has no Liberty view and is timed from the
 netlist, the SPEF and the shift SDC.
 
 Fill cells are the only physical-only cells that the netlist leaves out. The
-antenna diodes (157 in R27, 160 in R28) have no function, but the SPEF
-annotates their pins, so they stay in ``avm_bank.v``. With them, the netlist
-and the SPEF read without a warning and with no partly annotated driver.
-Without them, the same reading gave 963 warnings. The tie cells drive constant
-nets and are logic.
+antenna diodes (102 in R39's netlist of either revision) have no function, but
+the SPEF annotates their pins, so they stay in ``avm_bank.v``. With them, the
+netlist and the SPEF read without a warning and with no partly annotated
+driver. Without them, the same reading of the eight-lane netlist of R27 gave
+963 warnings; that reading was not repeated on R39. The tie cells drive
+constant nets and are logic.
 
 Outline, pins and layers
 ------------------------
 
-.. list-table::
+.. list-table:: R39, both revisions
    :header-rows: 1
 
    * - edge
@@ -124,24 +131,25 @@ Outline, pins and layers
    * - east
      - solver streams, 56 in and 56 out
      - Metal3
-     - y 45.78 to 744.66
-     - 6.30
+     - y 46.20 to 797.58
+     - 6.72 or 7.14
    * - west
      - ``probe_data``, 96
      - Metal3
-     - y 46.20 to 744.24
-     - 7.14 or 7.56
+     - y 46.62 to 797.16
+     - 7.56 or 7.98
    * - south
      - clocks, resets, strobe, APB and scan, 108
      - Metal2
-     - x 26.88 to 1426.08
-     - 12.96 or 13.44
+     - x 26.88 to 1471.20
+     - 13.44 or 13.92
 
 All pins sit on the die edge below the macro wall. ``avm_bank_pins.csv`` gives
-every pin and is committed as ``doc/avm_bank_pins.csv``. Its generator takes the
-pin list from the floorplan script itself and fails if any pin of a final
-database lies elsewhere. The same view was checked against R27, R28 and R30's revision (the
-revision froze the pins).
+every pin and is committed as ``doc/avm_bank_pins.csv``, written from R39's
+base. Its generator takes the pin list from the floorplan script itself and
+fails if any pin of a final database lies elsewhere. In R39 both revisions'
+files equal the committed one (316 pins: south 108, east 112, west 96), and
+S36's frozen check found no change of pins, pin order or outline.
 
 - The block routes signals on Metal1 to Metal5 and its grid on Metal5 and
   TopMetal1. The abstract obstructs Metal1 to Metal5 and TopMetal1 over the
@@ -152,26 +160,21 @@ Clocks
 ------
 
 ``clk`` is the first pin of the south edge, 26.88 um from the southwest corner,
-and 35 um of wire lead it to the first trunk buffer. The chip's clock from its pad
-must enter there. ``pclk`` is the third south pin (52.80 um). In release 1.1 the
-flow puts one ``sg13g2_buf_16`` at each clock pin, 30.1 um from it, so that the
-chip's driver sees one gate's input on both pins and the block owns its trees'
-slew; the clock-tree check fails a clock port without it. In release 1.0
-``pclk`` has no buffer at the pin: 2.06 mm of wire run to the root of its tree
-near the block's centre, which the chip's driver sees as 0.26 pF at slow.
+and the chip's clock from its pad must enter there. ``pclk`` is the third south
+pin (53.76 um). The flow puts one ``sg13g2_buf_16`` at each clock pin, 30.1 um
+from it (``clk_trunk_0`` and ``pclk_pin_buffer`` in R39), so that the chip's
+driver sees one gate's input on both pins and the block owns its trees' slew;
+the clock-tree check fails a clock port without it.
 
-.. list-table:: Clock pin capacitance in the Liberty views, pF (slow / typ / fast)
+.. list-table:: Clock pin capacitance in the Liberty views, pF
    :header-rows: 1
 
    * - pin
-     - release 1.0 (R31)
-     - release 1.1 (R32, R33)
+     - R39, both revisions (slow / typ / fast)
    * - ``clk``
      - 0.0192 / 0.0200 / 0.0210
-     - 0.0192 / 0.0200 / 0.0210
    * - ``pclk``
-     - 0.2644 / 0.2390 / 0.2138
-     - 0.0194 / 0.0202 / 0.0211
+     - 0.0201 / 0.0208 / 0.0217
 
 The insertion delay from each clock pin to the register and SRAM clock pins was
 measured on the extracted routes without derates, from an ideal edge at the
@@ -186,48 +189,53 @@ budgets refer to.
      - slow
      - typ
      - fast
-   * - ``clk``, R27
-     - 1.861 / 2.082 / 2.235
-     - 1.203 / 1.352 / 1.477
-     - 0.831 / 0.946 / 1.060
-   * - ``clk``, R30 revision
-     - 1.861 / 2.083 / 2.261
-     - 1.203 / 1.353 / 1.477
-     - 0.831 / 0.946 / 1.060
-   * - ``pclk``, R27
-     - 0.869 / 0.944 / 1.183
-     - 0.614 / 0.669 / 0.851
-     - 0.459 / 0.502 / 0.644
-   * - ``pclk``, R30 revision
-     - 0.862 / 0.941 / 1.186
-     - 0.609 / 0.668 / 0.853
-     - 0.456 / 0.500 / 0.646
+   * - ``clk``, R39 base
+     - 2.046 / 2.220 / 2.428
+     - 1.324 / 1.439 / 1.603
+     - 0.930 / 1.004 / 1.144
+   * - ``clk``, R39 revision
+     - 2.046 / 2.221 / 2.429
+     - 1.324 / 1.439 / 1.603
+     - 0.929 / 1.004 / 1.144
+   * - ``pclk``, R39 base
+     - 1.095 / 1.159 / 1.301
+     - 0.753 / 0.795 / 0.897
+     - 0.553 / 0.581 / 0.658
+   * - ``pclk``, R39 revision
+     - 1.095 / 1.159 / 1.301
+     - 0.753 / 0.795 / 0.897
+     - 0.553 / 0.581 / 0.658
 
-The table is release 1.0's. In release 1.1 the clock-tree check on R33's
-final base (``make check-clock-tree``) gives a maximum insertion of 2.144 ns
-(slow) and 1.044 ns (fast) for ``clk`` and 1.152 ns and 0.681 ns for ``pclk``,
-whose tree now starts at the pin's buffer, with the port registers' mean
-arrival at 1.914 and 0.877 ns (``clk``) and 0.973 and 0.546 ns (``pclk``); the
-minimum and mean over all registers were not tabulated for release 1.1.
+The latest sink of ``clk`` is an SRAM clock pin (``u_state_0.u_macro/A_CLK``).
+The clock-tree check (``make check-clock-tree``, among the own checks of S35
+and S36) times the clock pins with clock wires estimated on Metal4 and Metal5
+rather than extracted. On the base it gives a maximum insertion of 2.215 ns
+(slow) and 1.047 ns (fast) for ``clk`` and 1.200 ns and 0.673 ns for ``pclk``,
+with the port registers' mean arrival at 2.027 and 0.924 ns (``clk``) and 1.059
+and 0.580 ns (``pclk``); on the revision ``clk`` reaches 2.226 ns at slow and
+the other figures are the base's.
 
-For balancing, the chip treats ``clk`` as a sink
-whose own delay is the mean above at each corner. The port registers lie within
-0.221 ns (``clk``) and 0.239 ns (``pclk``) of that mean at slow (S13); in
-release 1.1 within 0.174 ns and 0.124 ns (R33's clock-tree check).
+For balancing, the chip treats ``clk`` as a sink whose own delay is the mean
+above at each corner. The port registers lie within 0.163 ns (``clk``) and
+0.084 ns (``pclk``) of their mean at slow on the base, and within 0.164 ns and
+0.084 ns on the revision (own clock-tree checks of S35 and S36). Sign-off's
+port-skew check gives 0.174 ns and 0.142 ns on the base (S35) and
+0.175 ns and 0.142 ns on the revision (S36), at slow.
 
 Time the block at chip level with propagated clocks. With ideal clocks OpenSTA
-takes the view's clock tree path off every clock-to-output arc (2.2 ns at slow)
-but keeps the setup and hold arcs, which include it, so the outputs read 2.2 ns
-early against the inputs.
+takes the view's clock tree path off every clock-to-output arc (2.05 to 2.49 ns
+for ``clk`` at slow in R39's base view) but keeps the setup and hold arcs, which
+include it, so the outputs read that much early against the inputs.
 
 Port budgets
 ------------
 
-Every budget is given in the specification (Targets) and is the time that the
-chip may use outside the block, counted from the block's mean register clock
-arrival. The SDC expresses this with ``-reference_pin`` on the register clock
-pin nearest that mean at every corner (``u_apb.u_regs.probe_sel[18]`` for
-``clk``, ``u_apb.u_port.apb_prdata[10]`` for ``pclk``). The minimum external
+Every budget is the time that the chip may use outside the block, counted from
+the block's mean register clock arrival. The SDC expresses this with
+``-reference_pin`` on the register clock pin nearest that mean at every corner:
+in R39's written SDC ``gen_lane[7].u_lane.preload_d[1]`` (base) and
+``gen_lane[0].ctl_limit_high[7]`` (revision) for ``clk``, and
+``u_apb.u_port.apb_prdata[30]`` for ``pclk`` in both. The minimum external
 delay is 0 everywhere.
 
 .. list-table:: Functional mode, worst slack inside the block over the three corners, ns
@@ -235,73 +243,73 @@ delay is 0 everywhere.
 
    * - ports
      - budget
-     - R27 setup
-     - R27 hold
-     - revision setup
-     - revision hold
+     - R39 base setup
+     - R39 base hold
+     - R39 revision setup
+     - R39 revision hold
    * - ``step_strobe``
      - input 4.4
-     - 2.563
-     - 0.120
-     - 2.223
-     - 0.124
+     - 2.457
+     - 0.162
+     - 2.037
+     - 0.202
    * - ``sv_*`` (56)
      - input 3.6
-     - 2.595
+     - 3.052
      - 0.076
-     - 2.256
-     - 0.076
+     - 2.631
+     - 0.116
    * - ``inj_*`` (56)
      - output 3.2
-     - 3.651
-     - 0.291
-     - 3.317
-     - 0.291
+     - 3.622
+     - 0.185
+     - 3.373
+     - 0.145
    * - ``probe_data`` (96)
      - output 3.6
-     - 2.518
-     - 0.420
-     - 2.190
-     - 0.419
+     - 2.682
+     - 0.416
+     - 2.444
+     - 0.375
    * - APB inputs (51)
      - input 8.0 of 20
-     - 6.889
-     - 0.059
-     - 6.891
-     - 0.058
+     - 5.256
+     - 0.175
+     - 5.259
+     - 0.175
    * - APB outputs (34)
      - output 8.0 of 20
-     - 9.708
-     - 0.439
-     - 9.715
-     - 0.435
-   * - ``scan_en``, ``scan_mode``, ``scan_in``
+     - 9.649
+     - 0.449
+     - 9.649
+     - 0.449
+   * - ``scan_en``, ``scan_mode``, ``scan_in`` (10)
      - a quarter of the period
-     - 0.359
-     - 0.057
-     - 0.443
-     - 0.058
-   * - ``scan_out``
+     - 0.335
+     - 0.110
+     - 0.325
+     - 0.151
+   * - ``scan_out`` (8)
      - a quarter of the period
-     - 4.280
-     - 0.234
-     - 4.031
-     - 0.233
+     - 4.448
+     - 0.152
+     - 4.285
+     - 0.112
    * - ``rst_n``, ``presetn``
      - 8.0 ns to the synchronizers
-     - 6.275
+     - 6.245
      - none
-     - 6.273
+     - 6.246
      - none
 
 These figures come from the SDC of each revision with the three corners'
-parasitics and 5% OCV, as sign-off times them (``avm_bank_port_slack.func.txt``).
-Each written SDC was read back alone and gave the same worst slack, total
-negative slack and hold slack as its source. Its worst setup slack is +0.2054 ns
-in func and +1.7337 ns in shift on R27, and +0.0465 ns in func and
-+1.7475 ns in shift on R30's revision. The budgets rest on the SDC, which
-fixes them, and on the Liberty views, whose setup, hold and clock-to-output arcs
-are the block's side of the same paths.
+parasitics and 5% OCV, as sign-off times them (``avm_bank_port_slack.func.txt``
+of R39). Each written SDC was read back alone and gave the same worst slack,
+total negative slack and hold slack as its source: setup +0.1401 ns in func and
++1.9544 ns in shift on the base, +0.0021 ns in func and +1.9606 ns in shift on
+the revision, with no negative slack and hold +0.0504 ns in every case. The
+budgets rest on the SDC, which fixes them, and on the Liberty views, whose
+setup, hold and clock-to-output arcs are the block's side of the same paths.
 
 Hold at the ports
 ~~~~~~~~~~~~~~~~~
@@ -309,14 +317,17 @@ Hold at the ports
 The block's input hold figures above assume that the chip's data reaches an
 input pin no earlier than the block's mean register clock arrival (minimum
 external delay 0 against that reference), at each corner. The thinnest are the
-APB inputs (+0.059 ns), ``scan_in`` and the scan controls (+0.057 ns) and the
-``sv_*`` stream (+0.076 ns), the worst over the three corners (R27). A
-chip-level hold margin at these ports therefore rests on:
+``sv_*`` stream (+0.076 ns), ``scan_in`` and the scan controls (+0.110 ns) and
+``step_strobe`` (+0.162 ns) on the base, and on the revision the ``sv_*``
+stream (+0.116 ns), the scan inputs (+0.151 ns) and the APB inputs
+(+0.175 ns), the worst over the three corners (R39). A chip-level hold margin at
+these ports therefore rests on:
 
 - the chip's own clock skew between its launching registers and the block's
   ``clk`` or ``pclk`` pin, balanced to the mean insertion delay given above;
-- the block's port registers staying near that mean (within 0.122 ns for
-  ``clk`` and 0.142 ns for ``pclk`` at the fast corner, own clock-tree check);
+- the block's port registers staying near that mean (within 0.073 ns for
+  ``clk`` and 0.062 ns for ``pclk`` at the fast corner, own clock-tree checks
+  of S35 and S36);
 - the fast corner's cell views, with the SRAMs at their -55 C view, which
   stands in for -40 C (it affects the macro inputs inside the block, not the
   port registers);
@@ -324,24 +335,22 @@ chip-level hold margin at these ports therefore rests on:
   own derates.
 
 On the outputs the chip's hold rests on the block's earliest clock-to-output.
-Release 1.1's views carry early arcs that are never later than the block
-(see below). Release 1.0's views give it 5 to 48 ps late, so a chip that holds
-release 1.0 must keep that much more hold margin at its capturing registers
-than those views show.
+The views carry early arcs that are never later than the block (see below).
 
 Liberty views against the block
 -------------------------------
 
-For three inputs and three outputs we compared each view with the block's own
-STA of the same paths at the same corner. The block side is the final database
+For three inputs and three outputs the hand-off check
+(``flow/lib/handoff_check.tcl``) compares each view with the block's own STA
+of the same paths at the same corner. The block side is the final database
 with that corner's SPEF and the SDC without driving cells. An input's figure is
 what the view's arc holds: the setup margin (data delay less clock delay plus
 setup time, the largest over the port's endpoints) and the hold margin. An
 output's figure is the arrival after the clock edge at the clock pin, with the
-SDC's 0.020 pF load. The view was read with the abstract under a one-instance
+SDC's 0.020 pF load. The view is read with the abstract under a one-instance
 top and timed from propagated clocks at its pins.
 
-.. list-table:: R27, ns (block without derates / view)
+.. list-table:: R39 base, ns (block without derates / view)
    :header-rows: 1
 
    * - port, figure
@@ -350,83 +359,99 @@ top and timed from propagated clocks at its pins.
      - fast
      - slow, block as signed off
    * - ``step_strobe`` setup
-     - -1.231 / -1.231
-     - -0.822 / -0.822
-     - -0.596 / -0.596
-     - -1.098
+     - -1.374 / -1.374
+     - -0.916 / -0.916
+     - -0.667 / -0.667
+     - -1.239
    * - ``step_strobe`` hold
-     - 1.352 / 1.352
-     - 0.885 / 0.885
-     - 0.640 / 0.640
-     - 1.483
+     - 1.491 / 1.491
+     - 0.979 / 0.979
+     - 0.709 / 0.709
+     - 1.625
    * - ``sv_valid`` setup
-     - -0.421 / -0.421
-     - -0.342 / -0.342
-     - -0.291 / -0.291
-     - -0.251
+     - -1.347 / -1.347
+     - -0.890 / -0.890
+     - -0.654 / -0.654
+     - -1.213
+   * - ``sv_valid`` hold
+     - 1.456 / 1.456
+     - 0.960 / 0.960
+     - 0.691 / 0.691
+     - 1.591
    * - ``apb_psel`` setup
-     - 3.123 / 3.123
-     - 1.829 / 1.829
-     - 1.092 / 1.092
-     - 3.374
+     - 4.347 / 4.347
+     - 2.575 / 2.575
+     - 1.552 / 1.552
+     - 4.664
+   * - ``apb_psel`` hold
+     - -0.481 / -0.481
+     - -0.235 / -0.235
+     - -0.098 / -0.098
+     - -0.357
    * - ``inj_valid`` latest
-     - 2.976 / 3.003
-     - 1.888 / 1.905
-     - 1.288 / 1.299
-     - 3.125
+     - 3.280 / 3.292
+     - 2.075 / 2.082
+     - 1.411 / 1.416
+     - 3.443
    * - ``inj_valid`` earliest
-     - 2.890 / 2.913
-     - 1.834 / 1.848
-     - 1.257 / 1.267
-     - 2.745
+     - 3.186 / 3.179
+     - 2.016 / 2.010
+     - 1.379 / 1.369
+     - 3.026
    * - ``probe_data[95]`` latest
-     - 3.525 / 3.537
-     - 2.226 / 2.234
-     - 1.514 / 1.519
-     - 3.701
+     - 3.730 / 3.743
+     - 2.363 / 2.371
+     - 1.609 / 1.614
+     - 3.917
+   * - ``probe_data[95]`` earliest
+     - 3.636 / 3.629
+     - 2.310 / 2.303
+     - 1.579 / 1.572
+     - 3.455
    * - ``apb_pready`` latest
-     - 2.343 / 2.355
-     - 1.521 / 1.529
-     - 1.047 / 1.052
-     - 2.460
+     - 2.566 / 2.578
+     - 1.654 / 1.662
+     - 1.139 / 1.145
+     - 2.694
+   * - ``apb_pready`` earliest
+     - 2.512 / 2.505
+     - 1.631 / 1.625
+     - 1.123 / 1.117
+     - 2.386
 
 - The input arcs match the block to the picosecond at every corner, for setup
-  and for hold (``sv_valid`` and ``apb_psel`` hold agree in the same way).
-- The clock-to-output arcs read 5 to 27 ps late. The view indexes its output
-  tables by the total load, the wire inside the block included, where the
-  block's STA sees that wire's resistance.
+  and for hold.
+- The latest clock-to-output arcs read 5 to 12 ps late (12 ps at slow). The
+  view indexes its output tables by the total load, the wire inside the block
+  included, where the block's STA sees that wire's resistance.
+- The early clock-to-output arcs read 6 to 9 ps early at these ports.
 - A view carries no derate. The last column is the block with the SDC's 5% OCV,
   as signed off, so the chip applies its own derates to the views.
-- In release 1.0 the view holds one clock-to-output table per output. Its
-  earliest arrival is the other edge of the latest path, later than the
-  block's earliest path, so a chip hold check on these outputs is optimistic.
-  Compared on all 388 output transitions of R31's views at 0.020 pF, every one
-  was over 1 ps late, by up to 48.1 ps at slow, 31.3 ps at typ and 20.3 ps at
-  fast (``scan_out[4]``).
+- The revision's views give the same differences to 1 ps, and its figures
+  differ from the base's by at most 2 ps at these ports (``apb_psel`` at slow).
 
-In release 1.1 ``flow/lib/handoff_timing.tcl`` adds an early clock-to-output arc
-(a second ``rising_edge`` arc of one transition) to every output transition.
-Its table is measured on the block at every load point of the tool's own
-table and midway between them, with the SPEF read again at each load, then
-lowered to cover the bend between points and by a further 6 ps, and never put
-above the tool's arc. The view check (``flow/lib/handoff_check.tcl``) compares
-the earliest arrival of every output transition with the block's, without
-derates, and fails at more than 1 ps late; ``make check-handoff-views-bad``
-raises one pin's early arcs by 10 ps and must see it fail. On R31's databases
-the early arcs came out 1.9 to 5.7 ps earlier than the block with a 2 ps
-margin, and sampled at quarter points up to 0.84 pF they were at most 2.9 ps
-late above 0.6 pF, which the 6 ps margin covers. On R33's views of both
-revisions (release 1.1) every early arc is at least 5.9 ps earlier than the block,
-on all 388 output transitions at every corner. The early arcs and the check
-use the block without derates, as the rest of the view does, so the chip's
-derates apply to them.
-- The views of R28 and of R30's revision gave the same differences to 1 ps.
-  The revision's figures differ from R27's
-  by at most 8 ps at these ports (``apb_psel`` hold and ``apb_pready``).
+``flow/lib/handoff_timing.tcl`` adds an early clock-to-output arc (a second
+``rising_edge`` arc of one transition) to every output transition, because
+``write_timing_model`` gives each output one arc from its latest path, whose
+earliest arrival is later than the block's earliest path and so optimistic for
+a chip hold check. The early arc's table is measured on the block at every load
+point of the tool's own table and midway between them, with the SPEF read again
+at each load, then lowered to cover the bend between points and by a further
+6 ps, and never put above the tool's arc. The view check
+(``flow/lib/handoff_check.tcl``) compares the earliest arrival of every output
+transition with the block's, without derates, and fails at more than 1 ps
+late; ``make check-handoff-views-bad`` raises one pin's early arcs by 10 ps and
+must see it fail. On R39's views of both revisions every early arc is 5.8 to
+9.4 ps earlier than the block, on all 388 output transitions at every corner.
+Between load points the arcs were sampled only on the eight-lane databases of
+R31, at quarter points up to 0.84 pF, where they were at most 2.9 ps late above
+0.6 pF, which the 6 ps margin covers; that sampling was not repeated on R39.
+The early arcs and the check use the block without derates, as the rest of the
+view does, so the chip's derates apply to them.
 
 ``make handoff`` repeats this check for both revisions at every corner and fails
 when a view is more than 5 ps optimistic or 50 ps pessimistic on a setup, hold
-or latest figure. We did not compare the other 310 ports, input slew
+or latest figure. The check does not cover the other 310 ports, input slew
 dependence (the setup and hold arcs are scalars), the shift mode, or any
 combinational arc (the views have none).
 
@@ -439,15 +464,17 @@ Power
 -----
 
 The block's supply pins are its TopMetal1 straps, 2.2 um wide, vertical, over
-the whole core height (y 22.46 to 1572.70 um), 70 of each net at a pitch of
-33.6 um, with ``VDD`` and ``VSS`` alternating every 16.8 um. They pass over the
+the whole core height (y 22.46 to 1625.62 um for ``VDD``, from 22.05 um for
+``VSS``), 72 of ``VDD`` and 73 of ``VSS`` at a pitch of 33.6 um, with ``VDD``
+and ``VSS`` alternating every 16.8 um (R39's abstract). They pass over the
 macros and reach every SRAM supply bar.
 
 The chip's TopMetal2 straps must cross them east to west, one net every 90 um:
-``VDD`` at y = 32.58 + 180 k um and ``VSS`` at y = 122.58 + 180 k um (k = 0 to 8),
-with vias at every crossing of their own net. This is a requirement on the
-chip's grid, because the IR analysis of sign-off fed the block at exactly those
-630 crossings per net and at nothing else.
+``VDD`` at y = 58.835 + 180 k um and ``VSS`` at y = 148.835 + 180 k um
+(k = 0 to 8), with vias at every crossing of their own net. This is a
+requirement on the chip's grid, because the IR analysis of sign-off fed the
+block at exactly those crossings, 648 of ``VDD`` and 657 of ``VSS``, and at
+nothing else.
 
 .. list-table:: Static IR drop of the block, from the crossings down
    :header-rows: 1
@@ -456,26 +483,18 @@ chip's grid, because the IR analysis of sign-off fed the block at exactly those
      - VDD
      - VSS
      - power on the workload
-   * - S13 (R27, 8.333 ns)
-     - 0.123%
-     - 0.140%
-     - 30.32 mW
-   * - S17 (R30 revision, 8.0 ns)
-     - 0.128%
-     - 0.146%
-     - 29.69 mW
-   * - S28 (R33 base, release 1.1, 8.333 ns)
-     - 0.115%
-     - 0.136%
-     - 30.32 mW
-   * - S29 (R33 revision, release 1.1, 8.0 ns)
-     - 0.120%
-     - 0.141%
-     - 29.87 mW
+   * - S35 (R39 base, 8.333 ns)
+     - 1.73 mV, 0.144%
+     - 2.14 mV, 0.178%
+     - 32.16 mW
+   * - S36 (R39 revision, 8.0 ns)
+     - 1.79 mV, 0.150%
+     - 2.23 mV, 0.186%
+     - 31.39 mW
 
 The specification's limit is 3% per rail. The block's drop and the chip's drop
 down to the crossings add, so the chip grid may use what the block leaves of it
-(2.87% of VDD and 2.85% of VSS on the revision's figures). A coarser TopMetal2
+(2.85% of VDD and 2.81% of VSS on the revision's figures). A coarser TopMetal2
 pitch or fewer vias raise the block's drop beyond these figures, which then no
 longer apply.
 
@@ -489,16 +508,16 @@ from the LEF data of the cell pins on the pin's net, and
 net's routed shapes and the pin. Shapes that overlap at bends count twice,
 which errs on the safe side. The abstract gives no ``ANTENNAMAXAREACAR``,
 because the partial areas already cover every layer of the net inside the
-block.
+block. The figures below are R39's and the same in both revisions.
 
 - Every output is driven by a buffer (0.71 to 2.83 um2 of diffusion), which
   protects the chip's wire.
-- ``pclk`` carries an antenna diode inside.
-- The other 119 inputs drive one buffer gate each (0.3146 um2, 1.4508 um2 on
-  ``clk``) with no diode, through up to 72 um2 of metal inside the block. The
-  antenna checker on the final database puts their worst cumulative ratio
-  at up to 162 of the 200 allowed (``apb_paddr[6]``, Metal3). 26 pins are above
-  100 and 7 above 150.
+- 120 of the 122 inputs, ``clk`` and ``pclk`` among them, drive gates only
+  (0.3146 to 1.4508 um2 of gate, the largest on ``clk`` and ``pclk``) with no
+  diode, through up to 84 um2 of metal inside the block. The antenna checker
+  on the final database puts their worst cumulative ratio at up to 187.9 of the
+  200 allowed (``apb_pwdata[16]``, Metal4). 40 pins are above 100 and 10 above
+  150.
 - ``apb_paddr[1:0]`` connect to nothing inside.
 
 The chip must run its antenna check with these partial areas. Where its checker
@@ -509,103 +528,93 @@ ratio inside the block.
 
 Inside the block, sign-off's antenna check runs OpenROAD's checker on the
 final database of each revision against the antenna rules of the kit's
-technology LEF. In R31 it found 0 net and 0 pin violations in both revisions
-(S20, S21). Its report lists violations only and gives no ratio per pin, so
-the margins at the inputs above come from ``avm_bank_antenna.txt``.
+technology LEF. It found 0 net and 0 pin violations in both revisions (S35,
+S36). Its report lists violations only and gives no ratio per pin, so the
+margins at the inputs above come from ``avm_bank_antenna.txt``.
 
 Metal density
 -------------
 
 The GDS carries the block's own fill on every layer from Activ to TopMetal1 on
-the kit's filler purpose (``flow/lib/gds.py``). In release 1.1 (from R32 on), Metal1 to Metal4
-fill is cut from the free region to the kit's filler rules: pieces 1.0 to
-5.0 um wide and 0.42 um apart, 0.6 um from every wire (the rule allows
-0.42 um), none over the SRAMs, which hold their own density, and 3.5 um boxes
-where the free area is wide open, since filling those at the limits takes
-Metal4 near its 60% maximum. Metal5 and TopMetal1 keep squares between their
-straps, 1 um from the wires. Sign-off's drc ran the kit's main deck and extra
-rules, filler rules included, on this fill at 0.42 um clearance on both
-revisions of R31 and found no marker, and it runs on every build's GDS.
+the kit's filler purpose (``flow/lib/gds.py``). Metal1 to Metal4 fill is cut
+from the free region to the kit's filler rules: pieces 1.0 to 5.0 um wide and
+0.42 um apart, 0.6 um from every wire (the rule allows 0.42 um), none over the
+SRAMs, which hold their own density, and 3.5 um boxes where the free area is
+wide open, since filling those at the limits takes Metal4 near its 60% maximum.
+Metal5 and TopMetal1 keep squares between their straps, 1 um from the wires.
+Sign-off's drc runs the kit's main deck and extra rules, filler rules included,
+on every build's GDS; on R39 it ran 862 rules on both revisions and found no
+marker (S35, S36).
 
 ``make density`` runs the kit's density deck, which sign-off's configuration
 does not run, on both final GDS files. It fails on any windowed rule (800 um
 windows for the metals) and on any maximum, and lists the global minima and
 the TopMetal2 rules, which the chip sums over its whole die, as the chip's.
 
-.. list-table:: Coverage over the block, the kit's deck
+.. list-table:: Coverage over the block, the kit's deck on R39's GDS
    :header-rows: 1
 
    * - layer
      - kit's range
-     - release 1.0 (R31)
-     - release 1.1 base (R33)
-     - release 1.1 revision (R33)
+     - base
+     - revision
    * - Activ
      - 35 to 55%
-     - 36.2%
-     - 36.2%
-     - 36.2%
+     - 36.75%
+     - 36.75%
    * - GatPoly
      - at least 15%
-     - 21.2%
-     - 21.2%
-     - 21.2%
+     - 21.22%
+     - 21.22%
    * - Metal1
      - 35 to 60%
-     - 35.1%
-     - 45.6%
-     - 45.6%
+     - 45.49%
+     - 45.48%
    * - Metal2
      - 35 to 60%
-     - 26.8%, 5 windows under 25%
-     - 35.7%, no window under 25%
-     - 35.7%, no window under 25%
+     - 35.34%
+     - 35.33%
    * - Metal3
      - 35 to 60%
-     - 30.7%, 3 windows under 25%
-     - 37.9%, no window under 25%
-     - 37.9%, no window under 25%
+     - 36.45%
+     - 36.45%
    * - Metal4
      - 35 to 60%
-     - 33.2%, 2 windows under 25%
-     - 47.2%, no window under 25%
-     - 47.3%, no window under 25%
+     - 47.44%
+     - 47.42%
    * - Metal5
      - 35 to 60%
-     - 36.2%
-     - 36.2%
-     - 36.2%
+     - 35.47%
+     - 35.46%
    * - TopMetal1
      - 25 to 70%
-     - 47.1%
-     - 47.1%
-     - 47.1%
+     - 47.25%
+     - 47.25%
    * - TopMetal2
      - 25 to 70%
      - 0%, no shapes drawn
      - 0%, no shapes drawn
-     - 0%, no shapes drawn
 
-In release 1.1 every 800 um window of both revisions passes (``make density``
-within R33's ``make signoff``), and the block brings Metal1 to Metal5 above
-the kit's global 35% on its own area; these are the coverages that the chip's
-global sums receive from the block's area. TopMetal2 is the layer of the
-chip's grid, and the chip fills it. In release 1.0 the windows over the logic,
-along the south half, fail the kit's 25% minimum on Metal2 to Metal4, so a
-chip with that release inside cannot pass its density check over the block.
+Every 800 um window of both revisions passes, with no marker of the block, and
+the block brings Metal1 to Metal5 above the kit's global 35% on its own area,
+Metal2 and Metal5 by less than half a point; these are the coverages that the
+chip's global sums receive from the block's area. The deck's one marker is the
+global TopMetal2 minimum: TopMetal2 is the layer of the chip's grid, and the
+chip fills it.
 
 Fill and timing
 ~~~~~~~~~~~~~~~
 
 Sign-off's extraction reads the database, which holds no fill, and OpenRCX
 does not see fill shapes (``dbFill``) at all: 86 fill boxes beside three nets
-of a scratch copy of R31's base changed no net's capacitance. So every
-sign-off figure is without fill. ``make fill-timing`` gives the fill's effect
-from a side run: it adds the GDS's fill to a scratch database as grounded
-metal (special wires of ``VSS``, cut into strips along each layer's direction,
-since OpenRCX couples a wire only to shapes that run its way), extracts it and
-times it against the same extraction without fill. Grounded fill is an upper
-bound: the real fill floats, and OpenRCX cannot extract floating metal.
+of a scratch copy of R31's eight-lane base changed no net's capacitance. So
+every sign-off figure is without fill. ``make fill-timing`` gives the fill's
+effect from a side run: it adds the GDS's fill to a scratch database as
+grounded metal (special wires of ``VSS``, cut into strips along each layer's
+direction, since OpenRCX couples a wire only to shapes that run its way),
+extracts it and times it against the same extraction without fill. Grounded
+fill is an upper bound: the real fill floats, and OpenRCX cannot extract
+floating metal.
 
 .. list-table:: Fill as grounded metal, functional mode, worst slack without and with fill, ns
    :header-rows: 1
@@ -616,47 +625,33 @@ bound: the real fill floats, and OpenRCX cannot extract floating metal.
      - fast setup
      - fast hold
      - net capacitance added
-   * - R31 base, fill at 0.42 um
-     - 0.205 / 0.085
-     - 0.136 / 0.138
-     - 3.252 / 3.233
-     - 0.052 / 0.050
-     - 8.3%
-   * - R31 revision at 8.0 ns, fill at 0.42 um
-     - 0.046 / -0.181
-     - 0.128 / 0.131
-     - 2.915 / 2.897
-     - 0.052 / 0.050
-     - 8.3%
-   * - R32 base, fill at 0.6 um (release 1.1's base, bit-identical in R33)
-     - 0.014 / -0.030
-     - 0.128 / 0.133
-     - 3.238 / 3.225
-     - 0.050 / 0.050
-     - 6.5%
-   * - release 1.1 revision at 8.0 ns (its trial database on R32, bit-identical to R33's)
-     - 0.039 / -0.141
-     - 0.127 / 0.133
-     - 2.906 / 2.892
-     - 0.051 / 0.050
-     - 6.5%
+   * - R39 base, fill at 0.6 um
+     - 0.140 / 0.070
+     - 0.174 / 0.195
+     - 3.197 / 3.179
+     - 0.050 / 0.056
+     - 6.3%
+   * - R39 revision at 8.0 ns, fill at 0.6 um
+     - 0.002 / -0.159
+     - 0.174 / 0.195
+     - 2.836 / 2.821
+     - 0.050 / 0.056
+     - 6.3%
 
-On R32's base the worst setup path (``gen_lane[6].ctl_out_shift[2]`` to
-``u_inj_beta.b_din[15]``) gains 20.7 fF over its 46 nets and reads -0.030 ns
-with fill; the next ones keep +0.042 ns and more. Release 1.0's own fill (squares
-1 um from the wires) cost 0.034 ns on R31's base and 0.071 ns on its revision
-by the same bound. Hold moves by a few picoseconds either way. So under the
-grounded bound the base's setup margin does not cover the fill; the real,
-floating fill couples less, by an amount that no tool here extracts. The bound
-is the figure the chip team should hold the block's setup margin against.
+On R39's base the worst setup path (to ``gen_lane[0].ctl_limit_low[3]``) gains
+57.6 fF over its 47 nets and reads +0.070 ns with fill; the next endpoint with
+fill is a lane multiplier product (``gen_lane[9].u_lane.product[39]``,
++0.076 ns). Hold moves up, by 6 ps at fast and 21 ps at slow. So under the grounded bound the
+base keeps +0.070 ns of setup margin; the real, floating fill couples less, by
+an amount that no tool here extracts. The bound is the figure the chip team
+should hold the block's setup margin against.
 
-On release 1.1's revision the bound is larger: its worst setup path with fill
-is a lane multiplier product (``gen_lane[5].u_lane.product[39]``, -0.141 ns),
-which without fill is not among the five worst, and the worst path without
-fill (``gen_lane[6].ctl_out_shift[2]`` to ``gen_lane[5].u_lane.b_q[15]``)
-gains 29.1 fF over its 39 nets and reads -0.004 ns with fill. The
-multiplier's many short nets each take a little of the fill's load. Neither
-revision's setup margin covers the grounded bound.
+On R39's revision, which signs off with +0.002 ns of setup margin, the bound
+takes 0.161 ns, mostly on the lane multiplier products, whose many short nets
+each take a little of the fill's load: ``gen_lane[4].u_lane.product[39]``
+gains 30.0 fF over its 29 nets and reads -0.159 ns with fill. Under the
+grounded bound the revision misses setup at 8.0 ns; the real, floating fill
+couples less, by an amount that no tool here extracts.
 
 Resets
 ------
@@ -684,7 +679,7 @@ Scan
 ``scan_mode`` and ``scan_en`` must be 0 in functional use. Shift runs at
 25 MHz (40 ns) on both clocks, at the same period and phase. The chains were
 traced on each final database from ``scan_in`` to ``scan_out`` and are the same
-in both revisions:
+in both revisions (R39):
 
 .. list-table::
    :header-rows: 1
@@ -692,35 +687,36 @@ in both revisions:
    * - chains
      - clock
      - flops per chain
-   * - 0, 1, 3, 5
+   * - 0 to 5
      - ``clk``
-     - 768
-   * - 2, 4, 6
+     - 870
+   * - 6
      - ``clk``
-     - 769
+     - 871
    * - 7
      - ``pclk``
      - 95
 
 The scan ports have a quarter of the period as their budget in both modes,
 against the clock of their chain's registers: ``clk`` for chains 0 to 6 and
-``pclk`` for chain 7. Release 1.1's shift constraints put chain 7's ports on
-the ``clk`` reference as well, so its shift figures for ``scan_in[7]`` and
-``scan_out[7]`` are measured against the wrong clock (with release 1.1's mean
-arrivals, the setup requirement of ``scan_out[7]`` 0.94 ns too loose at slow
-and the hold requirements of both 0.33 ns off at fast); the head's constraints
-time them against ``pclk``. In shift release 1.1 keeps at least 26.5 ns of
-setup slack and 0.057 ns of hold slack (``scan_in``) in both revisions. S13 ran the shift simulation through all eight
-chains on R27.
+``pclk`` for chain 7, whose ports the shift constraints put on the ``pclk``
+reference. In shift on that reference, ``scan_out[7]`` keeps +27.46 ns of
+setup slack at slow and +0.401 ns of hold slack at fast, and ``scan_in[7]``
++27.35 ns and +0.337 ns (S35); the revision gives the same to 1 ps
+(``scan_out[7]`` hold +0.402 ns, S36). Over all scan ports, shift keeps at
+least 27.03 ns of setup slack and 0.110 ns of hold slack in both revisions
+(``avm_bank_port_slack.shift.txt`` of R39). Release 1.1's shift constraints
+time chain 7's ports against ``clk``, so its views give other shift figures for
+``scan_in[7]`` and ``scan_out[7]``. S35 ran the shift simulation through all
+eight chains on R39's base.
 
 Equivalence
 -----------
 
 Sign-off compares the final netlist of each revision with two references, in
 functional mode (``scan_en`` and ``scan_mode`` at 0) and without the eight
-``scan_out`` outputs. The figures are those of R33 (release 1.1), the same for
-the base (S28) and the revision (S29), and the release runs S30 and S31 repeat
-them; release 1.0's runs (S20 to S23) gave the same.
+``scan_out`` outputs. The figures are the same for the base (S35) and the
+revision (S36).
 
 .. list-table::
    :header-rows: 1
@@ -729,67 +725,63 @@ them; release 1.0's runs (S20 to S23) gave the same.
      - proved
      - not proved
    * - synthesized netlist (``1_synth.v`` of the base)
-     - 186 of 186 outputs, next state, clock and reset of 5,474 of 5,474
+     - 186 of 186 outputs, next state, clock and reset of 6,186 of 6,186
        registers, 3,518 of 3,518 macro inputs
      - none
    * - RTL
-     - 186 of 186 outputs, next state of 5,083 of 5,355 registers, clock and
-       reset of all 5,355, 3,518 of 3,518 macro inputs
-     - 272 of 19,769 compare points: bits 6 to 39 of the product register in
-       each of the eight MAC lanes, checked instead by 64 random runs of 20,000
+     - 186 of 186 outputs, next state of 5,707 of 6,047 registers, clock and
+       reset of all 6,047, 3,518 of 3,518 macro inputs
+     - 340 of 21,845 compare points: bits 6 to 39 of the product register in
+       each of the ten MAC lanes, checked instead by 64 random runs of 20,000
        cycles with no difference
 
 The comparison with the synthesized netlist is a full proof in both revisions,
 so the revision is proved equal to the base in functional mode through that
-netlist. The frozen check of S29 compares the two final netlists' structure
-only (no logic change other than sizing, buffering and buffer removal). The
-comparison with the RTL is not a full proof, because the lane multiplier
-products rest on random cycles. Sign-off judges only the final database of
-each revision. ``make check-eco-rounds`` proves each
-routed round of both revisions equivalent to the one before it, from the
-base's ``5_route`` through its ``6_final`` and on through the revision's
-rounds to its ``6_final``. It models each netlist's gates from the kit's
-Liberty, cuts every register, clock gate and SRAM, matches them by name (a
-register may change only its drive strength) and proves every cut input
-(31,088 compare points, scan logic included, no constant set) by a miter that
-ABC sweeps to zero. On R31 all 13 pairs passed, on R32 all 15 (seven of the
-base, eight of the revision), and on R33 (release 1.1) all 15; a netlist with
-one AND turned into an OR fails it. So in release 1.1 the revision's final
-netlist is proved equal to the base's through the chain of its rounds, with
-registers matched by name. With sign-off's
-proof of each final netlist against the synthesized netlist, this ties every
-round to the synthesized netlist. The requirement that each ECO round be
-proved equivalent to the frozen RTL is still not met as a proof, because the
-comparison with the RTL leaves the 272 lane product points to random cycles.
+netlist. S36's frozen check compares the two final netlists' structure only (no
+logic change other than sizing, buffering and buffer removal). The comparison
+with the RTL is not a full proof, because the lane multiplier products rest on
+random cycles. Sign-off judges only the final database of each revision.
+``make check-eco-rounds`` proves each routed round of both revisions equivalent
+to the one before it, from the base's ``5_route`` through its ``6_final`` and
+on through the revision's rounds to its ``6_final``. It models each netlist's
+gates from the kit's Liberty, cuts every register, clock gate and SRAM, matches
+them by name (a register may change only its drive strength) and proves every
+cut input (34,648 compare points, scan logic included, no constant set) by a
+miter that ABC sweeps to zero. On R39 all 15 pairs passed (seven of the base,
+eight of the revision), and a netlist with one AND turned into an OR fails it.
+So the revision's final netlist is proved equal to the base's through the chain
+of its rounds, with registers matched by name. With sign-off's proof of each
+final netlist against the synthesized netlist, this ties every round to the
+synthesized netlist. The requirement that each ECO round be proved equivalent
+to the frozen RTL is still not met as a proof, because the comparison with the
+RTL leaves the 340 lane product points to random cycles.
 
 Known weaknesses
 ----------------
 
-- In release 1.1 the 125 MHz revision resizes 4 leaf clock buffers; its worst
-  clock-pin slew at typical stays 114.51 ps, as in the base (S29, limit
+- Neither revision is a release: no release run has been made, and
+  ``make signoff`` has not run from a clean checkout on these databases.
+- The 125 MHz revision resizes nine leaf clock buffers; its worst clock-pin
+  slew at typical is 101.88 ps, against the base's 90.32 ps (S36, S35; limit
   150 ps).
 - The fast views use the SRAMs' -55 C view, not -40 C.
-- Margins are thin: setup +0.014 ns (base) and +0.039 ns (revision) at slow,
-  hold +0.013 ns at fast in both, at the APB input ``apb_pwdata[16]`` (S28,
-  S29).
+- Margins are thin: setup +0.140 ns (base) and +0.002 ns (revision) at slow,
+  hold +0.050 ns at fast in both, at the SRAM input
+  ``u_vin_beta.u_macro/B_DIN[2]`` (S35, S36).
 - The Liberty views carry no OCV and no dependence on input slew in their
-  setup and hold arcs. Release 1.1's early arcs are checked at 0.020 pF only.
-  Release 1.0's views have only the latest clock-to-output per output, up to
-  48.1 ps optimistic for chip hold, and its ``pclk`` has 0.26 pF and 2.06 mm
-  of wire behind its pin; release 1.1 has a buffer at the pin (0.019 to
-  0.021 pF).
-- 119 inputs have no diode inside, and several already use most of their
-  antenna ratio within the block.
-- Equivalence with the RTL is not a full proof: 272 of 19,769 compare points,
-  the lane multiplier products, rest on random cycles (S28, S29). The
+  setup and hold arcs. The early arcs are checked at 0.020 pF only.
+- No input has a diode inside, and several already use most of their antenna
+  ratio within the block (up to 187.9 of 200).
+- Equivalence with the RTL is not a full proof: 340 of 21,845 compare points,
+  the lane multiplier products, rest on random cycles (S35, S36). The
   revision's netlist against the base's is a full proof through its rounds,
   with registers matched by name (Equivalence).
 - The fill's load on the wires is known only as a grounded bound, which takes
-  the base to -0.030 ns and the revision to -0.141 ns at slow (Fill and
-  timing). Release 1.0's Metal2 to Metal4 are under the kit's density minima
-  in ten windows.
-- Nets into the SRAM pin channels can be routed over the macros, 1.1 to
-  1.6 mm beyond their span, because the channels' mouths are full; from R32
-  on a repeater is added where one breaks the slew limit.
+  the base from +0.140 ns to +0.070 ns at slow and the revision from
+  +0.002 ns to -0.159 ns at 8.0 ns (Fill and timing).
+- Nets into the SRAM pin channels can be routed over the macros; in release
+  1.1 they ran 1.1 to 1.6 mm beyond their span, which was not measured again.
+  A repeater is added where one breaks the slew limit, and R39's detour stage
+  added none in either revision.
 - Shift-mode paths between the registers of the two clocks are bounded rather
   than hold-timed, with the reason in the shift constraints.

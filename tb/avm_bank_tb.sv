@@ -1710,14 +1710,11 @@ module avm_bank_tb;
     reads = 0;
     for (int offset = 60; offset < 72; offset++) begin
       realtime setup_time;
+      int strobe_edge;
       int index;
 
       // setup edge and strobe
-      @(negedge pclk);
-      setup_time = pclk_rise_time + PCLK_PERIOD;
-      while (edge_at(setup_time) - offset < clk_edge + 3)
-        setup_time += PCLK_PERIOD;
-      strobe_at(edge_at(setup_time) - offset, 1'b1, -1);
+      strobe_before_setup(offset, setup_time, strobe_edge);
       while ($realtime < setup_time - PCLK_PERIOD / 2.0 - 0.5)
         @(negedge pclk);
 
@@ -1782,20 +1779,25 @@ module avm_bank_tb;
     check_twins(label);
   endtask
 
+  // SETUP EDGE AND STROBE
   // The setup edge is chosen first and the strobe placed offset edges before it, because pclk edges
   // fall in only five of every twelve clk cycles.
-  task automatic flight_write(input int state, input int offset, input logic [31:0] value, output int start);
-    realtime setup_time;
-    int strobe_edge;
-    int end_offset;
-
-    // setup edge and strobe
+  task automatic strobe_before_setup(input int offset, output realtime setup_time, output int strobe_edge);
     @(negedge pclk);
     setup_time = pclk_rise_time + PCLK_PERIOD;
     while (edge_at(setup_time) - offset < clk_edge + 3)
       setup_time += PCLK_PERIOD;
     strobe_edge = edge_at(setup_time) - offset;
     strobe_at(strobe_edge, 1'b1, -1);
+  endtask
+
+  task automatic flight_write(input int state, input int offset, input logic [31:0] value, output int start);
+    realtime setup_time;
+    int strobe_edge;
+    int end_offset;
+
+    // setup edge and strobe
+    strobe_before_setup(offset, setup_time, strobe_edge);
 
     // write in flight
     while ($realtime < setup_time - PCLK_PERIOD / 2.0 - 0.5)

@@ -27,9 +27,9 @@ bank: integration notes). Run records are in `runs/`.
 
 ## Status
 
-**The design at the head of this repository is not signed off.** It mends
-four faults of release 1.1, each with a testbench run or a constraint that
-shows it:
+**Both revisions of the head pass sign-off (S35 and S36, below), but the
+head is not a release.** It mends four faults of release 1.1, each with a
+testbench run or a constraint that shows it:
 
 - the LCL filter was updated by semi-implicit Euler and the DC link by the
   trapezoidal rule half a step late, where the requirements integrate with
@@ -72,14 +72,13 @@ at 8.0 ns by the flow's extraction), and its sign-off S36 (`make
 signoff-revision THREADS=8 SIGNOFF_REVISION_ARGS=--record`) ended **SIGNOFF
 PASS avm_bank_eco: 30 passed**, with setup +0.002 ns, hold +0.050 ns, goals 8
 of 8 and 0.140% of cells added or moved; its frozen-tree, clock-tree and
-open-net checks passed, and the equivalence of each routed round with the one
-before it was proved in full for the base's seven rounds. The hand-off
+open-net checks passed, and each routed round was proved equivalent to the
+one before it in full (seven base and eight revision steps). The hand-off
 views of both revisions are written and checked, and the kit's density deck
 passes on both GDS (every window of the block; the chip's global TopMetal2
-minimum is the chip's). `make signoff` has not run from a clean checkout on
-the head, the integration notes still give release 1.1's figures, and no
-release run (`signoff run --release`) has been made, so the head is not a
-release.
+minimum is the chip's), and the integration notes give R39's figures.
+`make signoff` has not run from a clean checkout on the head, and no release
+run (`signoff run --release`) has been made, so the head is not a release.
 `signoff/pending` is empty.
 
 Deviations from the requirements at the head, each stated where it is
@@ -140,7 +139,7 @@ signed off in S36. The release 1.1 column gives R33 and its sign-offs S28
 | integration of the LCL filter and DC link | trapezoidal companion models | trapezoidal rule for both, to the LSB of the program and within 1 LSB (filter) and 2 LSB (DC link) of the exact step (run `trapezoid`); filter-to-DC-link coupling first order | semi-implicit filter, DC link half a step late | met, with the coupling listed (Deviations) |
 | coverage, lines and branches | >= 90% | 98.8% lines, 98.3% branches (S34) | 98.8%, 98.2% | met |
 | mutants caught | 26 of 30 and 14 of 20 | 26 of 30, control 18 of 20 (S34); survivors 5, 15, 17, 32, 90 and 93 change no port behaviour that the documents fix (specification, Test) | 26 of 30, control 19 of 20 (S07) | met |
-| size | about 33,000 instances (plan) | 59,272 synthesized cells, 88,685 in the base's final netlist | 49,726 synthesized, 76,416 placed | planned size corrected |
+| size | about 33,000 instances (plan) | 59,272 synthesized cells with the 12 macros (59,260 in the sign-off record), 88,685 in the base's final netlist | 49,726 synthesized, 76,416 placed | planned size corrected |
 | outline and starting utilization | 1.5:1, 52%, die area <= 4,100,000 um2 | 2469.60 x 1648.08 um (4,070,098 um2), 52.0% at floorplan (R39) | 2394.72 x 1595.16 um, 52.0% | met |
 | global route overflow | none | 172 (R38); 0 with the macro pins off the cell boundaries (R39) | 0 | met |
 | core clock at global route (estimate) | WNS >= 0 | -0.155 ns, TNS -0.628 ns, hold +0.004 ns (R39) | -0.283 ns, TNS -0.314 ns | missed before routing, as in release 1.1 |
@@ -168,8 +167,9 @@ Known weaknesses (of the head unless marked):
   of setup on a lane multiplier (`gen_lane[4].u_lane.product[39]`, 30 fF more
   on its data-path nets); sign-off extracts without fill, as in release 1.1,
   where the same measurement took the base to -0.030 ns.
-- The integration notes give release 1.1's layout, clock, budget and view
-  figures; they are not yet written again for the head's databases and views.
+- A few figures of the integration notes were not measured again on R39 and
+  are marked there as release 1.1's (early-arc sampling range, the fill-shape
+  test of the extractor, detour lengths).
 - The coefficient ranges, the sign of `G_BLEED` and the kdc rewrite are not
   checked, and the filter's coupling to the moving DC link is first order
   (Deviations).
