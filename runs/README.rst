@@ -105,8 +105,8 @@ S34 is the function group of sign-off on the trapezoidal DC link at cbd7f01.
 R38 is the base at that commit through global route, T35 a trial on its
 clock-tree database, and R39 the base at dc3745b and its routed rounds at
 cbb5504 and d7ad087, with the 125 MHz revision on it; S35 is the base's
-sign-off and S36 the revision's; C25 is CI at dc3745b. See the run record of
-R38 to R39.
+sign-off and S36 the revision's, S37 the function group again at ce0a2f0;
+C25 and C26 are CI at dc3745b and 14f7b7a. See the run record of R38 to R39.
 
 The target ``make antenna-strict``, whose results the run record of R31 gives,
 was removed later. It ran the kit's antenna deck with the diffusion credit
@@ -1069,6 +1069,16 @@ and detailed routing run.
      - +0.050
      - 0
      - 0
+     -
+     - r38_dc_link.rst
+   * - S37
+     - ce0a2f0
+     - function group of sign-off (lock, design, bench, coverage, mutants) after the testbench's shared setup task: bench 16 of 16, coverage and mutants passed, survivors 5, 15, 17, 32, 90 and 93
+     -
+     -
+     -
+     -
+     -
      -
      - r38_dc_link.rst
    * - C26
