@@ -1071,6 +1071,16 @@ and detailed routing run.
      - 0
      -
      - r38_dc_link.rst
+   * - C27
+     - b4a65c3
+     - CI from a fresh clone with an empty HOME, with the integration notes and records of R39
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21 passed, 0 failed, 13 minutes
    * - S37
      - ce0a2f0
      - function group of sign-off (lock, design, bench, coverage, mutants) after the testbench's shared setup task: bench 16 of 16, coverage and mutants passed, survivors 5, 15, 17, 32, 90 and 93

@@ -304,7 +304,7 @@ and 11 to 19 minutes at 423c53e, 18ef906 and 2996cc6 with the kit-deck cases
 95c0637, the release 1.1 commit (C20 and C21), 9 minutes at 4c3d58e with
 its records (C22), 12 minutes at 7506cdd with the ten-lane RTL (C23), 10
 minutes at e506629 with the widened east channels (C24), 9 minutes at dc3745b
-with the trapezoidal DC link (C25) and 13 minutes at 14f7b7a with R39's
-records (C26; 21 passed, 0 failed in each). CI does
+with the trapezoidal DC link (C25), and 13 minutes at 14f7b7a and at
+b4a65c3 with R39's records (C26 and C27; 21 passed, 0 failed in each). CI does
 not run the stages from the clock tree on; `make signoff` does, in about
 four hours and twenty minutes at 8 threads for release 1.1 (R33).
