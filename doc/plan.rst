@@ -631,17 +631,20 @@ The strobe is sampled by its port register at edge 0. The sequencer accepts it
 in the next cycle and loads the first addresses, so channel 0's program cycle 0
 is the cycle between edges 1 and 2. If the injection of channel 0 is read back
 in program cycle r, ``inj_valid`` rises at edge r + 4, and a testbench that
-samples at rising edges sees it at edge r + 5. The drain is therefore r + 5 and
-the step length ``r + 5 + II (NCHAN - 1)``. The generator prints both and fails
-if the drain exceeds 48. A step is busy until its last channel's last state
-write-back, probe load and injection read-back are done; the last of them is
-the write-back of ``vdc`` (program cycle 42 at ten lanes), and the generator
-reports the busy length too. The sequencer forms the end of a step from a
-last-channel compare registered one cycle earlier, so the generator fails if
-that end falls in phase 0 or in the first slot. The end of a step clears the
-channel history, so the compare reads 0 from then until the next step's
-channel 0 has reached the end offset, and a strobe at the first accepted edge
-cannot meet a stale compare.
+samples at rising edges sees it at edge r + 5. The drain is therefore r + 5,
+and the stream of a step ends at edge ``r + 5 + II (NCHAN - 1)``. The
+generator prints both and fails if the drain exceeds 48. A step is busy until
+its last channel's last state write-back, probe load and injection read-back
+are done; the last of them is the write-back of ``vdc`` (program cycle 42 at
+ten lanes), which comes after that channel's injection beat. The length of a
+step is therefore its busy length ``B + II (NCHAN - 1)``, with B = 44 at ten
+lanes, which the generator reports too: 590 cycles for 92 channels and 614
+for 96, where the streams end at edges 587 and 611. The sequencer forms the
+end of a step from a last-channel compare registered one cycle earlier, so the
+generator fails if that end falls in phase 0 or in the first slot. The end of
+a step clears the channel history, so the compare reads 0 from then until the
+next step's channel 0 has reached the end offset, and a strobe at the first
+accepted edge cannot meet a stale compare.
 
 Clocks and resets
 -----------------
@@ -788,10 +791,13 @@ the clocks, so the shift constraints bound the paths between ``clk`` and
 ``pclk`` registers to 8.0 ns with no hold requirement, as in ``func``.
 
 The testbench's workload runs 92 channels with a strobe every 600 cycles and
-prints the channels per step, the step length and the drain. A second sustained
-run uses 96 channels with a strobe every 625 cycles, for the 125 MHz revision,
-whose sign-off configuration must hold its figures to at least 96 channels and at
-most 625 cycles.
+prints the channels per step, the edge of a step's last beat (the end of its
+stream) and the drain. A second sustained run uses 96 channels with a strobe
+every 625 cycles, for the 125 MHz revision, whose sign-off configuration must
+hold its figures to at least 96 channels and at most 625 cycles. The length of
+a step, which ends three edges after its stream, is checked by the ``edges``
+run: at 1, 2, 92 and 128 channels a strobe one edge before the end of busy is
+refused and one at the end starts the next step.
 
 Six mutants of the sign-off draw survive the testbench, four of the 30 drawn
 over all modules and two of the 20 in control logic, within the sign-off

@@ -21,7 +21,9 @@ The synthesized netlist has 59,272 cells (57,995 before).
 S34 is the function group of sign-off at cbd7f01's content in the working
 tree (4 jobs): lock, design, bench 16 of 16, coverage (98.812% lines,
 98.258% branches) and mutants (26 of 30, control 18 of 20) passed. The
-workload runs gave 92 channels in 587 cycles and 96 in 611, drain 41.
+workload runs gave 92 channels with the stream ending at edge 587 and 96 at
+edge 611, drain 41. A step stays busy three edges longer, 590 and 614 cycles
+(busy length of the issue table report).
 
 R38: global route overflow at the injection pair
 ------------------------------------------------
@@ -215,8 +217,8 @@ those databases::
 
 with setup +0.002 ns at slow (``gen_lane[0].ctl_limit_low[3]``) and hold
 +0.050 ns at fast, 0.13975% of cells added or moved (limit 4%), 96 channels
-in 611 cycles, and ``scan_out[7]`` +0.402 ns hold at fast in shift on the
-``pclk`` reference. Its own checks: the frozen clock tree (1,228 clock nets,
+with the stream ending at edge 611 (the step busy for 614 cycles), and
+``scan_out[7]`` +0.402 ns hold at fast in shift on the ``pclk`` reference. Its own checks: the frozen clock tree (1,228 clock nets,
 nine buffers resized, none added, removed or moved), the clock tree at 8.0 ns
 (``clk`` 2.2 ns insertion and 0.257 ns skew at slow) and open nets passed.
 

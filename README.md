@@ -132,8 +132,8 @@ signed off in S36. The release 1.1 column gives R33 and its sign-offs S28
 
 | target | specification | head (ten lanes) | release 1.1 (eight lanes) | state at the head |
 |---|---|---|---|---|
-| channels per step at 120 MHz | >= 92 in <= 600 cycles | 92 in 587 (S34, S35) | 92 in 588 | met |
-| 96 channels at 125 MHz | >= 96 in <= 625 cycles | 96 in 611 (S34, S35) | 96 in 612 | met |
+| channels per step at 120 MHz | >= 92 in <= 600 cycles | 92 in 590: a strobe at edge 589 is refused and one at 590 starts the next step (run `edges`, S37); the stream ends at edge 587 (`bench_step_cycles`, S34, S35) | 92 in 587 by the issue table's busy length; the stream ends at edge 588 | met, 10 cycles to spare |
+| 96 channels at 125 MHz | >= 96 in <= 625 cycles | 96 in 614, by the busy length B + II (`NCHAN` - 1) with B = 44 (issue table report), which run `edges` checks at 1, 2, 92 and 128 channels (S37); the stream ends at edge 611 (`bench_step96_cycles`, S34, S35) | 96 in 611 by the issue table's busy length; the stream ends at edge 612 | met, 11 cycles to spare |
 | drain, strobe to channel 0 | <= 48 cycles | 41 (S34, S35) | 42 | met |
 | multiply-accumulates per channel, lanes | 48 on 8 (6 to 10 accepted) | 59 on 10, II 6, 1 idle slot | 48 on 8 | deviation (Status) |
 | integration of the LCL filter and DC link | trapezoidal companion models | trapezoidal rule for both, to the LSB of the program and within 1 LSB (filter) and 2 LSB (DC link) of the exact step (run `trapezoid`); filter-to-DC-link coupling first order | semi-implicit filter, DC link half a step late | met, with the coupling listed (Deviations) |
@@ -160,6 +160,12 @@ Known weaknesses (of the head unless marked):
 - The faults of release 1.1 above remain in release 1.1's databases and
   views; a chip that holds release 1.1 keeps them.
 - Six mutants of the sign-off draw survive (specification, Test).
+- The figures that sign-off compares with 600 and 625 cycles
+  (`bench_step_cycles`, `bench_step96_cycles`) are the edge of a step's last
+  beat, the end of its stream. A step stays busy three edges longer (590
+  cycles for 92 channels, 614 for 96), so the length of a step is held to its
+  limit by run `edges` and the issue table's busy length, not by a sign-off
+  goal.
 - The 125 MHz revision passes with 2 ps of setup margin and both revisions
   with hold +0.050 ns, the repair's own floor. With the fill taken as
   grounded metal (`make fill-timing`, R39's databases) the base keeps
