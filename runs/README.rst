@@ -106,7 +106,10 @@ R38 is the base at that commit through global route, T35 a trial on its
 clock-tree database, and R39 the base at dc3745b and its routed rounds at
 cbb5504 and d7ad087, with the 125 MHz revision on it; S35 is the base's
 sign-off and S36 the revision's, S37 the function group again at ce0a2f0;
-C25 and C26 are CI at dc3745b and 14f7b7a. See the run record of R38 to R39.
+C25 and C26 are CI at dc3745b and 14f7b7a. S38 and S39 are ``signoff run
+--release`` on R39's base and revision at 237a4aa, in the checkout where every
+stage of both revisions was current with that commit's keys (``make
+stage-status``). See the run record of R38 to R39.
 
 The target ``make antenna-strict``, whose results the run record of R31 gives,
 was removed later. It ran the kit's antenna deck with the diffusion credit
@@ -1090,6 +1093,26 @@ and detailed routing run.
      -
      -
      -
+     - r38_dc_link.rst
+   * - S38
+     - 237a4aa
+     - signoff run --release on R39's base (4 jobs, its own --out), every stage current with 237a4aa's keys: SIGNOFF PASS, 30 passed, record 22 of 22, 1,643 s; the kit's extra DRC rules are left out at a release of over 10,000 cells
+     - +0.140
+     - 0.0
+     - +0.050
+     -
+     - 0
+     - 1,352,790
+     - r38_dc_link.rst
+   * - S39
+     - 237a4aa
+     - signoff run --release on R39's 125 MHz revision (4 jobs, its own --out): SIGNOFF PASS, 31 passed, goals 8 of 8, frozen 7 of 7, record 23 of 23, 1,798 s
+     - +0.002
+     - 0.0
+     - +0.050
+     -
+     - 0
+     - 1,353,800
      - r38_dc_link.rst
    * - C26
      - 14f7b7a

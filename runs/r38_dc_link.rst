@@ -243,12 +243,27 @@ revision went from +0.002 ns to -0.159 ns of setup at 8.0 ns
 Sign-off extracts without fill; the revision's margin does not cover the
 fill's load.
 
+Release runs on R39's databases
+-------------------------------
+
+At 237a4aa ``make stage-status`` read every stage of both revisions as
+current with that commit's keys, and ``signoff run --release`` (4 jobs, each
+with its own ``--out``) then ran on R39's databases in that checkout:
+
+- S38, the base: SIGNOFF PASS avm_bank, 30 passed (not applicable: frozen,
+  rebuilt, levels, faults), record 22 of 22, 1,643 s; setup +0.1401 ns,
+  hold +0.0504 ns. At a release of over 10,000 cells the drc check leaves
+  out the kit's extra rules, and it checks no density; ``make density``
+  covers the latter.
+- S39, the 125 MHz revision: SIGNOFF PASS avm_bank_eco, 31 passed (not
+  applicable: rebuilt, levels, faults), goals 8 of 8, frozen 7 of 7, record
+  23 of 23, 1,798 s; setup +0.0021 ns, hold +0.0504 ns.
+
 Not run
 -------
 
-``make signoff`` did not run from a clean checkout on the head: R39 ran its
-stages in this checkout, where the base's second and third rounds were
+``make signoff`` did not run from a clean checkout on R39's commit: R39 ran
+its stages in this checkout, where the base's second and third rounds were
 changed during the run (cbb5504, d7ad087) and R38's stages before them had
 been built at cbd7f01 and dc3745b; the stage keys rebuilt every stage whose
-inputs changed. No ``signoff run --release`` was made, and the integration
-notes were not written again for these databases.
+inputs changed.
