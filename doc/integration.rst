@@ -17,18 +17,22 @@ chip takes one of them:
      - sign-off
    * - base
      - 120 MHz (8.333 ns)
-     - run R39, with the flow of commit d7ad087
-     - S35: SIGNOFF PASS avm_bank, 29 checks passed
+     - run R39, with the flow of commit d7ad087; run R40, release 1.2 at
+       commit 237a4aa, the same database
+     - S35: SIGNOFF PASS avm_bank, 29 checks passed; S40 (release run):
+       SIGNOFF PASS avm_bank, 30 checks passed
    * - 125 MHz revision
      - 125 MHz (8.0 ns)
-     - run R39, a timing ECO on the base in three rounds
-     - S36: SIGNOFF PASS avm_bank_eco, 30 checks passed
+     - run R39, a timing ECO on the base in three rounds; run R40, the same
+       database
+     - S36: SIGNOFF PASS avm_bank_eco, 30 checks passed; S41 (release run):
+       SIGNOFF PASS avm_bank_eco, 31 checks passed
 
-Neither database is a release. No release run (``signoff run --release``) has
-been made on them, and ``make signoff`` has not run from a clean checkout: R39
-built its stages in a working checkout with the flow of commit d7ad087, and S35
-and S36 signed off those databases. Every figure below names the run that made
-it.
+Both are release 1.2 (commit 237a4aa). R40 built them from an empty build
+folder in a fresh clone with the steps of ``make signoff``, and its final
+databases, netlists, DEF and hand-off views equal R39's byte for byte, so the
+figures of R39, S35 and S36 below hold for release 1.2. Every figure below
+names the run that made it.
 
 Release 1.1 (commit 95c0637) is the eight-lane design, on an outline of
 2394.72 x 1595.16 um. Its pin names, edges, order and layers are the same as
@@ -759,8 +763,6 @@ RTL leaves the 340 lane product points to random cycles.
 Known weaknesses
 ----------------
 
-- Neither revision is a release: no release run has been made, and
-  ``make signoff`` has not run from a clean checkout on these databases.
 - The 125 MHz revision resizes nine leaf clock buffers; its worst clock-pin
   slew at typical is 101.88 ps, against the base's 90.32 ps (S36, S35; limit
   150 ps).

@@ -111,6 +111,12 @@ C25 and C26 are CI at dc3745b and 14f7b7a. S38 and S39 are ``signoff run
 stage of both revisions was current with that commit's keys (``make
 stage-status``). See the run record of R38 to R39.
 
+R40 is release 1.2: the steps of ``make signoff THREADS=8
+SIGNOFF_ARGS=--release`` at 237a4aa in a fresh clone from an empty build
+folder, side by side where they do not depend on each other; S40 and S41 are
+its release runs on the base and on the revision, and C28 is CI at fa33a37.
+See the run record of R40.
+
 The target ``make antenna-strict``, whose results the run record of R31 gives,
 was removed later. It ran the kit's antenna deck with the diffusion credit
 edited out. That is not a rule of the process, so its markers do not judge the
@@ -1114,6 +1120,46 @@ and detailed routing run.
      - 0
      - 1,353,800
      - r38_dc_link.rst
+   * - R40
+     - 237a4aa
+     - release 1.2: both revisions from an empty build folder in a fresh clone (base to GDS 173 minutes, revision 50); final databases, netlists, DEF and hand-off views equal R39's byte for byte
+     - +0.140
+     - 0.0
+     - +0.050
+     - 0
+     - 0
+     - 1,352,790
+     - r40_release_1_2.rst
+   * - S40
+     - 237a4aa
+     - make signoff SIGNOFF_REVISION=0 SIGNOFF_ARGS=--release in R40: SIGNOFF PASS, 30 passed, record 22 of 22, 1,260 s; every own check passed
+     - +0.140
+     - 0.0
+     - +0.050
+     -
+     - 0
+     - 1,352,790
+     - r40_release_1_2.rst
+   * - S41
+     - 237a4aa
+     - make signoff-revision SIGNOFF_ARGS=--release in R40: SIGNOFF PASS, 31 passed, goals 8 of 8, frozen 7 of 7, record 23 of 23, 1,307 s; frozen tree, clock tree, open nets and 15 round equivalences passed
+     - +0.002
+     - 0.0
+     - +0.050
+     -
+     - 0
+     - 1,353,800
+     - r40_release_1_2.rst
+   * - C28
+     - fa33a37
+     - CI from a fresh clone with an empty HOME
+     -
+     -
+     -
+     -
+     -
+     -
+     - 21 passed, 0 failed, 16 minutes
    * - C26
      - 14f7b7a
      - CI from a fresh clone with an empty HOME, with R39's sign-off records

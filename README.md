@@ -27,9 +27,11 @@ bank: integration notes). Run records are in `runs/`.
 
 ## Status
 
-**Both revisions of the head pass sign-off (S35 and S36, below), but the
-head is not a release.** It mends four faults of release 1.1, each with a
-testbench run or a constraint that shows it:
+**Release 1.2 is commit 237a4aa: both revisions, built from an empty build
+folder in a fresh clone, pass `signoff run --release` (run R40: S40 and S41,
+below).** Later commits change only records and documents. Release 1.2 mends
+four faults of release 1.1, each with a testbench run or a constraint that
+shows it:
 
 - the LCL filter was updated by semi-implicit Euler and the DC link by the
   trapezoidal rule half a step late, where the requirements integrate with
@@ -77,9 +79,19 @@ one before it in full (seven base and eight revision steps). The hand-off
 views of both revisions are written and checked, and the kit's density deck
 passes on both GDS (every window of the block; the chip's global TopMetal2
 minimum is the chip's), and the integration notes give R39's figures.
-`make signoff` has not run from a clean checkout on the head, and no release
-run (`signoff run --release`) has been made, so the head is not a release.
-`signoff/pending` is empty.
+`signoff run --release` then passed on R39's databases (S38 and S39 at
+237a4aa, with every stage current with that commit's keys).
+
+R40 ran the steps of `make signoff THREADS=8 SIGNOFF_ARGS=--release` at
+237a4aa in a fresh clone from an empty build folder, side by side where they
+do not depend on each other (run record of R40): the base to GDS in 173
+minutes, its sign-off S40 (**SIGNOFF PASS avm_bank: 30 passed**, held to the
+recorded figures) and own checks, the revision in 50 minutes beside them, its
+sign-off S41 (**SIGNOFF PASS avm_bank_eco: 31 passed**, goals 8 of 8, record
+23 of 23) and own checks, the hand-off views of both revisions and the
+density deck; every step exited 0. Its final databases, netlists, DEF and
+hand-off views equal R39's byte for byte, so every figure of R39, S35 and S36
+stands for release 1.2. `signoff/pending` is empty.
 
 Deviations from the requirements at the head, each stated where it is
 decided:
@@ -101,6 +113,24 @@ Two notes on the locked limits stand as before: the cell limit of 66,000
 against the requirement's estimate of about 33,000 instances (59,272
 synthesized cells at the head), and the fast corner at -40 C, for which the kit
 has SRAM views at -55 C only.
+
+## Release 1.2
+
+Release 1.2 is commit 237a4aa, the ten-lane design with the trapezoidal LCL
+filter and DC link. At that commit the steps of `make signoff THREADS=8
+SIGNOFF_ARGS=--release` ran in a fresh clone from an empty build folder (run
+R40, exit 0 for each step), with both sign-off runs as release runs:
+
+| revision | `make` from an empty build folder (R40) | `signoff run --release` |
+|---|---|---|
+| base, 120 MHz | to GDS in 173 minutes; own checks passed | S40: SIGNOFF PASS, 30 passed; setup +0.140 ns, hold +0.050 ns |
+| 125 MHz revision | 50 minutes on the base; own checks and every round's equivalence passed | S41: SIGNOFF PASS, 31 passed; setup +0.002 ns, hold +0.050 ns, 0.140% of cells |
+
+Its run record (`runs/r40_release_1_2.rst`) gives the steps and their times,
+and the run record of R38 to R39 what changed from release 1.1. To build it
+again: `git checkout 237a4aa`, an empty `build/`, and `make signoff THREADS=8
+SIGNOFF_ARGS=--release` (about six hours in one command: the sum of R40's
+step times is 349 minutes).
 
 ## Release 1.1
 
@@ -124,10 +154,12 @@ driver's repeater. To build it again: `git checkout 95c0637`, an empty
 
 ## Targets and results
 
-The head column gives the ten-lane design with the trapezoidal DC link: the
-function runs S34 (cbd7f01) and C25 (dc3745b), the base's layout R39 at
-d7ad087 and its sign-off S35, and the 125 MHz revision built on it in R39 and
-signed off in S36. The release 1.1 column gives R33 and its sign-offs S28
+The head column gives release 1.2, the ten-lane design with the trapezoidal
+DC link: the function runs S34 (cbd7f01) and C25 (dc3745b), the base's layout
+R39 at d7ad087 and its sign-off S35, and the 125 MHz revision built on it in
+R39 and signed off in S36. R40 built the same databases again at 237a4aa from
+an empty build folder, and its release runs S40 and S41 gave the same
+figures. The release 1.1 column gives R33 and its sign-offs S28
 (base) and S29 (revision), at 95c0637, unless a cell names another run.
 
 | target | specification | head (ten lanes) | release 1.1 (eight lanes) | state at the head |
@@ -153,7 +185,7 @@ signed off in S36. The release 1.1 column gives R33 and its sign-offs S28
 | static IR drop, LVS, routing, antennas, DRC | <= 3% per rail; clean | S35: 0.14% VDD, 0.18% VSS; LVS, routing, antennas and DRC passed | base 0.115% VDD, 0.136% VSS; all passed (S28) | met in the base |
 | density | every window of the kit's deck | both revisions: 0 markers of the block (`make density`; base Metal2 35.34%, Metal5 35.47% against a 35% minimum) | every density window passes | met |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, pin order | written and checked for both revisions (`make handoff-base`, `make handoff-revision`): each Liberty view against the block's own timing, each SDC read back alone to the same slack (func +0.1401 ns base, +0.0021 ns revision; hold +0.0504 ns), the pin order equal to the committed one, whose positions follow the larger outline | written and checked for both revisions | met |
-| make signoff from a clean checkout | rebuilds all and runs every check | not run on the head: R39 ran its stages in this checkout, with the base's second and third rounds changed during the run (cbb5504, d7ad087) | R33, 260 minutes, exit 0 | open |
+| make signoff from a clean checkout | rebuilds all and runs every check | R40 at 237a4aa: the steps of `make signoff SIGNOFF_ARGS=--release` from an empty build folder, side by side, exit 0 each; S40 and S41 SIGNOFF PASS as release runs | R33, 260 minutes, exit 0 | met |
 
 Known weaknesses (of the head unless marked):
 
@@ -311,6 +343,8 @@ and 11 to 19 minutes at 423c53e, 18ef906 and 2996cc6 with the kit-deck cases
 its records (C22), 12 minutes at 7506cdd with the ten-lane RTL (C23), 10
 minutes at e506629 with the widened east channels (C24), 9 minutes at dc3745b
 with the trapezoidal DC link (C25), and 13 minutes at 14f7b7a and at
-b4a65c3 with R39's records (C26 and C27; 21 passed, 0 failed in each). CI does
+b4a65c3 with R39's records (C26 and C27; 21 passed, 0 failed in each), and 16
+minutes at fa33a37, after release 1.2 (C28, 21 passed, 0 failed). CI does
 not run the stages from the clock tree on; `make signoff` does, in about
-four hours and twenty minutes at 8 threads for release 1.1 (R33).
+four hours and twenty minutes at 8 threads for release 1.1 (R33), and in
+about six hours for release 1.2 (R40's steps, 349 minutes in all).
